@@ -1,0 +1,460 @@
+Interface
+=========
+
+sokcho-rxe sits between the NFA match engine and the rule memory of an
+intrusion-prevention processor. It receives one payload byte per lane per
+``clk`` cycle, with a flow tag and a 32-bit entry vector, and returns one
+32-bit exit vector per accepted byte, exactly seven cycles later. Four lanes
+are served by four copies of the partition ``rxe_tile`` (``u_tile0`` to
+``u_tile3``). Lane L feeds tile L and only tile L. Firmware loads the
+character classes and the counter windows over APB.
+
+This chapter gives everything that is visible at the ports and registers of
+``rxe_top``. Timing is stated in rising edges of ``clk`` unless ``pclk`` is
+named. An edge at which ``nfaL_in_valid`` and ``nfaL_in_ready`` are both high
+*accepts* a byte.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - Port
+     - Dir
+     - Bits
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.25 GHz in functional mode, 100 MHz during scan shift.
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, asynchronous, active low. Synchronized inside the block.
+   * - ``nfaL_in_valid``
+     - in
+     - 1
+     - Lane L offers a byte.
+   * - ``nfaL_in_ready``
+     - out
+     - 1
+     - Lane L accepts the byte at the next edge. Combinational from
+       ``nfaL_flow``, see below.
+   * - ``nfaL_flow``
+     - in
+     - 16
+     - Flow tag of the offered byte.
+   * - ``nfaL_byte``
+     - in
+     - 8
+     - Payload byte.
+   * - ``nfaL_entry``
+     - in
+     - 32
+     - Entry vector. Bit u allows a repetition of unit u to start at this byte.
+   * - ``nfaL_exit_valid``
+     - out
+     - 1
+     - An exit vector is offered. Driven from a register.
+   * - ``nfaL_exit_ready``
+     - in
+     - 1
+     - The engine takes the exit vector at the next edge. Expected high.
+   * - ``nfaL_exit``
+     - out
+     - 32
+     - Exit vector. Bit u is unit u's window match. Driven from a register.
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``.
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, asynchronous, active low. Synchronized inside the block.
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - 1 each
+     - APB PSEL, PENABLE, PWRITE.
+   * - ``apb_addr``
+     - in
+     - 16
+     - APB PADDR, byte address. Bits 1:0 are ignored.
+   * - ``apb_wdata``
+     - in
+     - 32
+     - APB PWDATA.
+   * - ``apb_rdata``
+     - out
+     - 32
+     - APB PRDATA, valid while ``apb_ready`` is high on a read.
+   * - ``apb_ready``
+     - out
+     - 1
+     - APB PREADY. Driven from a register.
+   * - ``apb_slverr``
+     - out
+     - 1
+     - APB PSLVERR, valid while ``apb_ready`` is high.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Hold low in functional mode.
+   * - ``scan_in``
+     - in
+     - 9
+     - Scan chain inputs. Chains 0 to 7 are on ``clk``, chain 8 on ``pclk``.
+   * - ``scan_out``
+     - out
+     - 9
+     - Scan chain outputs.
+
+L is 0 to 3 throughout. All inputs of a lane are sampled on ``clk``. APB
+inputs are sampled on ``pclk``.
+
+Counter units
+-------------
+
+Each tile holds ``UNITS`` counter units (32 in this revision). Unit u keeps a
+64-bit shift vector q. A set bit b means that a live repetition instance has
+matched b + 1 bytes. Each accepted byte updates every unit of its lane's tile:
+
+* If the byte is in the unit's class and the unit is enabled, the vector
+  shifts up by one. Bit 0 takes the unit's input (the entry bit, or the
+  chain bit described below) and bit 63 is lost.
+* Otherwise the vector is cleared.
+
+A cycle with no accepted byte leaves every vector as it is. The exit bit of
+unit u is the OR of q[lo..hi], where lo and hi are the unit's bounds. A high
+bound of 64 to 127 acts as 63, and a window with lo greater than hi is empty.
+For a repetition x{n,m} with 1 <= n <= m <= 64, program lo = n - 1 and
+hi = m - 1.
+
+Chaining
+~~~~~~~~
+
+Set the chain bit of unit u to feed unit u + 1. Unit u + 1 then takes bit 63
+of unit u in place of its own entry bit, so the two units form a 128-bit
+vector. Chains stay inside aligned groups of four units (4g to 4g + 3), so a
+chain spans at most 256 bits. The chain bit of unit 4g + 3 reads as zero and
+ignores writes. A chain reports one exit bit at its last unit, the OR of the
+windows of all its units, and the exit bits of the other units in the chain
+read zero. For x{10,256} over units 4 to 7, for example, program unit 4 with
+lo = 9, hi = 63 and units 5 to 7 with lo = 0, hi = 63, and set the chain bits
+of units 4, 5 and 6.
+
+Exit timing
+~~~~~~~~~~~
+
+The exit vector of a byte accepted at edge E0 is launched at edge E7, so
+``nfaL_exit_valid`` is high with that vector in the cycle after E7. It
+reflects the vectors after the update by that byte and by every earlier byte
+of the same flow. Every accepted byte gives exactly one exit vector, in
+order, and none is lost.
+
+Lane handshake
+--------------
+
+``nfaL_in_ready`` is the one output that is not driven from a register::
+
+   nfaL_in_ready = (nfaL_flow == resident tag of lane L)
+                   & lane enable register & rst_n
+
+It does not depend on ``nfaL_in_valid``. While ``nfaL_in_valid`` is high and
+``nfaL_in_ready`` is low, hold ``nfaL_flow``, ``nfaL_byte`` and
+``nfaL_entry`` stable. You may drop ``nfaL_in_valid`` at any time.
+
+The lane enable register is low, so ``nfaL_in_ready`` is low for every tag,
+in each of these cases:
+
+* The lane has no resident flow (after reset, until its first switch).
+* The three cycles after a switch starts (see Flow switch).
+* One cycle after the tile asks for a table access slot (see Class table
+  access).
+* The egress queue of the lane is not empty, or was stalled by
+  ``nfaL_exit_ready`` in the previous cycle (see Exit back-pressure).
+* The directory's pending-update buffer has no room for another switch (see
+  Flow directory).
+
+Flow switch
+-----------
+
+A flow switch starts in a cycle in which ``nfaL_in_valid`` is high and
+``nfaL_flow`` differs from the resident tag (or the lane has no resident
+flow), while the lane's previous switch has finished its stall and the
+pending-update buffer has room. Call the edge at the start of that cycle n
+(the edge that accepted the last byte of the old flow, if it came right
+before). Then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Action
+   * - n+1
+     - The offered tag becomes the resident tag. ``nfaL_in_ready`` stays low
+       through the cycles that start at n+1, n+2 and n+3.
+   * - n+1 to n+4
+     - The directory looks the tag up. Lanes that start a switch in the same
+       cycle read in lane order.
+   * - n+5
+     - The first byte of the new flow is accepted, if it is still offered.
+   * - n+6, n+7
+     - The tile saves the old flow's 2,048 vector bits in two beats.
+   * - n+8, n+9
+     - The tile reads the new flow's two beats, if the directory held it.
+   * - n+9, n+10
+     - The restored vectors load. The first new byte updates them at n+10.
+
+``nfaL_in_ready`` is therefore low for exactly four cycles per switch when
+nothing else stalls the lane: the cycle in which the new tag is first offered,
+and the three that follow. The first byte of the new flow keeps its 7-cycle
+exit latency. A packet of P bytes with a switch in front of it takes P + 4
+cycles, so 64-byte packets use 64 of every 68 cycles on each lane.
+
+A flow that the directory does not hold gets a context slot of its own and
+starts from all-zero vectors. The first flow after reset always starts a
+switch, whatever its tag, and starts from zero.
+
+Flow directory
+--------------
+
+The directory records where each flow's context is kept. It is two-way set
+associative with 256 sets. The set index of tag t is ``t[7:0] ^ t[15:8]``.
+An entry holds a valid bit, the tag, the tile and the slot (0 to 31) of the
+flow's context. Each tile has 32 context slots. The block keeps, for each
+tile, a map of free slots, a replacement pointer, and for each slot the set
+and way of the entry that refers to it.
+
+Lookups are served one per cycle. In each cycle the directory serves the
+lowest-numbered lane that waits for a lookup, counting a lane whose switch
+starts in that cycle as waiting. Each lookup sees the outcome of every lookup
+served before it, so the result is as if lookups ran one at a time in that
+order. A lookup of tag t for lane L proceeds as follows:
+
+1. **Hit.** A valid entry in set s holds t and tile L. The new flow's slot is
+   that entry's slot, and its vectors are restored.
+2. **Miss.** Otherwise the lookup installs a new entry. It takes, in this
+   order of preference, the way that holds t for another tile (that entry is
+   replaced, its tile's slot is freed, and the flow's old context is lost),
+   an invalid way (way 0 first), or the way named by the set's age bit
+   (directory eviction: the replaced flow's slot is freed and its context is
+   lost).
+3. **Slot.** A miss takes the lowest-numbered free slot of tile L, counted
+   after the slot freed in step 2. If tile L has no free slot, it takes the
+   slot at tile L's replacement pointer, skipping the slot of the flow that
+   is leaving the lane, and the pointer moves to the slot after the one
+   taken (slot eviction: the flow that held the slot loses its directory
+   entry and its context). The new flow starts from zero vectors.
+4. **Age.** An install into way w sets the set's age bit to the other way.
+
+A tag has at most one valid entry. A flow therefore restores its context
+only on the lane where it last ran. A flow seen on another lane starts from
+zero there, and its entry moves to the new lane.
+
+A lookup is a *hit* (case 1), a *miss* (case 2 with an invalid way or another
+tile's entry, and a free slot), or an *eviction* (case 2 with a directory
+eviction, or case 3 with a slot eviction).
+
+Installs are written to the directory macros in cycles with no lookup. Until
+then they wait in a pending-update buffer of eight entries, which every lookup
+searches by set and way. A switch does not start while the buffer, counted
+with the lookups already in flight, is full. This only binds with packets of
+a few bytes on all four lanes. Valid and age bits are registers, cleared by
+reset, so the directory needs no clearing sequence.
+
+Descriptor log
+--------------
+
+For each switch, the block builds a 64-bit descriptor. It is written to the
+descriptor queue (128 entries) when ``LOG_MASK`` selects both the switch's
+kind and its lane. Descriptors are built at edge n+7 of their switch and are
+written one per cycle, the lowest-numbered lane first when several wait. When
+the queue is full, the descriptor is dropped and ``DROP_COUNT`` increases.
+
+.. list-table:: Descriptor
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 15:0
+     - New flow tag
+   * - 31:16
+     - Old flow tag (0 when there was none)
+   * - 36:32
+     - New flow's slot
+   * - 38:37
+     - Lane
+   * - 40:39
+     - Kind: 0 hit, 1 miss, 2 eviction
+   * - 41
+     - Some exit bit was set for a byte of the old flow's run
+   * - 42
+     - The lane had a resident flow (0 for the first switch after reset)
+   * - 47:43
+     - Old flow's slot
+   * - 63:48
+     - Bytes accepted in the old flow's run, saturating at 65,535
+
+The old flow's run is every byte accepted for it since its own switch. Four
+lanes of 64-byte packets switch about 74 million times per second, far more
+than APB can read, so logging every switch is a sampling mode.
+
+Exit back-pressure
+------------------
+
+``nfaL_exit_ready`` is expected high. If it is low while ``nfaL_exit_valid``
+is high, the vector is held, and vectors still in the pipeline wait in an
+egress queue of eight entries behind the output register. ``nfaL_in_ready``
+goes low in the next cycle and stays low until the queue is empty and the
+output register is no longer stalled. Vectors leave in order and none is
+lost. Every byte accepted after that again leaves after exactly 7 cycles.
+
+Class table access
+------------------
+
+A table write or read-back needs the tile's class table macro for one cycle.
+The tile uses a cycle in which no byte of its lane is at the table stage: an
+idle cycle, a switch bubble, or a bubble that it asks for. When it asks, the
+lane's ``nfaL_in_ready`` is low for one cycle. Every byte keeps its 7-cycle
+latency. A byte accepted before the APB write starts sees the old class word,
+and a byte accepted after the APB write has completed sees the new one. For a
+byte accepted during the access, the order is free.
+
+A write to a unit register takes effect within a few cycles. Write unit
+registers while their lane is idle. For bytes in flight during the write, the
+order is free.
+
+Configuration registers
+-----------------------
+
+All registers are 32 bits wide and sit behind the clock crossing, so every
+access takes several ``pclk`` cycles. Unmapped addresses read as zero and
+ignore writes. Writes to read-only registers are ignored.
+
+.. list-table:: APB map
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Address
+     - Access
+     - Register
+   * - 0x0000
+     - RO
+     - ``ID``: [31:16] 0x5258, [15:8] ``UNITS``, [7:0] revision 1
+   * - 0x0004
+     - RW
+     - ``LOG_MASK``: [0] log hits, [1] log misses, [2] log evictions,
+       [11:8] log lanes 0 to 3. Reset 0.
+   * - 0x0008
+     - RO
+     - ``DESC_COUNT``: [7:0] descriptors in the queue
+   * - 0x000C
+     - RW
+     - ``DROP_COUNT``: descriptors dropped, saturating. Any write clears it.
+   * - 0x0010
+     - RO
+     - ``DESC_LO``: bits 31:0 of the oldest descriptor. The read removes it
+       from the queue. Reads 0 when the queue is empty.
+   * - 0x0014
+     - RO
+     - ``DESC_HI``: bits 63:32 of the descriptor that the last ``DESC_LO``
+       read removed
+   * - 0x0018
+     - RO
+     - ``STATUS``: [3:0] lane has a resident flow, [7:4] lane is in a switch
+   * - 0x1000 to 0x1FFC
+     - RO
+     - Directory entry of way addr[10] and set addr[9:2], see below
+   * - 0x4000 + 0x1000 t
+     - RW
+     - Tile t's space, t = 0 to 3, word address a = addr[11:2]
+
+Directory entries read as [15:0] tag, [17:16] tile, [22:18] slot, [31] valid,
+other bits 0. Entry (way w, set s) is at 0x1000 + 0x400 w + 4 s. A directory read waits for a cycle in which
+the directory macros are free.
+
+.. list-table:: Tile space (word address a)
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - a
+     - Access
+     - Register
+   * - 0x000 to 0x0FF
+     - RW
+     - Class word of byte value a: bit u set means byte a is in unit u's
+       class. Unknown after power-up. Load every word before use.
+   * - 0x100 to 0x11F
+     - RW
+     - Unit register of unit a - 0x100: [5:0] lo, [14:8] hi, [16] chain,
+       [24] enable. Reset 0.
+   * - 0x120
+     - RO
+     - Tile status: [5:0] ``UNITS``, [8] a switch sequence is running. Other
+       bits read 0.
+
+Clock crossing and APB timing
+-----------------------------
+
+An APB transfer raises a request that is synchronized into ``clk`` by two
+flip-flops, performed there, and acknowledged back through two ``pclk``
+flip-flops. ``apb_ready`` rises for one ``pclk`` cycle at the end of the
+transfer. A transfer takes about six ``pclk`` cycles. The next transfer can
+start as soon as the previous one ends, and waits inside the block until the
+crossing is idle.
+
+Resets
+------
+
+``rst_n`` resets the core: lanes, tiles, directory, descriptor queue,
+registers and the core side of the crossing. ``presetn`` resets the ``pclk``
+side of the crossing only. Each reset is asserted at once and released
+through a two-stage synchronizer of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` low
+     - Every ``nfaL_in_ready`` goes low at once. Exit vectors in flight are
+       lost, ``nfaL_exit_valid`` falls at the next edge, the descriptor queue
+       and the directory are emptied, unit registers clear. Class table
+       contents are kept but may be corrupted by an access that is cut off.
+   * - APB access while the core is in reset
+     - Ends with ``apb_slverr`` high and has no effect. The core counts as in
+       reset from the fall of ``rst_n`` until two ``pclk`` edges after it
+       rises.
+   * - ``rst_n`` falls during an APB access
+     - The access ends with ``apb_slverr`` high. It is never performed a
+       second time after the reset.
+   * - ``presetn`` low
+     - ``apb_ready`` is low. An open access ends. If the core had taken it,
+       the core finishes it (a write is done, a ``DESC_LO`` read removes one
+       descriptor) and drops its acknowledge. It is never performed twice.
+   * - First edge after either reset
+     - A transfer that starts there waits until the block leaves reset
+       (``presetn``) or ends with ``apb_slverr`` (core still counted in
+       reset), and is never lost silently.
+
+Each reset must be held low for at least 20 ns (two ``pclk`` periods, 25
+``clk`` periods) with both clocks running. That covers each domain's own
+synchronizer, the other side of the crossing, and the longest open core
+access. The first flow after ``rst_n`` starts a switch on each lane, whatever
+its tag.
+
+Scan
+----
+
+Chains 0 to 7 pass the top's ``clk`` flip-flops and then chain k of tiles 0
+to 3 in order. Chain 8 holds the ``pclk`` flip-flops. Reset synchronizers are
+not on any chain. Scan flip-flops invert their data (the kit's scan cell has
+only an inverted output), so a pattern comes out complemented after an odd
+number of inversions along its chain. The exact parity of each chain is
+listed in the integration notes.
