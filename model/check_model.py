@@ -1,0 +1,289 @@
+#!/usr/bin/env python3
+"""Model self-checks"""
+
+import sys
+
+import rxe_model as rxe
+
+failures = []
+
+
+def check(name, got, expected):
+    if got == expected:
+        print("  ok    %s" % name)
+        return
+    failures.append(name)
+    print("  FAIL  %s" % name)
+    if isinstance(expected, list) and isinstance(got, list):
+        for index, (left, right) in enumerate(zip(got, expected)):
+            if left != right:
+                print("        first difference at %d: got %r, expected %r" % (index, left, right))
+                break
+        if len(got) != len(expected):
+            print("        got %d items, expected %d" % (len(got), len(expected)))
+    else:
+        print("        got %r, expected %r" % (got, expected))
+
+
+def block(classes=None, units=(), log_mask=0):
+    """Block with every class word loaded; classes maps (tile, byte) to a word."""
+    model = rxe.Rxe()
+    writes = []
+    for tile in range(rxe.LANES):
+        for byte in range(rxe.BYTE_VALUES):
+            word = 0
+            if classes:
+                word = classes(tile, byte)
+            writes.append((rxe.class_address(tile, byte), word))
+    for tile, unit, data in units:
+        writes.append((rxe.unit_address(tile, unit), data))
+    writes.append((rxe.REG_LOG_MASK, log_mask))
+    model.configure(writes)
+    return model
+
+
+def packet(flow, length, entries=None, gap=0, byte=0x61):
+    entries = entries or {}
+    return [(gap if index == 0 else 0, flow, byte, entries.get(index, 0)) for index in range(length)]
+
+
+def bits(accepts, unit):
+    return [exit_ >> unit & 1 for edge, exit_ in accepts]
+
+
+def edges(accepts):
+    return [edge for edge, exit_ in accepts]
+
+
+def descriptors(model):
+    words = []
+    for index in range(model.apb_read(rxe.REG_DESC_COUNT)):
+        low = model.apb_read(rxe.REG_DESC_LO)
+        high = model.apb_read(rxe.REG_DESC_HI)
+        words.append(rxe.decode_descriptor(high << 32 | low))
+    return words
+
+
+def summary(words, *fields):
+    return [tuple(word[field] for field in fields) for word in words]
+
+
+def only_a(tile, byte):
+    return 0xFFFFFFFF if byte == 0x61 else 0
+
+
+def every_byte(tile, byte):
+    return 0xFFFFFFFF
+
+
+# windows byte by byte
+
+def check_windows():
+    print("windows")
+
+    # x{2,3} with a clearing byte
+    model = block(only_a, [(0, 0, rxe.repetition_word(2, 3))])
+    stream = [(0, 1, 0x61, 1), (0, 1, 0x61, 0), (0, 1, 0x61, 0), (0, 1, 0x61, 0),
+              (0, 1, 0x62, 0), (0, 1, 0x61, 1), (0, 1, 0x61, 0)]
+    result = model.run([stream, [], [], []])
+    check("x{2,3} exits", bits(result.accepts[0], 0), [0, 1, 1, 0, 0, 0, 1])
+    check("x{2,3} accept edges", edges(result.accepts[0]), [5, 6, 7, 8, 9, 10, 11])
+
+    # x{3,3} with an entry at every byte
+    model = block(only_a, [(0, 0, rxe.repetition_word(3, 3))])
+    result = model.run([packet(1, 4, {0: 1, 1: 1, 2: 1, 3: 1}), [], [], []])
+    check("x{3,3} overlapping instances", bits(result.accepts[0], 0), [0, 0, 1, 1])
+
+    # x{2,64} with high bounds 63, 64, 100 and 127
+    units = [(0, 0, rxe.unit_word(1, 63)), (0, 1, rxe.unit_word(1, 64)),
+             (0, 2, rxe.unit_word(1, 100)), (0, 3, rxe.unit_word(1, 127)),
+             (0, 4, rxe.unit_word(1, 62)), (0, 5, rxe.unit_word(63, 127)),
+             (0, 6, rxe.unit_word(10, 5)), (0, 7, rxe.unit_word(0, 63, enable=False))]
+    model = block(only_a, units)
+    result = model.run([packet(1, 66, {0: 0xFF}), [], [], []])
+    x2_64 = [0] + [1] * 63 + [0, 0]
+    for unit in range(4):
+        check("x{2,64} with hi %d" % (units[unit][2] >> 8 & 0x7F), bits(result.accepts[0], unit), x2_64)
+    check("x{2,63}", bits(result.accepts[0], 4), [0] + [1] * 62 + [0, 0, 0])
+    check("x{64,64} from lo 63, hi 127", bits(result.accepts[0], 5), [0] * 63 + [1, 0, 0])
+    check("lo above hi is empty", bits(result.accepts[0], 6), [0] * 66)
+    check("disabled unit", bits(result.accepts[0], 7), [0] * 66)
+
+
+# chains
+
+def check_chains():
+    print("chains")
+
+    # x{10,256} over units 4 to 7, with a chain bit on unit 7 that must be ignored
+    units = [(0, 4, rxe.unit_word(9, 63, chain=True)), (0, 5, rxe.unit_word(0, 63, chain=True)),
+             (0, 6, rxe.unit_word(0, 63, chain=True)), (0, 7, rxe.unit_word(0, 63, chain=True)),
+             (0, 8, rxe.unit_word(0, 63))]
+    model = block(only_a, units)
+    entries = {0: 1 << 4, 3: 0xE0}
+    result = model.run([packet(1, 260, entries), [], [], []])
+    accepts = result.accepts[0]
+    check("x{10,256} exit at unit 7", bits(accepts, 7), [0] * 9 + [1] * 247 + [0] * 4)
+    for unit in (4, 5, 6, 8):
+        check("x{10,256} unit %d reads zero" % unit, bits(accepts, unit), [0] * 260)
+    check("unit 7 chain bit reads zero", model.apb_read(rxe.unit_address(0, 7)) >> 16 & 1, 0)
+    check("unit 6 chain bit reads one", model.apb_read(rxe.unit_address(0, 6)) >> 16 & 1, 1)
+
+    # x{60,70} over units 4 and 5
+    units = [(0, 4, rxe.unit_word(59, 63, chain=True)), (0, 5, rxe.unit_word(0, 5))]
+    model = block(only_a, units)
+    result = model.run([packet(1, 75, {0: 1 << 4, 30: 1 << 5}), [], [], []])
+    check("x{60,70} exit at unit 5", bits(result.accepts[0], 5), [0] * 59 + [1] * 11 + [0] * 5)
+    check("x{60,70} unit 4 reads zero", bits(result.accepts[0], 4), [0] * 75)
+
+
+# lane timing and a restore
+
+def check_restore():
+    print("timing and restore")
+    model = block(every_byte, [(0, 0, rxe.repetition_word(5, 8))], log_mask=0xF07)
+    stream = (packet(0x0101, 3, {0: 1}) + packet(0x0203, 4) + packet(0x0101, 2)
+              + packet(0x0307, 1, gap=3))
+    result = model.run([stream, [], [], []])
+    check("accept edges", edges(result.accepts[0]), [5, 6, 7, 12, 13, 14, 15, 20, 21, 29])
+    check("restored exits", bits(result.accepts[0], 0), [0, 0, 0, 0, 0, 0, 0, 0, 1, 0])
+    words = descriptors(model)
+    check("descriptors", summary(words, "new_tag", "old_tag", "new_slot", "lane", "kind",
+                                 "exit_seen", "had_resident", "old_slot", "run_bytes"),
+          [(0x0101, 0, 0, 0, rxe.MISS, 0, 0, 0, 0),
+           (0x0203, 0x0101, 1, 0, rxe.MISS, 0, 1, 0, 3),
+           (0x0101, 0x0203, 0, 0, rxe.HIT, 0, 1, 1, 4),
+           (0x0307, 0x0101, 2, 0, rxe.MISS, 1, 1, 0, 2)])
+    check("queue empty after read-out", model.apb_read(rxe.REG_DESC_COUNT), 0)
+    check("empty queue reads zero", model.apb_read(rxe.REG_DESC_LO), 0)
+
+    # chain bit on restore, both ways round
+    units = [(1, 4, rxe.unit_word(1, 0, chain=True)), (1, 5, rxe.unit_word(0, 1))]
+    model = block(every_byte, units)
+    flow_a = 0x0A00
+    flow_b = 0x0B00
+    stream = (packet(flow_b, 64, {0: 1 << 4}) + packet(flow_a, 10) + packet(flow_b, 5)
+              + packet(flow_a, 64, {0: 1 << 4}) + packet(flow_b, 3) + packet(flow_a, 2))
+    result = model.run([[], stream, [], []])
+    exits = [exit_ for edge, exit_ in result.accepts[1]]
+    check("B keeps its bit 63 across A", exits[74:79], [32, 32, 0, 0, 0])
+    check("A bit 63 does not reach B", exits[143:146], [0, 0, 0])
+    check("A keeps its bit 63 across B", exits[146:148], [32, 32])
+    check("no other exits", sum(1 for exit_ in exits if exit_), 4)
+
+
+# directory
+
+def check_directory():
+    print("directory")
+
+    # hit, miss and eviction in set 0x12
+    flow_1 = 0x0012
+    flow_2 = 0x0113
+    flow_3 = 0x0210
+    model = block(every_byte, [(0, 0, rxe.repetition_word(3, 64))], log_mask=0xF07)
+    stream = []
+    for flow in (flow_1, flow_2, flow_1, flow_3, flow_2, flow_1):
+        stream += packet(flow, 2, {0: 1})
+    result = model.run([stream, [], [], []])
+    words = descriptors(model)
+    check("set 0x12 kinds and slots", summary(words, "new_tag", "kind", "new_slot"),
+          [(flow_1, rxe.MISS, 0), (flow_2, rxe.MISS, 1), (flow_1, rxe.HIT, 0),
+           (flow_3, rxe.EVICTION, 0), (flow_2, rxe.HIT, 1), (flow_1, rxe.EVICTION, 1)])
+    check("set 0x12 exits", bits(result.accepts[0], 0), [0, 0, 0, 0, 1, 1, 0, 0, 1, 1, 0, 0])
+    check("set 0x12 edges", edges(result.accepts[0]), [5, 6, 11, 12, 17, 18, 23, 24, 29, 30, 35, 36])
+    check("set 0x12 way 0", model.apb_read(rxe.directory_address(0, 0x12)), 1 << 31 | flow_3)
+    check("set 0x12 way 1", model.apb_read(rxe.directory_address(1, 0x12)), 1 << 31 | 1 << 18 | flow_1)
+
+    # slot eviction and the skip of the leaving flow
+    flows = [0x100 | index ^ 1 for index in range(34)]
+    model = block(every_byte, log_mask=0xF07)
+    stream = []
+    for flow in flows[:33] + [flows[1], flows[33], flows[2], flows[0]]:
+        stream += packet(flow, 1)
+    model.run([stream, [], [], []])
+    words = descriptors(model)
+    check("first 32 flows fill slots", summary(words[:32], "kind", "new_slot"),
+          [(rxe.MISS, slot) for slot in range(32)])
+    check("slot evictions with skip", summary(words[32:], "new_tag", "kind", "new_slot", "old_slot"),
+          [(flows[32], rxe.EVICTION, 0, 31), (flows[1], rxe.HIT, 1, 0),
+           (flows[33], rxe.EVICTION, 2, 1), (flows[2], rxe.EVICTION, 3, 2),
+           (flows[0], rxe.EVICTION, 4, 3)])
+    check("evicted flow loses its entry", model.apb_read(rxe.directory_address(0, 3)), 0)
+
+    # a flow seen on another lane
+    flow_x = 0x0505
+    flow_y = 0x0A0B
+    model = block(every_byte, [(tile, 0, rxe.repetition_word(3, 64)) for tile in range(4)], log_mask=0xF07)
+    lane_0 = packet(flow_x, 2, {0: 1}) + packet(flow_y, 2) + packet(flow_x, 2, gap=30)
+    lane_2 = packet(flow_x, 2, gap=20)
+    result = model.run([lane_0, [], lane_2, []])
+    check("lane 0 edges", edges(result.accepts[0]), [5, 6, 11, 12, 47, 48])
+    check("lane 2 edges", edges(result.accepts[2]), [25, 26])
+    check("moved flow starts from zero", bits(result.accepts[0], 0) + bits(result.accepts[2], 0), [0] * 8)
+    words = descriptors(model)
+    check("moved flow kinds", summary(words, "lane", "new_tag", "kind", "new_slot"),
+          [(0, flow_x, rxe.MISS, 0), (0, flow_y, rxe.MISS, 1), (2, flow_x, rxe.MISS, 0),
+           (0, flow_x, rxe.MISS, 0)])
+    check("moved flow entry", model.apb_read(rxe.directory_address(0, 0)), 1 << 31 | flow_x)
+    check("moved flow other way", model.apb_read(rxe.directory_address(1, 0)), 0)
+
+
+# lanes together
+
+def check_lanes():
+    print("lanes together")
+
+    # four lanes in step with 64-byte packets
+    model = block(every_byte)
+    streams = [packet(0x1000 + lane, 64) + packet(0x2000 + lane, 64) for lane in range(4)]
+    result = model.run(streams)
+    expected = list(range(5, 69)) + list(range(73, 137))
+    for lane in range(4):
+        check("lane %d in step" % lane, edges(result.accepts[lane]), expected)
+
+    # pending-update buffer with one-byte packets on every lane
+    model = block(every_byte)
+    streams = [[(0, 0x3000 + 16 * lane + index, 0x61, 0) for index in range(4)] for lane in range(4)]
+    result = model.run(streams)
+    check("buffer lane 0", edges(result.accepts[0])[:3], [5, 10, 16])
+    check("buffer lane 1", edges(result.accepts[1])[:3], [5, 10, 16])
+    check("buffer lane 2", edges(result.accepts[2])[:3], [5, 10, 18])
+    check("buffer lane 3", edges(result.accepts[3])[:3], [5, 10, 20])
+
+    # queue full with every switch logged, then a mask
+    model = block(every_byte, log_mask=0xF07)
+    streams = [sum((packet(0x4000 + 64 * lane + index, 4) for index in range(40)), []) for lane in range(4)]
+    model.run(streams)
+    check("drop count", model.apb_read(rxe.REG_DROP_COUNT), 32)
+    check("desc count", model.apb_read(rxe.REG_DESC_COUNT), 128)
+    model.apb_write(rxe.REG_DROP_COUNT, 0x1234)
+    check("drop count cleared by write", model.apb_read(rxe.REG_DROP_COUNT), 0)
+
+    model = block(every_byte, log_mask=0x202)
+    streams = [sum((packet(0x4000 + 64 * lane + index, 4) for index in range(40)), []) for lane in range(4)]
+    model.run(streams)
+    words = descriptors(model)
+    check("mask keeps lane 1 misses", summary(words, "lane", "kind"), [(1, rxe.MISS)] * 32)
+
+    # registers
+    check("ID", model.apb_read(rxe.REG_ID), 0x52582001)
+    check("tile status", model.apb_read(rxe.tile_address(3, rxe.TILE_STATUS_WORD)), 32)
+    check("unmapped reads zero", model.apb_read(0x0020), 0)
+
+
+def main():
+    check_windows()
+    check_chains()
+    check_restore()
+    check_directory()
+    check_lanes()
+    if failures:
+        print("model check failed: %d mismatches" % len(failures))
+        return 1
+    print("model check passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
