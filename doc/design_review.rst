@@ -1,0 +1,199 @@
+Design review
+=============
+
+The plan was reviewed before design work started. The review took only the
+customer's requirements and the plan, worked concrete cases through them
+(areas and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, the design's own hazards) and kept
+only faults that it could show with a failing case. The plan was then fixed,
+and :doc:`specification` and :doc:`interface` describe the fixed design.
+Finding 20 came from a later reading of the plan. A later change to the
+architecture is reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A 6-bit high bound has no spare code for the unbounded ECO, because
+       all ones (63) is also a real bound. After the ECO a unit set for
+       x{2,64} (window 1 to 63), or the lower unit of a chained x{50,100},
+       holds bit 63 and its exit stays high where it must fall. Equivalence
+       against the patched RTL cannot show this.
+     - serious
+     - The high bound is 7 bits in the base revision, 64 to 127 act as 63,
+       and after the ECO only 127 means unbounded.
+     - +test=review (high bounds 63 and 64 to 127), and the ECO 1 bench with
+       x{2,64}, a four-unit x{10,256} and an unbounded unit
+   * - 2
+     - Units restored on the same edge as the unit below them (units 4 to 7
+       all load in beat 1 at n+10) shift in bit 63 of that unit's flop, which
+       still holds the old flow. A live instance is lost, or one from the
+       other flow becomes a false match.
+     - serious
+     - The chain input is bit 63 of the lower unit's source (restore bus or
+       flop), and chains stay inside aligned groups of four.
+     - +test=review (flow B leaves bit 63 of unit 4 set, the lane runs flow
+       A and returns to B with a repetition across units 4 and 5, and the
+       mirror case)
+   * - 3
+     - Four lanes switch in step on one single-port directory. With each read
+       after the previous install, lane 3's slot reaches its tile after n+8
+       and its switch takes five cycles (3,751 bytes per 1,000 cycles). With
+       all reads first, two new tags in one full set take the same way and
+       the second install overwrites the first.
+     - serious
+     - The directory address comes from the port's tag in the mismatch
+       cycle, reads go in lane order at n+1 to n+4, victim slots are chosen
+       before the read returns, and installs wait in a pending-update buffer
+       that each lookup searches.
+     - +test=switch (four lanes in step, misses into full tiles, four new
+       tags in one set, then hits), +test=workload
+   * - 4
+     - A class table write or read-back that takes the macro at an arbitrary
+       edge either loses the read of the byte at E1 or holds that byte for
+       an eighth cycle.
+     - serious
+     - The tile uses an idle cycle or a switch bubble, or asks the top for a
+       bubble and takes the macro when it reaches E2.
+     - +test=table
+   * - 5
+     - The kit's models of fakeram7_256x32 and fakeram_256x64 OR each write
+       into the word and read unknown data when not enabled. A directory
+       replacement stores the OR of two entries, and a class word reload
+       cannot clear a bit.
+     - serious
+     - The project writes plain-overwrite models of all four macros and
+       names them in the sign-off configurations. Directory valid bits are
+       registers.
+     - +test=switch (directory eviction), +test=table (a reload that clears
+       bits), four-state run after reset
+   * - 6
+     - A reset of one side during an APB access has no defined outcome. A
+       2-cycle ``rst_n`` pulse after the core took a request performs it again
+       after the reset, so a ``DESC_LO`` read removes two descriptors. A
+       ``presetn`` pulse while a table read waits for its bubble leaves the
+       old acknowledge to the next transfer, which returns wrong data
+       without an error.
+     - serious
+     - The core reset is seen on the ``pclk`` side, an access open when
+       either reset asserts ends with ``apb_slverr`` and is never performed
+       twice, and each reset is held at least 20 ns, which covers the other
+       side's synchronizer and the longest open core access.
+     - +test=reset_core, +test=reset_apb, +test=reset_both (each at 20 ns, in
+       each cycle of an access to tile 3's table and of a ``DESC_LO`` read,
+       then an access in the first cycle after the reset)
+   * - 7
+     - The resident tag resets to a value that a flow can carry, so a first
+       packet with that tag skips its switch and uses vectors that were never
+       cleared (gated vector flops do not clock in reset). When ``rst_n``
+       falls with valid high, ready still comes from flops that have not yet
+       reset.
+     - serious
+     - A resident-valid bit cleared by reset, clock gates enabled during
+       reset, and ready ANDed with the raw ``rst_n``.
+     - +test=first (first tag equal to the reset value), +test=reset_core
+       (``rst_n`` low mid-packet with valid high), four-state run after reset
+   * - 8
+     - The ready path as first drawn (input buffer, 16 XNORs, NAND4 and NOR4
+       tree, stall AND, output buffer) takes about 190 ps in LVT at SS,
+       against 175 ps less the 5% derate, 167 ps, with the driving cell
+       inside it.
+     - serious
+     - A per-lane accept register beside the pins, so that ready is a bare
+       equality ANDed with the registered enable and ``rst_n``, in SLVT
+       where needed.
+     - trial placement report_checks nfaL_flow to nfaL_in_ready at SS
+   * - 9
+     - After a one-cycle drop of ``nfaL_exit_ready``, the next bytes leave
+       after eight cycles.
+     - minor
+     - Ready stays low until the egress queue is empty. The queue holds the
+       bytes in flight and one more, eight entries.
+     - +test=egress (drops of 1 and 20 cycles mid-packet)
+   * - 10
+     - Four lanes of 64-byte packets switch about 74 million times a second,
+       far more than APB can read, so a full log loses descriptors without
+       trace.
+     - minor
+     - ``LOG_MASK`` selects which switches are logged, and drops are counted
+       in ``DROP_COUNT``.
+     - +test=review (queue filled past 128 with every kind logged),
+       +test=apb
+   * - 11
+     - Hold at the about 1,100 macro inputs of a tile would need about five
+       delay buffers each.
+     - minor
+     - The SRAMs are clocked about 30 ps ahead of the array's flops.
+     - tile CTS hold report at FF (count of hold buffers)
+   * - 12
+     - A flow seen on another lane hits the other tile's entry and restores a
+       slot of the wrong tile.
+     - minor
+     - A hit needs the tile to match. The other tile's entry is replaced and
+       its slot freed.
+     - +test=switch (one tag on lane 0, then on lane 2)
+   * - 13
+     - A fifth unit in a chain falls outside the group OR.
+     - minor
+     - Chains only inside aligned groups of four. The chain bit of unit
+       4g+3 reads zero and ignores writes.
+     - +test=review (chain bits set on five units in a row), +test=apb
+   * - 14
+     - With one orientation for both columns, one pair of context macros has
+       its pins toward the tile edge rather than the array.
+     - minor
+     - Only the west pair is mirrored.
+     - tile floorplan check
+   * - 15
+     - Below about 2,200 um2 of standard cells, a 1.3:1 outline at 46% is
+       shorter than the stack of two context macros.
+     - minor
+     - The stack sets the tile height.
+     - tile floorplan check
+   * - 16
+     - A class table near the west edge forces its wires to escape over the
+       west context macros.
+     - minor
+     - The class table is placed in the middle of the array.
+     - global route congestion map
+   * - 17
+     - The sign-off utilization figure counts the macros and reads about 74%
+       for a tile at the planned 46%.
+     - minor
+     - The project measures standard-cell area over core area less macro
+       area with its own script.
+     - tile floorplan check
+   * - 18
+     - The 3% drop limit applies to the sum of a tile's drop and the top's.
+       A tile's own drop is about 0.3% to 0.5%, while the top's macros alone
+       put about 1.6 W/mm2 on it, so neither level can take the whole limit.
+     - minor
+     - 0.5% inside a tile and 2.5% at the top, with each bump given as a
+       pad-sized group of source points.
+     - signoff ir (at each level)
+   * - 19
+     - Freeing an evicted slot's entry needs that slot's set and way (128
+       entries of 9 bits), which the top's size estimate leaves out.
+     - minor
+     - No change of design. The map is part of the dispatcher and is counted
+       at trial synthesis.
+     - +test=switch (slot evictions)
+   * - 20
+     - Stalling a lane by inverting one bit of the accept register lets a
+       different flow's byte in. With flow 0x0010 resident and bit 0
+       inverted during a bubble stall, the accept register holds 0x0011, and
+       a byte of flow 0x0011 offered then is accepted without a switch and
+       updates the vectors of 0x0010. During an egress stall the same match
+       admits a byte every cycle until the egress queue overflows.
+     - serious
+     - The accept register always holds the true resident tag, and every
+       stall acts only through the registered enable. The ready path gains
+       no gate.
+     - +test=stall (a table bubble and an egress stall with 0x0011 offered),
+       +test=egress
