@@ -1,0 +1,209 @@
+Integration notes
+=================
+
+``rxe_top`` is one hardened block with four lanes toward the NFA match engine
+on its west edge, an APB slave on its east edge, and clock, reset and scan
+pins on its south edge. Its ports and registers are specified in
+:doc:`interface`. These notes tell you what the chip must provide and what you
+receive.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Port
+     - What to provide
+   * - ``clk``
+     - 1.25 GHz in functional mode, 100 MHz during scan shift. The port
+       budgets count from the mean clock arrival at the block's port
+       registers, which the Liberty view gives as the clock insertion delay.
+       Balance the chip's tree to that point.
+   * - ``pclk``
+     - 100 MHz, with no phase relation to ``clk``.
+   * - ``rst_n``
+     - Core reset, active low, asynchronous. Hold it low for at least 20 ns
+       with both clocks running.
+   * - ``presetn``
+     - APB reset, active low, asynchronous. Hold it low for at least 20 ns
+       with both clocks running.
+
+The two resets need no order and can be applied alone or together. After
+``rst_n`` the unit registers are zero and every unit is disabled, but the
+class table keeps whatever it held, which is unknown after power-up. Before
+you start traffic, write all 256 class words of each tile, then the unit
+registers and ``LOG_MASK``. The first byte on each lane after ``rst_n`` starts
+a flow switch whatever its tag.
+
+Lane handshake
+--------------
+
+A byte is taken at a ``clk`` edge at which ``nfaL_in_valid`` and
+``nfaL_in_ready`` are both high. The engine must keep these rules.
+
+* While ``nfaL_in_valid`` is high and ``nfaL_in_ready`` is low, hold
+  ``nfaL_flow``, ``nfaL_byte`` and ``nfaL_entry`` stable. You may drop
+  ``nfaL_in_valid`` at any time.
+* ``nfaL_in_ready`` is combinational from ``nfaL_flow`` and does not look at
+  ``nfaL_in_valid``. Drive ``nfaL_flow`` and ``nfaL_in_valid`` from
+  registers, and never from ``nfaL_in_ready``, to avoid a loop through the
+  block.
+* Keep ``nfaL_exit_ready`` high. A drop is legal and loses nothing, but the
+  lane then stops taking bytes until its egress queue has drained, which
+  costs throughput.
+* Expect ``nfaL_in_ready`` low for four cycles at each change of flow tag,
+  and for one cycle when a tile needs a bubble for a class table access.
+  With packets of a few bytes on all four lanes, switches can also wait for
+  room in the directory's pending-update buffer.
+
+.. list-table:: Port timing in functional mode
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Input delay, min to max (ns)
+     - Output delay, min to max (ns)
+     - Environment
+   * - ``nfa0_`` to ``nfa3_``
+     - 0 to 0.3
+     - 0 to 0.3
+     - BUFx2 driver, 5 fF load
+   * - ``apb_``
+     - 0 to 4.5
+     - 0 to 4.5
+     - BUFx2 driver, 5 fF load
+
+The block meets these budgets with the driver and load shown. The path from
+``nfaL_flow`` to ``nfaL_in_ready`` is the tightest, with 167 ps inside the
+block after derating, so keep the engine's side of both ends within its
+300 ps.
+
+APB
+---
+
+Every access crosses from ``pclk`` into ``clk`` and back, so it takes about
+six ``pclk`` cycles, and ``apb_ready`` rises for one cycle at its end. A new
+transfer can start as soon as the previous one ends. An access while the
+core is in reset, or one that a reset cuts off, ends with ``apb_slverr`` high
+and has no effect. Class table writes and read-backs are allowed while
+traffic runs, and each costs the lane of its tile at most one bubble. Write the unit registers
+of a lane while it is idle.
+
+A descriptor takes two reads (``DESC_LO``, then ``DESC_HI``), so firmware can
+take at most about 8 million descriptors a second, far fewer than the
+switches of a busy block. Set ``LOG_MASK`` to sample the kinds and lanes that
+you need, and watch ``DROP_COUNT``.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pins
+   * - West
+     - Lanes 0 to 3 from south to north, lane 0 southmost, each beside its
+       tile. Within a lane, from south to north: ``nfaL_in_valid``,
+       ``nfaL_in_ready``, ``nfaL_flow``, ``nfaL_byte``, ``nfaL_entry``,
+       ``nfaL_exit_valid``, ``nfaL_exit_ready``, ``nfaL_exit``. This is the
+       engine's order, which is frozen.
+   * - East
+     - ``pclk``, ``presetn``, ``apb_sel``, ``apb_enable``, ``apb_write``,
+       ``apb_addr``, ``apb_wdata``, ``apb_rdata``, ``apb_ready``,
+       ``apb_slverr``
+   * - South
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The pin shapes and positions are in the LEF view. The signal pins are on
+horizontal layers on the west and east edges. The block routes signals on M1
+to M7 and carries its power mesh on M8 and M9, so it leaves no layer free for
+chip routing over it.
+
+Scan
+----
+
+The block has nine chains. Chains 0 to 7 run on ``clk`` and pass the top's
+flops and then the same chain of tiles 0 to 3. Chain 8 runs on ``pclk``.
+Shift at 100 MHz on both clocks with ``scan_en`` high, and hold ``scan_en``
+low in functional mode. The reset synchronizers are not on any chain, so hold
+``rst_n`` and ``presetn`` high during scan test to keep them released.
+
+Each scan flop inverts, so a chain with an odd number of inversions returns
+its pattern complemented. Compare a flush against the parity below.
+
+.. list-table:: Chains
+   :header-rows: 1
+   :widths: 10 10 40 20 20
+
+   * - Chain
+     - Clock
+     - Path
+     - Length
+     - Output
+   * - 0 to 7
+     - ``clk``
+     - top, tile 0, tile 1, tile 2, tile 3
+     - set at scan insertion
+     - set at scan insertion
+   * - 8
+     - ``pclk``
+     - top
+     - set at scan insertion
+     - set at scan insertion
+
+The length and the parity of each chain, one row a chain, are entered here
+from the scan insertion report of the final layout.
+
+Power
+-----
+
+Connect the chip's bump array to the block's M8 and M9 mesh. The block has
+one supply and one ground. The static drop is held to 3% of the supply on
+each rail, shared as 2.5% in the top's mesh and 0.5% inside each tile, and it
+is computed with each bump as a pad-sized group of source points on the
+straps under it. Tell the block's owners if your bump pitch or positions
+differ from the ones used in sign-off. The macros are estimated at 119 mW in
+all (27 mW a tile and 11 mW at the top).
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels and both revisions (the
+base revision and the one with both ECOs) under ``build/handoff/``, in one
+folder a revision and level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Contents
+   * - GDS
+     - The merged layout, tiles included
+   * - LEF
+     - Abstract with pins, obstructions and the supply pins on M9
+   * - Liberty
+     - One view a corner (SS, TT, FF), each written in a session with that
+       corner alone
+   * - Netlist
+     - The final Verilog netlist with scan
+   * - SPEF
+     - Parasitics extracted from the final layout
+   * - SDC
+     - One file a mode (``func``, ``shift``)
+
+The Liberty views are written from constraints without the port driving
+cell, so the timing of your own driver is added at the chip. The tile's
+views are the ones that the top is built with, and you need them only for
+flat timing across the hierarchy.
+
+Status
+------
+
+The sign-off status of each level and revision, with every open item and its
+figure, is kept in the table of the README. Treat the views as preliminary
+until that table shows both levels signed off in both revisions.
