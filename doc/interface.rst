@@ -375,8 +375,8 @@ ignore writes. Writes to read-only registers are ignored.
      - Tile t's space, t = 0 to 3, word address a = addr[11:2]
 
 Directory entries read as [15:0] tag, [17:16] tile, [22:18] slot, [31] valid,
-other bits 0. Entry (way w, set s) is at 0x1000 + 0x400 w + 4 s. A directory read waits for a cycle in which
-the directory macros are free.
+other bits 0. Entry (way w, set s) is at 0x1000 + 0x400 w + 4 s. A directory
+read waits for a cycle in which the directory macros are free.
 
 .. list-table:: Tile space (word address a)
    :header-rows: 1
@@ -456,5 +456,5 @@ Chains 0 to 7 pass the top's ``clk`` flip-flops and then chain k of tiles 0
 to 3 in order. Chain 8 holds the ``pclk`` flip-flops. Reset synchronizers are
 not on any chain. Scan flip-flops invert their data (the kit's scan cell has
 only an inverted output), so a pattern comes out complemented after an odd
-number of inversions along its chain. The exact parity of each chain is
-listed in the integration notes.
+number of inversions along its chain. The parity of each chain is listed in
+:doc:`integration`.
