@@ -88,8 +88,8 @@ six ``pclk`` cycles, and ``apb_ready`` rises for one cycle at its end. A new
 transfer can start as soon as the previous one ends. An access while the
 core is in reset, or one that a reset cuts off, ends with ``apb_slverr`` high
 and has no effect. Class table writes and read-backs are allowed while
-traffic runs, and each costs the lane of its tile at most one bubble. Write the unit registers
-of a lane while it is idle.
+traffic runs, and each costs the lane of its tile at most one bubble. Write
+the unit registers of a lane while it is idle.
 
 A descriptor takes two reads (``DESC_LO``, then ``DESC_HI``), so firmware can
 take at most about 8 million descriptors a second, far fewer than the
