@@ -351,10 +351,17 @@ def make_switch():
         rounds.append((64, flows))
     build_rounds(case, rounds)
 
-    # one-byte packets fill the pending-update buffer, also while lane 0 runs one flow
-    for index in range(12):
+    # one-byte packets fill the pending-update buffer, with and without hits
+    for index in range(10):
         for lane in range(rxe.LANES):
             case.add_packet(lane, tags.new(rng.randrange(rxe.SETS)), [rng.randrange(256)])
+    for index in range(4):
+        for lane in range(rxe.LANES):
+            pair = [tags.new(rng.randrange(rxe.SETS)) for flow in range(2)]
+            for flow in pair + pair:
+                case.add_packet(lane, flow, [rng.randrange(256)])
+
+    # the buffer also holds lane 0 while it runs one flow
     case.marks["long_byte"] = len(case.streams[0])
     case.add_packet(0, tags.new(rng.randrange(rxe.SETS)), [rng.randrange(256) for index in range(100)])
     for index in range(20):
