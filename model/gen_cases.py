@@ -139,7 +139,7 @@ def random_tile(case, tile, alphabet):
             high = min(rxe.VECTOR_BITS, low + rng.choice((0, 1, 3, 6, 12, 30, 64)))
             lo, hi = low - 1, alias_high(rng, high - 1)
             if rng.random() < 0.05:
-                lo, hi = hi % 64 + 1, hi % 64
+                lo, hi = rng.randint(1, 63), 0
             units[unit] = rxe.unit_word(lo, hi, enable=rng.random() < 0.92)
 
         # a chain bit on the last unit of a group must be ignored
@@ -375,8 +375,8 @@ def make_switch():
         require(len(switches) == len(case.packets[lane]), "lane %d has a packet without a switch" % lane)
         for (flow, start), switch in zip(case.packets[lane], switches):
             if switch.kind != rxe.HIT:
-                gap, flow, byte, entry = case.streams[lane][start]
-                case.streams[lane][start] = (gap, flow, byte, signature(flow))
+                gap, tag, byte, entry = case.streams[lane][start]
+                case.streams[lane][start] = (gap, tag, byte, signature(flow))
     return case
 
 
