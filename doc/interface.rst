@@ -175,8 +175,6 @@ in each of these cases:
   access).
 * The egress queue of the lane is not empty, or was stalled by
   ``nfaL_exit_ready`` in the previous cycle (see Exit back-pressure).
-* The directory's pending-update buffer has no room for another switch (see
-  Flow directory).
 
 Flow switch
 -----------
@@ -259,19 +257,25 @@ A lookup is a *hit* (case 1), a *miss* (case 2 with an invalid way or another
 tile's entry, and a free slot), or an *eviction* (case 2 with a directory
 eviction, or case 3 with a slot eviction).
 
-Installs are written to the directory macros in cycles with no lookup. Until
-then they wait in a pending-update buffer of eight entries, which every lookup
-searches by set and way. A switch does not start while the buffer, counted
-with the lookups already in flight, is full. This only binds with packets of
-a few bytes on all four lanes. Valid and age bits are registers, cleared by
-reset, so the directory needs no clearing sequence.
+A lookup served in cycle c reads the directory macros at edge c + 1 and is
+decided at edge c + 3, when its install, if any, enters a pending-update
+buffer of eight entries. Every later lookup searches the buffer by set and
+way. The buffer writes its oldest entry to its way's macro in each cycle in
+which no lookup is served, one entry a cycle. A switch starts in a cycle only
+while the buffer's entries, plus the lookups that wait or are not yet
+decided, plus the switches that lower-numbered lanes start in the same cycle,
+are fewer than eight. Until then the new tag is not accepted, because it is
+not the resident tag. Bytes of a running flow are not held back by the
+buffer. This rule only binds with packets of a few bytes on all four lanes.
+Valid and age bits are registers, cleared by reset, so the directory needs no
+clearing sequence.
 
 Descriptor log
 --------------
 
 For each switch, the block builds a 64-bit descriptor. It is written to the
 descriptor queue (128 entries) when ``LOG_MASK`` selects both the switch's
-kind and its lane. Descriptors are built at edge n+7 of their switch and are
+kind and its lane, and is discarded otherwise. Descriptors are built at edge n+7 of their switch and are
 written one per cycle, the lowest-numbered lane first when several wait. When
 the queue is full, the descriptor is dropped and ``DROP_COUNT`` increases.
 
@@ -375,7 +379,7 @@ ignore writes. Writes to read-only registers are ignored.
      - Tile t's space, t = 0 to 3, word address a = addr[11:2]
 
 Directory entries read as [15:0] tag, [17:16] tile, [22:18] slot, [31] valid,
-other bits 0. Entry (way w, set s) is at 0x1000 + 0x400 w + 4 s. A directory
+other bits 0. An invalid entry reads as 0, and 0x1800 to 0x1FFC read as 0. Entry (way w, set s) is at 0x1000 + 0x400 w + 4 s. A directory
 read waits for a cycle in which the directory macros are free.
 
 .. list-table:: Tile space (word address a)
