@@ -181,8 +181,8 @@ Flow switch
 
 A flow switch starts in a cycle in which ``nfaL_in_valid`` is high and
 ``nfaL_flow`` differs from the resident tag (or the lane has no resident
-flow), while the lane's previous switch has finished its stall and the
-pending-update buffer has room. Call the edge at the start of that cycle n
+flow), at least five cycles after the lane's previous switch started, and
+while the pending-update buffer has room. Call the edge at the start of that cycle n
 (the edge that accepted the last byte of the old flow, if it came right
 before). Then:
 
@@ -275,8 +275,8 @@ Descriptor log
 
 For each switch, the block builds a 64-bit descriptor. It is written to the
 descriptor queue (128 entries) when ``LOG_MASK`` selects both the switch's
-kind and its lane, and is discarded otherwise. Descriptors are built at edge n+7 of their switch and are
-written one per cycle, the lowest-numbered lane first when several wait. When
+kind and its lane, and is discarded otherwise. Descriptors are built at edge n+7 of their switch and
+are written one per cycle, the lowest-numbered lane first when several wait. When
 the queue is full, the descriptor is dropped and ``DROP_COUNT`` increases.
 
 .. list-table:: Descriptor
