@@ -1,0 +1,62 @@
+# Common start of every layout stage
+
+set design   $::env(FLOW_DESIGN)
+set build    $::env(FLOW_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set lef_dir  $platform/lef
+source flow/$design.cfg.tcl
+
+# Pin the thread count
+set_thread_count $::env(FLOW_THREADS)
+
+# Read the timing libraries of the slow corner
+foreach vt $flow(vts) {
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}VT_$flow(corner)_nldm_*.lib*]] {
+        if {![string match *FAKE* $lib]} {
+            read_liberty $lib
+        }
+    }
+}
+foreach macro $flow(macros) {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# Optional hook of the layout tool in use
+proc flow_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        puts "flow: hook $name"
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
+}
+
+# Stage checkpoints
+proc flow_save {stage {def 0}} {
+    write_db $::build/$stage.odb
+    if {$def} {
+        write_def $::build/$stage.def
+    }
+    puts "flow: saved $stage"
+}
+
+# Constraints of the functional mode, with scan_en left free
+proc flow_constraints {} {
+    set ::SIGNOFF_MODE func
+    set ::sdc_scan_free 1
+    read_sdc constraints/$::design.sdc
+    source $::platform/setRC.tcl
+}
+
+# Stop on an unconstrained endpoint, port or clock pin, or a loop
+proc flow_check_constraints {stage} {
+    file mkdir $::build/reports
+    set file $::build/reports/${stage}_check_setup.txt
+    check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops > $file
+    set report [open $file]
+    set gaps [string trim [read $report]]
+    close $report
+    if {$gaps ne ""} {
+        puts $gaps
+        error "$stage: the constraints leave gaps, see $file"
+    }
+}
