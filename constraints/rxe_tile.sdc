@@ -42,7 +42,7 @@ if {$sdc_mode eq "shift"} {
 # tile output goes to a few gates there. A timing view is written with
 # sdc_no_driving_cell set, because the view must not hold the driver.
 if {![info exists ::sdc_no_driving_cell] || !$::sdc_no_driving_cell} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
 

@@ -45,7 +45,7 @@ if {$sdc_mode eq "shift"} {
 # specification's for the lane and APB ports, and are used for the test
 # and reset ports as well.
 if {![info exists ::sdc_no_driving_cell] || !$::sdc_no_driving_cell} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl

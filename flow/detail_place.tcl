@@ -28,6 +28,8 @@ check_placement -verbose
 estimate_parasitics -placement
 set timing $build/reports/5_3_place_timing.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $timing
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -fields {slew capacitance fanout} -digits 1 >> $timing
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 report_worst_slack -max

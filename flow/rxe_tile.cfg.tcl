@@ -72,6 +72,6 @@ set scan(out)            scan_out
 set scan(sync_first)     *first_stage*
 
 # Placement
-set place(density)       0.60
+set place(density)       0.65
 set place(tap_distance)  25
 set place(setup_margin)  10
