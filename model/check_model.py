@@ -172,6 +172,25 @@ def check_restore():
     check("no other exits", sum(1 for exit_ in exits if exit_), 4)
 
 
+# switch spacing
+
+def check_spacing():
+    print("switch spacing")
+
+    # flow X is offered for one cycle only, so its run has no byte
+    model = block(every_byte, log_mask=0xF07)
+    flow_a, flow_x, flow_y = 0x0102, 0x0204, 0x0308
+    stream = packet(flow_a, 2) + [(0, flow_x, 0x61, 0, 1)] + packet(flow_y, 3)
+    result = model.run([stream, [], [], []])
+    check("switch five cycles after a zero-byte run", edges(result.accepts[0]), [5, 6, 16, 17, 18])
+    check("switch cycles", [switch.cycle for switch in result.switches], [0, 6, 11])
+    check("zero-byte run descriptors", summary(descriptors(model), "new_tag", "old_tag", "new_slot", "kind",
+                                               "had_resident", "old_slot", "run_bytes"),
+          [(flow_a, 0, 0, rxe.MISS, 0, 0, 0),
+           (flow_x, flow_a, 1, rxe.MISS, 1, 0, 2),
+           (flow_y, flow_x, 2, rxe.MISS, 1, 1, 0)])
+
+
 # directory
 
 def check_directory():
@@ -194,6 +213,8 @@ def check_directory():
     check("set 0x12 edges", edges(result.accepts[0]), [5, 6, 11, 12, 17, 18, 23, 24, 29, 30, 35, 36])
     check("set 0x12 way 0", model.apb_read(rxe.directory_address(0, 0x12)), 1 << 31 | flow_3)
     check("set 0x12 way 1", model.apb_read(rxe.directory_address(1, 0x12)), 1 << 31 | 1 << 18 | flow_1)
+    check("upper half of the directory space reads zero",
+          [model.apb_read(0x1800 + 4 * 0x12), model.apb_read(0x1C00 + 4 * 0x12)], [0, 0])
 
     # slot eviction and the skip of the leaving flow
     flows = [0x100 | index ^ 1 for index in range(34)]
@@ -242,14 +263,45 @@ def check_lanes():
     for lane in range(4):
         check("lane %d in step" % lane, edges(result.accepts[lane]), expected)
 
-    # pending-update buffer with one-byte packets on every lane
+    # pending-update buffer with one-byte packets of new flows on every lane
     model = block(every_byte)
     streams = [[(0, 0x3000 + 16 * lane + index, 0x61, 0) for index in range(4)] for lane in range(4)]
     result = model.run(streams)
-    check("buffer lane 0", edges(result.accepts[0])[:3], [5, 10, 16])
-    check("buffer lane 1", edges(result.accepts[1])[:3], [5, 10, 16])
-    check("buffer lane 2", edges(result.accepts[2])[:3], [5, 10, 18])
-    check("buffer lane 3", edges(result.accepts[3])[:3], [5, 10, 20])
+    check("buffer lane 0", edges(result.accepts[0]), [5, 10, 15, 20])
+    check("buffer lane 1", edges(result.accepts[1]), [5, 10, 15, 22])
+    check("buffer lane 2", edges(result.accepts[2]), [5, 10, 18, 24])
+    check("buffer lane 3", edges(result.accepts[3]), [5, 10, 26, 31])
+    check("lane-cycles held by the buffer", result.buffer_stalls, 17)
+    check("buffer peak", result.buffer_peak, 7)
+
+    # the same with returning flows, whose hits add no install
+    model = block(every_byte)
+    streams = [[(0, 0x3400 + 16 * lane + index % 2, 0x61, 0) for index in range(4)] for lane in range(4)]
+    result = model.run(streams)
+    check("buffer with hits, lane 0", edges(result.accepts[0]), [5, 10, 15, 20])
+    check("buffer with hits, lane 1", edges(result.accepts[1]), [5, 10, 15, 21])
+    check("buffer with hits, lane 2", edges(result.accepts[2]), [5, 10, 18, 23])
+    check("buffer with hits, lane 3", edges(result.accepts[3]), [5, 10, 18, 23])
+    check("lane-cycles held with hits", result.buffer_stalls, 7)
+
+    # an install can be written in the cycle that it enters, which gives lane 1 its switch in cycle 16
+    model = block(every_byte)
+    streams = [packet(0x3000, 1) + packet(0x3001, 2, gap=1) + packet(0x3002, 1),
+               packet(0x3010, 1) + packet(0x3011, 1, gap=6) + packet(0x3010, 1),
+               packet(0x3020, 1, gap=4) + packet(0x3021, 1) + packet(0x3022, 3),
+               packet(0x3030, 1, gap=4) + packet(0x3031, 1) + packet(0x3030, 1)]
+    result = model.run(streams)
+    check("write on entry, edges", [edges(accepts) for accepts in result.accepts],
+          [[5, 11, 12, 17], [5, 16, 21], [9, 14, 19, 20, 21], [9, 14, 19]])
+
+    # a running flow keeps its rate while the buffer holds the other lanes
+    model = block(every_byte)
+    streams = [packet(0x3100, 60)] + [[(0, 0x3200 + 16 * lane + index, 0x61, 0) for index in range(12)]
+                                      for lane in range(1, 4)]
+    result = model.run(streams)
+    check("long flow beside a full buffer", edges(result.accepts[0]), list(range(5, 65)))
+    check("buffer holds a switch during the long flow",
+          any(cycle < 64 for cycle, lane in result.buffer_holds), True)
 
     # queue full with every switch logged, then a mask
     model = block(every_byte, log_mask=0xF07)
@@ -266,6 +318,13 @@ def check_lanes():
     words = descriptors(model)
     check("mask keeps lane 1 misses", summary(words, "lane", "kind"), [(1, rxe.MISS)] * 32)
 
+    # lane 0's masked descriptor takes no write cycle, so lane 2 goes ahead of lane 1
+    model = block(every_byte, log_mask=0x602)
+    streams = [packet(0x5000, 2), packet(0x5100, 2, gap=1), packet(0x5200, 2), []]
+    model.run(streams)
+    check("masked descriptor takes no write cycle", summary(descriptors(model), "lane", "kind"),
+          [(2, rxe.MISS), (1, rxe.MISS)])
+
     # registers
     check("ID", model.apb_read(rxe.REG_ID), 0x52582001)
     check("tile status", model.apb_read(rxe.tile_address(3, rxe.TILE_STATUS_WORD)), 32)
@@ -276,6 +335,7 @@ def main():
     check_windows()
     check_chains()
     check_restore()
+    check_spacing()
     check_directory()
     check_lanes()
     if failures:

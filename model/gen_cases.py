@@ -361,7 +361,7 @@ def make_switch():
             for flow in pair + pair:
                 case.add_packet(lane, flow, [rng.randrange(256)])
 
-    # the buffer also holds lane 0 while it runs one flow
+    # lane 0 runs one flow at full rate while the buffer holds the other lanes
     case.marks["long_byte"] = len(case.streams[0])
     case.add_packet(0, tags.new(rng.randrange(rxe.SETS)), [rng.randrange(256) for index in range(100)])
     for index in range(20):
@@ -429,12 +429,27 @@ def check_switch(case, result):
     ways = [switches[start + 2].lookup.way for switches in lanes]
     require(ways == [0, 1, 0, 1], "four tags in one set should take ways in lane order")
 
-    # the buffer binds, also on a lane that only runs one flow
-    require(result.buffer_peak == rxe.PENDING_DEPTH, "switch never fills the buffer")
+    # the buffer holds back switches but never the bytes of a running flow
+    print("  buffer peak %d, lane-cycles with a switch held by the buffer %d"
+          % (result.buffer_peak, result.buffer_stalls))
+    require(result.buffer_stalls > 0, "switch never holds a switch back at the buffer limit")
     long_edges = [edge for edge, exit_ in result.accepts[0][case.marks["long_byte"]:]]
-    held = sum(later - earlier - 1 for earlier, later in zip(long_edges, long_edges[1:]))
-    print("  cycles lost by the one-flow lane: %d" % held)
-    require(held > 0, "the one-flow lane never waits for the buffer")
+    lost = sum(later - earlier - 1 for earlier, later in zip(long_edges, long_edges[1:]))
+    beside = sum(1 for cycle, lane in result.buffer_holds if long_edges[0] <= cycle < long_edges[-1])
+    print("  switches held beside the one-flow lane %d, cycles it lost %d" % (beside, lost))
+    require(beside > 0, "the buffer never binds while lane 0 runs one flow")
+    require(lost == 0, "the buffer holds back the bytes of a running flow")
+
+    # one-byte runs put a lane's switches exactly five cycles apart
+    # A run without a byte cannot occur here, because a case holds every byte
+    # until it is accepted. check_model.py covers it with a withdrawn offer.
+    spacings = []
+    for switches in lanes:
+        cycles = [switch.cycle for switch in switches]
+        spacings += [later - earlier for earlier, later in zip(cycles, cycles[1:])]
+    print("  closest switches %d cycles apart, %d pairs at five"
+          % (min(spacings), spacings.count(rxe.SWITCH_SPACING)))
+    require(min(spacings) == rxe.SWITCH_SPACING, "switch never starts a switch at the five-cycle spacing")
     require(result.drop_count > 0, "switch does not fill the descriptor queue")
 
 

@@ -18,8 +18,10 @@ QUEUE_DEPTH = 128
 
 EXIT_LATENCY = 7
 SWITCH_STALL = 4
+SWITCH_SPACING = 5
 DESCRIPTOR_DELAY = 7
 LAST_LOOKUP_DELAY = 3
+DECIDE_DELAY = 3
 RESTORE_DELAY = 10
 
 RUN_LIMIT = 0xFFFF
@@ -38,7 +40,7 @@ REG_DESC_LO = 0x0010
 REG_DESC_HI = 0x0014
 REG_STATUS = 0x0018
 DIRECTORY_BASE = 0x1000
-DIRECTORY_END = 0x2000
+DIRECTORY_END = 0x1800
 TILE_BASE = 0x4000
 TILE_STRIDE = 0x1000
 LOG_MASK_BITS = 0xF07
@@ -362,7 +364,9 @@ class DescriptorLog:
         return word & 0xFFFFFFFF
 
 
-LaneByte = collections.namedtuple("LaneByte", "gap flow byte entry")
+# An offer with a hold of h cycles is withdrawn if it is not accepted by then.
+# The default of None holds it until it is accepted, as the case files do.
+LaneByte = collections.namedtuple("LaneByte", "gap flow byte entry hold", defaults=(None,))
 
 
 class Switch:
@@ -393,11 +397,14 @@ class Lane:
         for item in self.stream:
             if not 0 <= item.gap < 0xFF:
                 raise ModelError("lane %d gap %d out of range" % (index, item.gap))
+            if item.hold is not None and item.hold < 1:
+                raise ModelError("lane %d offer held for %d cycles" % (index, item.hold))
         self.position = 0
         self.offer_cycle = self.stream[0].gap if self.stream else None
         self.resident = None
         self.slot = 0
         self.stall_end = 0
+        self.next_switch = 0
         self.run_bytes = 0
         self.run_exit = False
         self.accepts = []
@@ -409,9 +416,18 @@ class Lane:
         return self.position >= len(self.stream)
 
     def offered(self, cycle):
-        if self.finished or cycle < self.offer_cycle:
-            return None
-        return self.stream[self.position]
+        while not self.finished and cycle >= self.offer_cycle:
+            item = self.stream[self.position]
+            if item.hold is None or cycle < self.offer_cycle + item.hold:
+                return item
+            self.advance(self.offer_cycle + item.hold)
+        return None
+
+    def advance(self, edge):
+        """Move to the next byte, whose gap counts from this edge."""
+        self.position += 1
+        if not self.finished:
+            self.offer_cycle = edge + self.stream[self.position].gap
 
 
 class Result:
@@ -425,7 +441,8 @@ class Result:
         self.descriptors = list(block.log.queue)
         self.drop_count = block.log.drops
         self.desc_count = len(block.log.queue)
-        self.buffer_stalls = block.buffer_stalls
+        self.buffer_holds = list(block.buffer_holds)
+        self.buffer_stalls = len(self.buffer_holds)
         self.buffer_peak = block.buffer_peak
 
     def kinds(self, since=0):
@@ -447,8 +464,9 @@ class Rxe:
         self.lanes = [Lane(index, []) for index in range(LANES)]
         self.pending = 0
         self.waiting = []
+        self.deciding = collections.deque()
         self.cycle = 0
-        self.buffer_stalls = 0
+        self.buffer_holds = []
         self.buffer_peak = 0
 
     # registers
@@ -524,9 +542,14 @@ class Rxe:
         return cycle >= settle
 
     def _step(self, cycle):
-        # registered room check of the pending-update buffer
-        occupancy = self.pending + len(self.waiting)
-        full = occupancy >= PENDING_DEPTH
+        # installs of lookups decided at this edge enter the buffer
+        while self.deciding and self.deciding[0][0] == cycle:
+            edge, installs = self.deciding.popleft()
+            self.pending += int(installs)
+        self.buffer_peak = max(self.buffer_peak, self.pending)
+
+        # room counted at the start of the cycle
+        occupancy = self.pending + len(self.waiting) + len(self.deciding)
         started = 0
 
         # lanes in order
@@ -535,15 +558,11 @@ class Rxe:
             if item is None:
                 continue
             if item.flow == lane.resident:
-                if cycle < lane.stall_end:
-                    continue
-                if full:
-                    self.buffer_stalls += 1
-                    continue
-                self._accept(lane, item, cycle + 1)
-            elif cycle >= lane.stall_end:
+                if cycle >= lane.stall_end:
+                    self._accept(lane, item, cycle + 1)
+            elif cycle >= lane.next_switch:
                 if occupancy + started >= PENDING_DEPTH:
-                    self.buffer_stalls += 1
+                    self.buffer_holds.append((cycle, lane.index))
                     continue
                 self._start_switch(lane, item, cycle)
                 started += 1
@@ -555,7 +574,6 @@ class Rxe:
             self._serve(switch, cycle)
         elif self.pending:
             self.pending -= 1
-        self.buffer_peak = max(self.buffer_peak, self.pending)
 
         self.log.tick(cycle)
 
@@ -565,9 +583,7 @@ class Rxe:
         lane.flows.append(item.flow)
         lane.run_bytes += 1
         lane.run_exit = lane.run_exit or exit_ != 0
-        lane.position += 1
-        if not lane.finished:
-            lane.offer_cycle = edge + lane.stream[lane.position].gap
+        lane.advance(edge)
 
     def _start_switch(self, lane, item, cycle):
         had_resident = lane.resident is not None
@@ -583,6 +599,7 @@ class Rxe:
         lane.switches.append(switch)
         lane.resident = item.flow
         lane.stall_end = cycle + SWITCH_STALL
+        lane.next_switch = cycle + SWITCH_SPACING
         lane.run_bytes = 0
         lane.run_exit = False
         self.waiting.append(switch)
@@ -604,7 +621,7 @@ class Rxe:
             tile.restore(lookup.slot)
         else:
             tile.clear()
-            self.pending += 1
+        self.deciding.append((cycle + DECIDE_DELAY, lookup.kind != HIT))
         lane.slot = lookup.slot
 
         switch.descriptor = descriptor_word(
