@@ -97,15 +97,20 @@ check-floorplan: $(B)/2_floorplan.odb $(B)/5_3_place.odb
 	@echo "check: placed"
 	$(call run_check,scripts/check_floorplan.tcl,$(B)/logs/check_placed.log,CHECK_STAGE=placed CHECK_DEF=$(B)/5_3_place.def)
 
-# The check must fail on a floorplan with one context macro turned
+# The check must pass the floorplan as built and fail a copy with one
+# context macro turned
 check-floorplan-selftest: $(B)/2_floorplan.odb
 	@mkdir -p $(B)/selftest
 	@awk '!done && /fakeram7_64x256 \+ FIXED .* FN ;/ { sub(/ FN ;/, " N ;"); done = 1 } { print }' \
 	    $(B)/2_floorplan.def > $(B)/selftest/turned_macro.def
 	@! cmp -s $(B)/2_floorplan.def $(B)/selftest/turned_macro.def
-	@echo "selftest: check on a floorplan with one context macro unmirrored"
+	@echo "selftest: check on the floorplan as built"
+	@CHECK_STAGE=floorplan CHECK_DEF=$(B)/2_floorplan.def \
+	    $(PNR) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $(B)/logs/selftest_clean.log 2>&1 \
+	    || { grep "^FAIL" $(B)/logs/selftest_clean.log; echo "selftest: FAIL, the clean floorplan fails"; exit 1; }
+	@echo "selftest: check on a copy with one context macro unmirrored"
 	@if CHECK_STAGE=floorplan CHECK_DEF=$(B)/selftest/turned_macro.def \
-	    $(PNR) -exit -no_splash scripts/check_floorplan.tcl > $(B)/logs/selftest.log 2>&1; then \
+	    $(PNR) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $(B)/logs/selftest.log 2>&1; then \
 	    echo "selftest: FAIL, the check passed a turned macro"; exit 1; fi
 	@grep -E "^FAIL context_" $(B)/logs/selftest.log
 	@echo "selftest: PASS, the check refused the turned macro"
