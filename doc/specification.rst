@@ -143,8 +143,7 @@ the registered lane enable and the raw ``rst_n``::
    nfaL_in_ready = (nfaL_flow == accept register) & lane enable & rst_n
 
 The accept register always holds the true resident tag. Every stall (switch,
-table access bubble, egress queue, full pending-update buffer) acts only
-through the registered enable, and the ready path gains no gate for it. The
+table access bubble, egress queue) acts only through the registered enable, and the ready path gains no gate for it. The
 accept register is placed beside the lane's pins, and about 25 cells a lane
 may use SLVT on this path. A resident-valid bit, cleared by reset, keeps the
 enable low until the first switch, so the first byte after reset starts a
