@@ -9,6 +9,9 @@ set_dont_use $flow(dont_use)
 # Every endpoint and port must be constrained, scan inputs included now
 flow_check_constraints 5_3_place
 
+# Every supply pin must be on its net
+flow_check_supplies 5_3_place
+
 # Buffer the ports, the scan ports among them now that they are stitched
 buffer_ports
 

@@ -115,13 +115,25 @@ set x_mid [expr {round(($margin + ($core_w - $tbl_w) / 2) / $column) * $column}]
 set y_mid [expr {round(($margin + ($core_h - $tbl_h) / 2) / $track) * $track}]
 place_macro -macro_name [$table getName] -location [list $x_mid $y_mid] -orientation R0
 
-foreach inst [concat $contexts $tables] {
+# Every macro must lie inside the core and clear of the others
+set core [$block getCoreArea]
+set macros [concat $contexts $tables]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "floorplan: [$inst getName] leaves the core"
+    }
+    foreach other $macros {
+        if {$other ne $inst && [[$box getBox] overlaps [[$other getBBox] getBox]]} {
+            error "floorplan: [$inst getName] overlaps [$other getName]"
+        }
+    }
     $inst setPlacementStatus FIRM
 }
 
 # Keep rows and cells off the macros' edges
 cut_rows -halo_width_x $halo -halo_width_y $halo
-foreach inst [concat $contexts $tables] {
+foreach inst $macros {
     set box [$inst getBBox]
     set h [expr {round($halo * $dbu)}]
     odb::dbBlockage_create $block [expr {[$box xMin] - $h}] [expr {[$box yMin] - $h}] \

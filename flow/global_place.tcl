@@ -9,6 +9,9 @@ set_dont_use $flow(dont_use)
 # Every endpoint and port must be constrained before the placer times it
 flow_check_constraints 5_1_gplace
 
+# Every supply pin must be on its net
+flow_check_supplies 5_1_gplace
+
 # Spread the cells, timing driven
 flow_hook global_place
 global_placement -timing_driven -routability_driven -density $place(density)

@@ -60,3 +60,18 @@ proc flow_check_constraints {stage} {
         error "$stage: the constraints leave gaps, see $file"
     }
 }
+
+# Stop on a cell or macro whose supply pin is on no net
+proc flow_check_supplies {stage} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "$stage: [llength $open] supply pins on no net, such as [lrange $open 0 4]"
+    }
+}
