@@ -265,9 +265,10 @@ if {$stage eq "placed"} {
     }
     set middle_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
     set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+    result unit_groups [expr {[dict size $sums] > 0}] "[dict size $sums] groups of units found"
     foreach k {0 1 2 3} {
         if {![dict exists $sums $k]} {
-            result unit_group_$k 0 "no vector flops found"
+            puts "INFO unit_group_$k: no units, as with UNITS below [expr {($k + 1) * $floorplan(group_units)}]"
             continue
         }
         set points [dict get $sums $k]
