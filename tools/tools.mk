@@ -15,7 +15,7 @@ PNR_STOP_CODES := STA-0366|STA-0349|STA-0350|STA-0351|STA-0352|STA-0471
 define run_synth
 	@echo "synth: $(SYNTH_TOP) -> $(SYNTH_NETLIST)"
 	@$(SYNTH) tools/synth.tcl > $(1) 2>&1 || { tail -30 $(1); exit 1; }
-	@grep -E "FLOW-040|^cells |^area |worst slack" $(1) || true
+	@grep -E "FLOW-040|^cells |^area " $(1) || true
 endef
 
 # $(call run_pnr,SCRIPT,LOG)
