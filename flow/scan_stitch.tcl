@@ -76,7 +76,14 @@ for {set k 0} {$k < $chains} {incr k} {
     }
     set ordered [lsort -real -index 2 $ordered]
     set ordered [lsort -integer -index 1 $ordered]
-    lappend chain_flops [lmap flop $ordered {lindex $flop 0}]
+    set chain [lmap flop $ordered {lindex $flop 0}]
+
+    # End no chain on a synchronizer's first stage
+    set last [lindex $chain end]
+    if {[string match $scan(sync_first) [$last getName]]} {
+        set chain [linsert [lreplace $chain end end] end-1 $last]
+    }
+    lappend chain_flops $chain
 }
 
 # The scan pin's net, past a port buffer if there is one
