@@ -119,4 +119,33 @@ clean-tile:
 	rm -rf $(B)
 
 # Integration targets
-# The RTL checks, the bench and sign-off are added here.
+SIGNOFF ?= signoff
+SO_OUT  := build/signoff
+
+.PHONY: test cases model-check bench-tile bench-top early-tile early-top
+
+# Reference model and its committed cases
+cases:
+	python3 model/gen_cases.py
+
+model-check:
+	@echo "model: self-checks"
+	python3 model/check_model.py
+	@echo "model: committed cases"
+	python3 model/check_cases.py
+
+# Sources, bench and mutants, without layout
+bench-tile:
+	$(SIGNOFF) run signoff/rxe_tile.toml --only lock,design,bench --out $(SO_OUT)/bench_tile
+
+bench-top:
+	$(SIGNOFF) run signoff/rxe_top.toml --only lock,design,bench --out $(SO_OUT)/bench_top
+
+# Constraints and taps before routing
+early-tile: build/rxe_tile/5_3_place.odb
+	$(SIGNOFF) run signoff/rxe_tile.toml --early build/rxe_tile/5_3_place.def --out $(SO_OUT)/early_tile
+
+# The test that CI runs on every landing
+test: model-check bench-tile bench-top
+	$(MAKE) DESIGN=rxe_tile place check-floorplan check-floorplan-selftest
+	$(MAKE) early-tile

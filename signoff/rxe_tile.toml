@@ -1,0 +1,39 @@
+# Counter tile sign-off configuration
+include = "signoff/rxe_tile.limits.toml"
+design = "designs/rxe_tile.json"
+
+[files]
+synth = "build/rxe_tile/1_synth.v"
+def = "build/rxe_tile/6_final.def"
+gds = "build/rxe_tile/6_final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxe_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxe_tile.sdc"]
+
+# The tile's ports face registers of rxe_top beside the tile. The budget is the project's own,
+# derived in the tile's constraints, and is not part of the locked limits.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement"
