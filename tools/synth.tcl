@@ -25,13 +25,27 @@ foreach vt {L SL} {
         }
     }
 }
+
+# Hardened blocks by their slow timing view, ahead of the macros
+set blocks {}
+if {[info exists ::env(SYNTH_BLOCKS)]} {
+    foreach {block lib} $::env(SYNTH_BLOCKS) {
+        read_liberty $lib
+        lappend blocks $block
+    }
+}
 foreach macro [need SYNTH_MACROS] {
     read_liberty $lib_dir/$macro.lib
 }
 
 # Bar the platform's low-drive and scan cells, and the flops without a
-# scan twin, because the scan stage swaps every flop for an SDFH.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN*}
+# scan twin, because the scan stage swaps every flop for an SDFH. A level
+# with reset synchronizers frees the asynchronous-reset flop for them.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN*}
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+    set dont_use $::env(SYNTH_DONT_USE)
+}
+set_dont_use $dont_use
 
 # Read the RTL
 set parameters {}
@@ -47,7 +61,7 @@ if {[info exists ::env(SYNTH_INCLUDE)]} {
         lappend rtl_options -include $dir
     }
 }
-foreach macro $::env(SYNTH_MACROS) {
+foreach macro [concat $::env(SYNTH_MACROS) $blocks] {
     lappend rtl_options -blackbox $macro
 }
 read_rtl {*}$rtl_options {*}$files
@@ -74,7 +88,11 @@ if {[llength $gates]} {
 }
 puts "synth: [llength $gates] clock gates kept"
 
-synthesize
+# Write the inner stages beside the netlist, where the equivalence check
+# finds its hints. They guide that search only and leave the netlist as it is.
+set stages [file rootname $netlist]_stages
+file delete -force $stages
+synthesize -stages $stages
 report_results
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
