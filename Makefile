@@ -25,10 +25,50 @@ else
 TILE_FILES ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*.sv)
 endif
 
+# RTL of the top, from its design file once it exists
+TOP_JSON := designs/rxe_top.json
+ifneq ($(wildcard $(TOP_JSON)),)
+TOP_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
+TOP_INCLUDE ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(TOP_JSON))
+else
+TOP_FILES ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*.sv) $(wildcard rtl/top/*.sv)
+endif
+
 # UNITS is passed to synthesis only when given, else the RTL's default holds
 UNITS ?=
 
-.PHONY: all synth floorplan pdn scan gplace stitch place check-floorplan check-floorplan-selftest clean-tile FORCE
+# Views of the tile, from its latest layout
+TILE_B       := build/rxe_tile
+TILE_LAYOUT  ?= $(TILE_B)/5_3_place.odb
+TILE_VIEWS   := $(TILE_B)/views
+VIEW_CORNERS := SS TT FF
+TILE_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/rxe_tile_$(corner).lib)
+TILE_LEF     := $(TILE_VIEWS)/rxe_tile.lef
+
+# Settings of each level
+ifeq ($(DESIGN),rxe_top)
+SYNTH_SOURCES  := $(TOP_FILES)
+SYNTH_INCDIRS  := $(TOP_INCLUDE)
+SYNTH_MEMORIES := fakeram_256x64 fakeram7_128x64
+SYNTH_RESET    := rst_n presetn
+SYNTH_HARDENED := rxe_tile $(TILE_VIEWS)/rxe_tile_SS.lib
+SYNTH_BARRED   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*
+LEVEL_VIEWS    := $(TILE_LEF) $(TILE_LIBS)
+FLOORPLAN_TCL  := flow/top_floorplan.tcl
+PDN_TCL        := flow/top_pdn.tcl
+else
+SYNTH_SOURCES  := $(TILE_FILES)
+SYNTH_INCDIRS  := $(TILE_INCLUDE)
+SYNTH_MEMORIES := fakeram7_256x32 fakeram7_64x256
+SYNTH_RESET    := rst_n
+SYNTH_HARDENED :=
+SYNTH_BARRED   :=
+LEVEL_VIEWS    :=
+FLOORPLAN_TCL  := flow/floorplan.tcl
+PDN_TCL        := flow/pdn.tcl
+endif
+
+.PHONY: all synth floorplan pdn scan gplace stitch place check-floorplan check-floorplan-selftest clean-tile tile-views clean-top FORCE
 all: place
 
 # Content stamps
@@ -42,33 +82,35 @@ define stamp
 endef
 
 # Synthesis
-SYNTH_INPUTS := $(TILE_FILES) tools/synth.tcl tools/tools.mk constraints/rxe_tile.sdc
+SYNTH_INPUTS := $(SYNTH_SOURCES) tools/synth.tcl tools/tools.mk constraints/$(DESIGN).sdc $(word 2,$(SYNTH_HARDENED))
 synth: $(B)/1_synth.v
 
-$(B)/stamps/1_synth.sha: FORCE
-	$(call stamp,$(SYNTH_INPUTS),UNITS=$(UNITS) $(TILE_FILES))
+$(B)/stamps/1_synth.sha: $(word 2,$(SYNTH_HARDENED)) FORCE
+	$(call stamp,$(SYNTH_INPUTS),UNITS=$(UNITS) $(SYNTH_SOURCES))
 
-$(B)/1_synth.v: export SYNTH_TOP     := rxe_tile
-$(B)/1_synth.v: export SYNTH_FILES   := $(TILE_FILES)
-$(B)/1_synth.v: export SYNTH_INCLUDE := $(TILE_INCLUDE)
-$(B)/1_synth.v: export SYNTH_SDC     := constraints/rxe_tile.sdc
-$(B)/1_synth.v: export SYNTH_NETLIST := $(B)/1_synth.v
-$(B)/1_synth.v: export SYNTH_REPORTS := $(B)/reports
-$(B)/1_synth.v: export SYNTH_THREADS := $(THREADS)
-$(B)/1_synth.v: export SYNTH_MACROS  := fakeram7_256x32 fakeram7_64x256
-$(B)/1_synth.v: export SYNTH_RESETS  := rst_n
-$(B)/1_synth.v: export SYNTH_PARAMS  := $(if $(UNITS),UNITS=$(UNITS))
-$(B)/1_synth.v: export LIB_DIR       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+$(B)/1_synth.v: export SYNTH_TOP      := $(DESIGN)
+$(B)/1_synth.v: export SYNTH_FILES    := $(SYNTH_SOURCES)
+$(B)/1_synth.v: export SYNTH_INCLUDE  := $(SYNTH_INCDIRS)
+$(B)/1_synth.v: export SYNTH_SDC      := constraints/$(DESIGN).sdc
+$(B)/1_synth.v: export SYNTH_NETLIST  := $(B)/1_synth.v
+$(B)/1_synth.v: export SYNTH_REPORTS  := $(B)/reports
+$(B)/1_synth.v: export SYNTH_THREADS  := $(THREADS)
+$(B)/1_synth.v: export SYNTH_MACROS   := $(SYNTH_MEMORIES)
+$(B)/1_synth.v: export SYNTH_RESETS   := $(SYNTH_RESET)
+$(B)/1_synth.v: export SYNTH_BLOCKS   := $(SYNTH_HARDENED)
+$(B)/1_synth.v: export SYNTH_DONT_USE := $(SYNTH_BARRED)
+$(B)/1_synth.v: export SYNTH_PARAMS   := $(if $(UNITS),UNITS=$(UNITS))
+$(B)/1_synth.v: export LIB_DIR        := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 $(B)/1_synth.v: $(B)/stamps/1_synth.sha
 	@mkdir -p $(B)/logs $(B)/reports
 	$(call run_synth,$(B)/logs/1_synth.log)
 
 # Layout stages, each from the checkpoint of the one before
-FLOW_COMMON := flow/load.tcl flow/$(DESIGN).cfg.tcl constraints/$(DESIGN).sdc tools/tools.mk $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON := flow/load.tcl flow/$(DESIGN).cfg.tcl constraints/$(DESIGN).sdc tools/tools.mk $(wildcard tools/hooks/*.tcl) $(LEVEL_VIEWS)
 
 # $(call layout_stage,NAME,SCRIPT,INPUT)
 define layout_stage
-$(B)/stamps/$(1).sha: $(3) FORCE
+$(B)/stamps/$(1).sha: $(3) $(LEVEL_VIEWS) FORCE
 	$$(call stamp,$(3) $(2) $(FLOW_COMMON))
 
 $(B)/$(1).odb: $(B)/stamps/$(1).sha
@@ -76,8 +118,8 @@ $(B)/$(1).odb: $(B)/stamps/$(1).sha
 	$$(call run_pnr,$(2),$(B)/logs/$(1).log)
 endef
 
-$(eval $(call layout_stage,2_floorplan,flow/floorplan.tcl,$(B)/1_synth.v))
-$(eval $(call layout_stage,3_pdn,flow/pdn.tcl,$(B)/2_floorplan.odb))
+$(eval $(call layout_stage,2_floorplan,$(FLOORPLAN_TCL),$(B)/1_synth.v))
+$(eval $(call layout_stage,3_pdn,$(PDN_TCL),$(B)/2_floorplan.odb))
 $(eval $(call layout_stage,4_scan,flow/scan_swap.tcl,$(B)/3_pdn.odb))
 $(eval $(call layout_stage,5_1_gplace,flow/global_place.tcl,$(B)/4_scan.odb))
 $(eval $(call layout_stage,5_2_stitch,flow/scan_stitch.tcl,$(B)/5_1_gplace.odb))
@@ -116,7 +158,35 @@ check-floorplan-selftest: $(B)/2_floorplan.odb
 	@echo "selftest: PASS, the check refused the turned macro"
 
 clean-tile:
-	rm -rf $(B)
+	rm -rf $(TILE_B)
+
+clean-top:
+	rm -rf build/rxe_top
+
+# Tile views
+# Each corner's Liberty is written in a session with that corner alone, and
+# the LEF abstract in the slow one. From the placed tile they rest on ideal
+# clocks and estimated wires.
+tile-views: $(TILE_LEF) $(TILE_LIBS)
+
+ifneq ($(DESIGN),rxe_tile)
+$(TILE_LAYOUT): FORCE
+	@$(MAKE) --no-print-directory DESIGN=rxe_tile $(TILE_LAYOUT)
+endif
+
+$(TILE_VIEWS)/stamps/views.sha: $(TILE_LAYOUT) FORCE
+	$(call stamp,$(TILE_LAYOUT) flow/views.tcl flow/load.tcl flow/rxe_tile.cfg.tcl constraints/rxe_tile.sdc tools/tools.mk)
+
+# $(call tile_view,CORNER)
+define tile_view
+$(TILE_VIEWS)/rxe_tile_$(1).lib: $(TILE_VIEWS)/stamps/views.sha
+	@mkdir -p $(TILE_VIEWS)/logs
+	$$(call run_pnr,flow/views.tcl,$(TILE_VIEWS)/logs/views_$(1).log,FLOW_DESIGN=rxe_tile FLOW_BUILD=$(TILE_B) FLOW_CORNER=$(1) VIEW_SOURCE=$(TILE_LAYOUT))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call tile_view,$(corner))))
+
+$(TILE_LEF): $(TILE_VIEWS)/rxe_tile_SS.lib
+	@test -f $@
 
 # Integration targets
 SIGNOFF ?= signoff

@@ -7,6 +7,11 @@ set lib_dir  $platform/lib/NLDM
 set lef_dir  $platform/lef
 source flow/$design.cfg.tcl
 
+# A view of another corner is written in a session of its own
+if {[info exists ::env(FLOW_CORNER)] && $::env(FLOW_CORNER) ne ""} {
+    set flow(corner) $::env(FLOW_CORNER)
+}
+
 # Pin the thread count
 set_thread_count $::env(FLOW_THREADS)
 
@@ -20,6 +25,13 @@ foreach vt $flow(vts) {
 }
 foreach macro $flow(macros) {
     read_liberty $lib_dir/$macro.lib
+}
+
+# Hardened blocks by their timing views
+if {[info exists flow(blocks)]} {
+    foreach block $flow(blocks) {
+        read_liberty $flow(block_views)/${block}_$flow(corner).lib
+    }
 }
 
 # Optional hook of the layout tool in use

@@ -75,3 +75,7 @@ set scan(sync_first)     *first_stage*
 set place(density)       0.65
 set place(tap_distance)  25
 set place(setup_margin)  10
+
+# Views
+set flow(abstract_corner) SS
+set flow(view_corners)    {SS TT FF}
