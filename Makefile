@@ -219,3 +219,49 @@ early-tile: build/rxe_tile/5_3_place.odb
 test: model-check bench-tile bench-top
 	$(MAKE) DESIGN=rxe_tile place check-floorplan check-floorplan-selftest
 	$(MAKE) early-tile
+
+# Equivalence of the stitched netlist with the RTL
+# The check runs in the real folder behind build/, because the checker
+# refuses a path through a symbolic link, with its inputs in folders below.
+EQ              := $(B)/equiv
+EQ_DIR           = $(shell mkdir -p $(EQ) && realpath $(EQ))
+EQUIV_JSON      := designs/$(DESIGN).json
+EQUIV_FILES      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(EQUIV_JSON))
+EQUIV_MACROS     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(EQUIV_JSON))
+EQUIV_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS       = $(foreach vt,L SL,$(sort $(filter-out %FAKE.lib,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*)))) \
+                   $(foreach macro,$(EQUIV_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
+EQUIV_SCAN_OUT  := scan_out
+EQUIV_CONSTANTS := scan_en=0
+EQUIV_SWAP_NEAR := u_array\.g_unit\[[0-9]+\]\.u_unit\.vector\[
+
+.PHONY: equiv equiv-selftest
+
+# Netlist of the stitched layout
+$(B)/5_2_stitch.v: private export FLOW_THREADS := $(EQUIV_THREADS)
+$(B)/5_2_stitch.v: private THREADS := $(EQUIV_THREADS)
+$(B)/5_2_stitch.v: $(B)/5_2_stitch.odb flow/write_netlist.tcl
+	$(call run_pnr,flow/write_netlist.tcl,$(B)/logs/5_2_stitch_netlist.log)
+
+# The scan outputs are taken off both sides, since they carry the chains
+# that the RTL lacks. With scan_en held low the chains change nothing else.
+equiv: $(B)/5_2_stitch.v
+	@rm -rf $(EQ_DIR)/ref $(EQ_DIR)/net $(EQ_DIR)/stages $(EQ_DIR)/out $(EQ_DIR)/*.yaml
+	@mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net $(EQ_DIR)/out
+	$(call equiv_reference,$(DESIGN),$(EQUIV_FILES),$(EQUIV_MACROS),$(EQUIV_LIBS),$(EQUIV_SCAN_OUT),$(EQ_DIR)/ref/$(DESIGN).v)
+	@python3 scripts/netlist_edit.py remove-outputs $(addprefix --port ,$(EQUIV_SCAN_OUT)) $(B)/5_2_stitch.v $(EQ_DIR)/net/$(DESIGN).v
+	@if [ -d $(B)/1_synth_stages ]; then cp -r $(B)/1_synth_stages $(EQ_DIR)/stages; \
+	else echo "equiv: no stages of synthesis in $(B), so the search runs without hints"; fi
+	$(call equiv_job,$(EQ_DIR),equiv,net/$(DESIGN).v)
+	$(call run_equiv,$(EQ_DIR),equiv,0)
+	@echo "equiv: PASS, $(B)/5_2_stitch.v equals the RTL of $(DESIGN)"
+
+# The check must refuse a copy of the netlist with one AND gate in front of
+# the counter array's vectors turned into an OR
+equiv-selftest: equiv
+	@echo "selftest: equivalence check on a copy with one gate swapped"
+	@python3 scripts/netlist_edit.py swap-gate --cell AND2x2 --to OR2x2 --near '$(EQUIV_SWAP_NEAR)' \
+	    $(EQ_DIR)/net/$(DESIGN).v $(EQ_DIR)/net/$(DESIGN)_swapped.v
+	$(call equiv_job,$(EQ_DIR),swapped,net/$(DESIGN)_swapped.v)
+	$(call run_equiv,$(EQ_DIR),swapped,1)
+	@echo "selftest: PASS, the check refused the swapped gate"
