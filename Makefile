@@ -218,6 +218,7 @@ early-tile: build/rxe_tile/5_3_place.odb
 # The test that CI runs on every landing
 test: model-check bench-tile bench-top
 	$(MAKE) DESIGN=rxe_tile place check-floorplan check-floorplan-selftest
+	$(MAKE) DESIGN=rxe_tile equiv equiv-selftest
 	$(MAKE) early-tile
 
 # Equivalence of the stitched netlist with the RTL
