@@ -28,9 +28,9 @@ module rxe_cfg_router #(
   input  logic             probe_done,
   input  logic [31:0]      probe_data,
   output logic [3:0]       tile_req,
-  output logic [3:0]       tile_write,
-  output logic [3:0][9:0]  tile_addr,
-  output logic [3:0][31:0] tile_wdata,
+  output logic             tile_write,
+  output logic [9:0]       tile_addr,
+  output logic [31:0]      tile_wdata,
   input  logic [3:0]       tile_done,
   input  logic [3:0][31:0] tile_rdata
 );
@@ -140,6 +140,8 @@ module rxe_cfg_router #(
   end
 
   // Tile stages, one request at a time
+  // The four tiles share the request fields, and only the request pulse is
+  // their own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_req <= '0;
@@ -150,12 +152,10 @@ module rxe_cfg_router #(
   end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < TILES; t++) begin
-      if (tile_access && tile_index == 2'(t)) begin
-        tile_write[t] <= command_write_q;
-        tile_addr[t]  <= word;
-        tile_wdata[t] <= command_data_q;
-      end
+    if (tile_access) begin
+      tile_write <= command_write_q;
+      tile_addr  <= word;
+      tile_wdata <= command_data_q;
     end
   end
 

@@ -16,6 +16,8 @@ module rxe_flow_directory (
   output logic [1:0][22:0] read_entry
 );
 
+  logic [1:0]       probe_request;
+  logic [1:0]       write_request;
   logic [1:0]       enable;
   logic [1:0]       write;
   logic [1:0][7:0]  address;
@@ -23,22 +25,25 @@ module rxe_flow_directory (
 
   // Port priority: lookup reads, then register reads, then buffered installs
   // A register read takes only its own way, so an install to the other way is
-  // written in the same cycle.
-  assign probe_taken = probe_read & ~lookup_read;
-  assign write_taken = write_valid & ~lookup_read & ~(probe_read & probe_way == write_way);
-
+  // written in the same cycle. The lookup, which comes late from the lane
+  // ports, only gates requests that are ready from registers.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      write[w]  = write_taken & (write_way == 1'(w));
-      enable[w] = lookup_read | (probe_taken & probe_way == 1'(w)) | write[w];
+      probe_request[w] = probe_read & (probe_way == 1'(w));
+      write_request[w] = write_valid & (write_way == 1'(w)) & ~(probe_read & probe_way == write_way);
+      write[w]         = write_request[w] & ~lookup_read;
+      enable[w]        = lookup_read | probe_request[w] | write_request[w];
       if (lookup_read)
         address[w] = lookup_set;
-      else if (probe_taken && probe_way == 1'(w))
+      else if (probe_request[w])
         address[w] = probe_set;
       else
         address[w] = write_set;
     end
   end
+
+  assign probe_taken = probe_read & ~lookup_read;
+  assign write_taken = (write_request[0] | write_request[1]) & ~lookup_read;
 
   rxe_ram_256x64 u_way0 (
     .clk        (clk),

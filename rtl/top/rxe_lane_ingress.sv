@@ -90,17 +90,17 @@ module rxe_lane_ingress (
   assign log_build = switch_stage_q[5];
   assign in_switch = |switch_stage_q;
 
-  // E0 register
+  // E0 register, its data taken in every cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       tile_valid <= 1'b0;
-      tile_byte  <= '0;
-      tile_entry <= '0;
-    end else begin
+    else
       tile_valid <= accepted;
-      tile_byte  <= byte_value;
-      tile_entry <= entry;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    tile_byte  <= byte_value;
+    tile_entry <= entry;
   end
 
   // Count the run's bytes from the E0 register, saturating

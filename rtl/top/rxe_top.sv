@@ -118,9 +118,9 @@ module rxe_top (
   logic                   probe_done;
   logic [31:0]            probe_data;
   logic [LANES-1:0]       cfg_req;
-  logic [LANES-1:0]       cfg_write;
-  logic [LANES-1:0][9:0]  cfg_addr;
-  logic [LANES-1:0][31:0] cfg_wdata;
+  logic                   cfg_write;
+  logic [9:0]             cfg_addr;
+  logic [31:0]            cfg_wdata;
   logic [LANES-1:0]       cfg_done;
   logic [LANES-1:0][31:0] cfg_rdata;
 
@@ -347,9 +347,9 @@ module rxe_top (
     .sw_load_slot (slot[0]),
     .bubble_req   (bubble_req[0]),
     .cfg_req      (cfg_req[0]),
-    .cfg_write    (cfg_write[0]),
-    .cfg_addr     (cfg_addr[0]),
-    .cfg_wdata    (cfg_wdata[0]),
+    .cfg_write    (cfg_write),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
     .cfg_done     (cfg_done[0]),
     .cfg_rdata    (cfg_rdata[0]),
     .exit_valid   (tile_exit_valid[0]),
@@ -373,9 +373,9 @@ module rxe_top (
     .sw_load_slot (slot[1]),
     .bubble_req   (bubble_req[1]),
     .cfg_req      (cfg_req[1]),
-    .cfg_write    (cfg_write[1]),
-    .cfg_addr     (cfg_addr[1]),
-    .cfg_wdata    (cfg_wdata[1]),
+    .cfg_write    (cfg_write),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
     .cfg_done     (cfg_done[1]),
     .cfg_rdata    (cfg_rdata[1]),
     .exit_valid   (tile_exit_valid[1]),
@@ -399,9 +399,9 @@ module rxe_top (
     .sw_load_slot (slot[2]),
     .bubble_req   (bubble_req[2]),
     .cfg_req      (cfg_req[2]),
-    .cfg_write    (cfg_write[2]),
-    .cfg_addr     (cfg_addr[2]),
-    .cfg_wdata    (cfg_wdata[2]),
+    .cfg_write    (cfg_write),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
     .cfg_done     (cfg_done[2]),
     .cfg_rdata    (cfg_rdata[2]),
     .exit_valid   (tile_exit_valid[2]),
@@ -425,9 +425,9 @@ module rxe_top (
     .sw_load_slot (slot[3]),
     .bubble_req   (bubble_req[3]),
     .cfg_req      (cfg_req[3]),
-    .cfg_write    (cfg_write[3]),
-    .cfg_addr     (cfg_addr[3]),
-    .cfg_wdata    (cfg_wdata[3]),
+    .cfg_write    (cfg_write),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
     .cfg_done     (cfg_done[3]),
     .cfg_rdata    (cfg_rdata[3]),
     .exit_valid   (tile_exit_valid[3]),
