@@ -186,7 +186,7 @@ module rxe_desc_queue (
   // A lane's descriptor is written before its next one is built
   for (genvar lane = 0; lane < LANES; lane++) begin : g_log
     built_once: assert property (@(posedge clk) disable iff (!rst_n)
-      log_copy[lane] |-> !desc_valid_q[lane] || chosen[lane]);
+      !log_copy[lane] || !desc_valid_q[lane] || chosen[lane]);
   end
 
 endmodule

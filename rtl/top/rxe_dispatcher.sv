@@ -495,16 +495,16 @@ module rxe_dispatcher (
 
   // A tag has one valid entry at most
   single_entry: assert property (@(posedge clk) disable iff (!rst_n)
-    stage_b_lookup_q |-> !(tag_match[0] && tag_match[1]));
+    !stage_b_lookup_q || !(tag_match[0] && tag_match[1]));
 
   // A slot eviction replaces a valid entry
   victim_valid: assert property (@(posedge clk) disable iff (!rst_n)
-    victim_clear |-> valid_q[stage_b_victim_way_q][stage_b_victim_set_q]);
+    !victim_clear || valid_q[stage_b_victim_way_q][stage_b_victim_set_q]);
 
   // Every lookup is served within three cycles of its switch
   for (genvar lane = 0; lane < LANES; lane++) begin : g_served
     served_in_time: assert property (@(posedge clk) disable iff (!rst_n)
-      lookup_wait_q[lane] && $past(lookup_wait_q[lane]) && $past(lookup_wait_q[lane], 2) |-> grant[lane]);
+      !(lookup_wait_q[lane] && $past(lookup_wait_q[lane]) && $past(lookup_wait_q[lane], 2)) || grant[lane]);
   end
 
 endmodule

@@ -64,6 +64,6 @@ module rxe_egress (
   end
 
   // The lane stops accepting within one cycle of a stall, so eight entries always suffice
-  queue_room: assert property (@(posedge clk) disable iff (!rst_n) push && !pop |-> count_q < 4'(DEPTH));
+  queue_room: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop) || count_q < 4'(DEPTH));
 
 endmodule

@@ -99,9 +99,9 @@ module rxe_pending_buffer (
   end
 
   // Room is reserved when a switch starts, so a push never finds the buffer full
-  buffer_room: assert property (@(posedge clk) disable iff (!rst_n) push && !pop |-> count_q < 4'(DEPTH));
+  buffer_room: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop) || count_q < 4'(DEPTH));
 
   // An entry leaves only after it was written
-  pop_valid: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  pop_valid: assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
 
 endmodule
