@@ -48,7 +48,7 @@ module rxe_dispatcher (
   logic                   probe_pending_q;
   logic                   probe_taken;
 
-  // Stage A: macro read in flight
+  // Stage A, macro read in flight
   logic             stage_a_lookup_q;
   logic             stage_a_probe_q;
   logic [1:0]       stage_a_lane_q;
@@ -69,7 +69,7 @@ module rxe_dispatcher (
   logic [7:0]       victim_set;
   logic             victim_way;
 
-  // Stage B: deciding
+  // Stage B, deciding
   logic             stage_b_lookup_q;
   logic             stage_b_probe_q;
   logic [1:0]       stage_b_lane_q;
@@ -383,10 +383,10 @@ module rxe_dispatcher (
   assign drop_tile = entry[target][17:16];
   assign drop_slot = entry[target][22:18];
 
-  // Slot: the lowest free one, counting a slot of this tile freed by a
-  // directory eviction, else the replacement pointer's
-  // Only a directory eviction can free a slot of the lookup's own tile, so
-  // the choice is prepared for that case from the aged way alone.
+  // Choose the lowest free slot, else the replacement pointer's
+  // Only a directory eviction can free a slot of the lookup's own tile, and
+  // that slot counts as free, so the choice is prepared for that case from
+  // the aged way alone.
   assign hit_slot  = hit_way[1] ? entry[1][22:18] : entry[0][22:18];
   assign aged_slot = age ? entry[1][22:18] : entry[0][22:18];
   assign aged_own  = age ? tile_equal[1] : tile_equal[0];

@@ -23,7 +23,7 @@ module rxe_flow_directory (
   logic [1:0][7:0]  address;
   logic [1:0][63:0] read_word;
 
-  // Port priority: lookup reads, then register reads, then buffered installs
+  // Serve lookup reads first, then register reads, then buffered installs
   // A register read takes only its own way, so an install to the other way is
   // written in the same cycle. The lookup, which comes late from the lane
   // ports, only gates requests that are ready from registers.
