@@ -11,6 +11,11 @@ export FLOW_HOOKS := tools/hooks
 # Messages that stop a layout stage: SDC objects that match nothing
 PNR_STOP_CODES := STA-0366|STA-0349|STA-0350|STA-0351|STA-0352|STA-0471
 
+# Notes that the constraint check may print and that report no gap.
+# STA-3792 says that a block's model cannot tie together two of its input
+# pins on one net, as the top's slot bus into sw_save_slot and sw_load_slot.
+export FLOW_SETUP_NOTES := STA-3792
+
 # $(call run_synth,LOG)
 define run_synth
 	@echo "synth: $(SYNTH_TOP) -> $(SYNTH_NETLIST)"
