@@ -26,8 +26,8 @@ TILE_FILES ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*.sv)
 endif
 
 # RTL of the top, from its design file once it exists
-TOP_JSON := designs/rxe_top.json
-ifneq ($(wildcard $(TOP_JSON)),)
+TOP_JSON := $(firstword $(wildcard designs/rxe_top.json design.json))
+ifneq ($(TOP_JSON),)
 TOP_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
 TOP_INCLUDE ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(TOP_JSON))
 else

@@ -38,6 +38,11 @@ if {$sdc_mode eq "shift"} {
 } elseif {![info exists ::sdc_scan_free] || !$::sdc_scan_free} {
     # Traffic and configuration hold scan_en low.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en holds still through every capture and shift cycle, so the
+    # layout flow, which leaves it free, checks no setup from it. Its hold
+    # and the shift paths' hold stay timed.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Port environment
@@ -83,6 +88,12 @@ set_input_delay {*}$apb -max 300 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$apb -max 300 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
+if {$sdc_mode eq "func"} {
+    # Only the tester reads scan_out, and only while it shifts, so the
+    # functional mode sets no setup on it. Chains 0 to 7 end in the north
+    # tile, 400 um from their pins. Hold stays timed.
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # Resets
 set_input_delay {*}$core 0 [get_ports rst_n]
@@ -108,15 +119,27 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
 # Clock crossings
-# The APB request passes a synchronizer, and its address and write data
-# are held stable until the core acknowledges, so only the delay counts. One
-# core cycle settles every bit long before the handshake samples it.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The APB side holds these stable, so they have no hold relation to clk.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# The acknowledge and the core reset copy pass synchronizers, and the read
-# data are held stable until the APB side has sampled them, so only the
-# delay is bounded.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# The core holds these stable, so they have no hold relation to pclk.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# The APB request enters the core through the router's synchronizer. Its
+# write flag, address and data are held stable from before the request
+# rises until the acknowledge is seen, and the acknowledge returns through
+# the APB side's synchronizer, with the read data held until the request
+# falls. Each of these paths is bounded to one core cycle, which settles
+# every bit long before a synchronized edge samples it.
+
+# The request reaches only the first synchronizer stage.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells {u_cfg.u_request_sync.first_stage*}]
+# A synchronizer input has no hold relation to clk.
+set_false_path -hold -from [get_clocks pclk] -to [get_cells {u_cfg.u_request_sync.first_stage*}]
+# The held request fields are captured after the synchronized request.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells {u_cfg.command_*}]
+# Held fields have no hold relation to clk.
+set_false_path -hold -from [get_clocks pclk] -to [get_cells {u_cfg.command_*}]
+
+# The acknowledge reaches only the first synchronizer stage.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_apb.u_acknowledge_sync.first_stage*}]
+# A synchronizer input has no hold relation to pclk.
+set_false_path -hold -from [get_clocks clk] -to [get_cells {u_apb.u_acknowledge_sync.first_stage*}]
+# The held read data are captured after the synchronized acknowledge.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_apb.apb_rdata*}]
+# Held data have no hold relation to pclk.
+set_false_path -hold -from [get_clocks clk] -to [get_cells {u_apb.apb_rdata*}]

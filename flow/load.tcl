@@ -67,10 +67,45 @@ proc flow_check_constraints {stage} {
     set report [open $file]
     set gaps [string trim [read $report]]
     close $report
+
+    # Drop the layout tool's notes that report no gap, as it lists them
+    if {[info exists ::env(FLOW_SETUP_NOTES)]} {
+        foreach code $::env(FLOW_SETUP_NOTES) {
+            set gaps [join [lsearch -all -inline -not [split $gaps \n] "*$code*"] \n]
+        }
+    }
     if {$gaps ne ""} {
         puts $gaps
         error "$stage: the constraints leave gaps, see $file"
     }
+}
+
+# The cells between an output port and the registers, blocks and input
+# ports behind it
+proc flow_port_cone {port} {
+    set cone {}
+    set todo [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[dict exists $cone [$inst getName]] || [$master isSequential] || [$master isBlock]} {
+                continue
+            }
+            dict set cone [$inst getName] $inst
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend todo [$input getNet]
+                }
+            }
+        }
+    }
+    return [dict values $cone]
 }
 
 # Stop on a cell or macro whose supply pin is on no net

@@ -39,7 +39,13 @@ proc clock_root {iterm} {
     return ""
 }
 
-# Collect the scan flops with their places
+# Collect the scan flops with their places, by clock
+# A level without clock_chains has one clock, clk, on every chain.
+if {[info exists scan(clock_chains)]} {
+    set clock_chains $scan(clock_chains)
+} else {
+    set clock_chains [list clk [lsearch -all [lrepeat $scan(chains) x] x]]
+}
 set flops {}
 set roots {}
 foreach inst [$block getInsts] {
@@ -47,43 +53,64 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [$inst getLocation] x y
-    lappend flops [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    dict incr roots [clock_root [$inst findITerm CLK]]
+    set root [clock_root [$inst findITerm CLK]]
+    dict lappend flops $root [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    dict incr roots $root
 }
-puts "scan: [llength $flops] scan flops, clocks: $roots"
-if {[dict size $roots] != 1 || [dict keys $roots] ne "clk"} {
-    error "scan: the tile's flops must all be clocked by clk"
+puts "scan: [tcl::mathop::+ {*}[dict values $roots]] scan flops, clocks: $roots"
+foreach root [dict keys $roots] {
+    if {![dict exists $clock_chains $root]} {
+        error "scan: flops on $root, which has no chain"
+    }
 }
 
-# Cut the array into one column of flops a chain, west to east
-# Each chain runs from its scan_in pin on the south edge to its scan_out
-# pin on the north edge, snaking across its column in bands of two rows.
-set chains $scan(chains)
+# Cut each clock's flops into one column a chain, west to east
+# In a tile each chain runs from its scan_in pin on the south edge to its
+# scan_out pin on the north edge, snaking across its column in bands of
+# two rows. At the top each chain goes north through the west half of its
+# column and back south through the east half, because it continues at
+# the south edge, into the first tile or to its scan_out pin.
 set band [expr {2 * 0.27}]
-set by_x [lsort -real -index 1 $flops]
-set total [llength $by_x]
-set chain_flops {}
-for {set k 0} {$k < $chains} {incr k} {
-    set first [expr {$k * $total / $chains}]
-    set last [expr {($k + 1) * $total / $chains - 1}]
-    set column [lrange $by_x $first $last]
-    set ordered {}
-    foreach flop $column {
-        lassign $flop inst x y
-        set row [expr {int(floor($y / $band))}]
-        set key [expr {$row % 2 ? -$x : $x}]
-        lappend ordered [list $inst $row $key]
-    }
-    set ordered [lsort -real -index 2 $ordered]
-    set ordered [lsort -integer -index 1 $ordered]
-    set chain [lmap flop $ordered {lindex $flop 0}]
+set order snake
+if {[info exists scan(order)]} {
+    set order $scan(order)
+}
+dict for {root indexes} $clock_chains {
+    set by_x [lsort -real -index 1 [expr {[dict exists $flops $root] ? [dict get $flops $root] : {}}]]
+    set total [llength $by_x]
+    set chains [llength $indexes]
+    for {set n 0} {$n < $chains} {incr n} {
+        set k [lindex $indexes $n]
+        set first [expr {$n * $total / $chains}]
+        set last [expr {($n + 1) * $total / $chains - 1}]
+        set column [lrange $by_x $first $last]
+        set ordered {}
+        set half [expr {[llength $column] / 2}]
+        set index 0
+        foreach flop $column {
+            lassign $flop inst x y
+            if {$order eq "snake"} {
+                set row [expr {int(floor($y / $band))}]
+                set key [expr {$row % 2 ? -$x : $x}]
+            } else {
+                set row [expr {$index < $half ? 0 : 1}]
+                set key [expr {$row ? -$y : $y}]
+            }
+            lappend ordered [list $inst $row $key]
+            incr index
+        }
+        set ordered [lsort -real -index 2 $ordered]
+        set ordered [lsort -integer -index 1 $ordered]
+        set chain [lmap flop $ordered {lindex $flop 0}]
 
-    # End no chain on a synchronizer's first stage
-    set last [lindex $chain end]
-    if {[string match $scan(sync_first) [$last getName]]} {
-        set chain [linsert [lreplace $chain end end] end-1 $last]
+        # End no chain on a synchronizer's first stage
+        set last [lindex $chain end]
+        if {[llength $chain] > 1 && [string match $scan(sync_first) [$last getName]]} {
+            set chain [linsert [lreplace $chain end end] end-1 $last]
+        }
+        set chain_flops($k) $chain
+        set chain_clock($k) $root
     }
-    lappend chain_flops $chain
 }
 
 # The scan pin's net, past a port buffer if there is one
@@ -136,8 +163,15 @@ proc release_tie {net} {
 }
 
 # Stitch
-for {set k 0} {$k < $chains} {incr k} {
-    set chain [lindex $chain_flops $k]
+# A chain of the blocks' clock passes chain k of each block in turn, after
+# the level's own flops.
+set blocks {}
+if {[info exists scan(blocks)]} {
+    set blocks $scan(blocks)
+}
+set block_clock [lindex $clock_chains 0]
+for {set k 0} {$k < $scan(chains)} {incr k} {
+    set chain $chain_flops($k)
     set previous [port_net "$scan(in)\[$k\]"]
     foreach inst $chain {
         set si [$inst findITerm SI]
@@ -145,13 +179,39 @@ for {set k 0} {$k < $chains} {incr k} {
         $si connect $previous
         set previous [[$inst findITerm QN] getNet]
     }
+    set passed {}
+    if {$chain_clock($k) eq $block_clock} {
+        foreach name $blocks {
+            set tile [$block findInst $name]
+            set tile_in [$tile findITerm "$scan(in)\[$k\]"]
+            set tile_out [$tile findITerm "$scan(out)\[$k\]"]
+            if {[$tile_in getNet] ne $previous} {
+                $tile_in disconnect
+                $tile_in connect $previous
+            }
+            set previous [$tile_out getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block ${name}_scan_out_$k]
+                $tile_out connect $previous
+            }
+            lappend passed $name
+        }
+    }
 
     set sink [output_sink "$scan(out)\[$k\]"]
     set old [$sink getNet]
-    $sink disconnect
-    $sink connect $previous
-    release_tie $old
-    puts "scan: chain $k has [llength $chain] flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+    if {$old ne $previous} {
+        $sink disconnect
+        $sink connect $previous
+        release_tie $old
+    }
+    if {[llength $chain]} {
+        set span "from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+    } else {
+        set span "with no flops of its own"
+    }
+    set through [expr {[llength $passed] ? ", then through [join $passed {, }]" : ""}]
+    puts "scan: chain $k on $chain_clock($k) has [llength $chain] flops, $span$through"
 }
 
 flow_hook scan_stitch

@@ -19,12 +19,28 @@ foreach {plain scan_flop} $scan(swap) {
     }
 }
 
+# Flops that stay off the chains, such as the reset synchronizers, whose
+# asynchronous reset no scan flop has
+set no_scan {}
+if {[info exists scan(no_scan)]} {
+    set no_scan $scan(no_scan)
+}
+proc stays_plain {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Replace each flop by its twin under the same name
 # The database cannot swap masters with different pin lists, so each flop
 # is rebuilt and its nets are joined again. SE goes to scan_en now. SI
 # takes the flop's own QN until the chains are stitched after global
 # placement, so that no pin is open and every endpoint stays timed.
 set swapped 0
+set kept 0
 set plain_left {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -32,6 +48,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$master getName]
+    if {[stays_plain $name $no_scan]} {
+        incr kept
+        continue
+    }
     if {![dict exists $twins $name]} {
         if {![string match SDFH* $name] && ![string match ICG* $name]} {
             lappend plain_left "[$inst getName] ($name)"
@@ -61,7 +81,7 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 global_connect
-puts "scan: $swapped flops swapped for scan flops"
+puts "scan: $swapped flops swapped for scan flops, $kept kept off the chains"
 
 # Every flop must be a scan flop now
 if {[llength $plain_left]} {
