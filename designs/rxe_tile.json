@@ -15,14 +15,67 @@
     "rtl/tile/rxe_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8, "target_ns": 0.8}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rxe_top_tb",
+    "files": [
+      "rtl/common/rxe_sync2.sv",
+      "rtl/common/rxe_reset_sync.sv",
+      "rtl/common/rxe_ram_256x64.sv",
+      "rtl/common/rxe_ram_128x64.sv",
+      "rtl/top/rxe_lane_ingress.sv",
+      "rtl/top/rxe_egress.sv",
+      "rtl/top/rxe_pending_buffer.sv",
+      "rtl/top/rxe_slot_alloc.sv",
+      "rtl/top/rxe_flow_directory.sv",
+      "rtl/top/rxe_dispatcher.sv",
+      "rtl/top/rxe_desc_queue.sv",
+      "rtl/top/rxe_apb_slave.sv",
+      "rtl/top/rxe_cfg_router.sv",
+      "rtl/top/rxe_top.sv",
+      "tb/rxe_ref.sv",
+      "tb/rxe_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/rxe_model.py",
-  "macros": ["fakeram7_256x32", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rxe_tile.cfg.tcl", "sdc": ["constraints/rxe_tile.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rxe_tile.cfg.tcl",
+    "sdc": [
+      "constraints/rxe_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
