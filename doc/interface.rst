@@ -300,7 +300,7 @@ the queue is full, the descriptor is dropped and ``DROP_COUNT`` increases.
    * - 42
      - The lane had a resident flow (0 for the first switch after reset)
    * - 47:43
-     - Old flow's slot
+     - Old flow's slot (0 when there was none)
    * - 63:48
      - Bytes accepted in the old flow's run, saturating at 65,535
 
@@ -359,11 +359,13 @@ ignore writes. Writes to read-only registers are ignored.
      - ``DESC_COUNT``: [7:0] descriptors in the queue
    * - 0x000C
      - RW
-     - ``DROP_COUNT``: descriptors dropped, saturating. Any write clears it.
+     - ``DROP_COUNT``: descriptors dropped, saturating. Any write clears it,
+       and wins over a drop in the same cycle.
    * - 0x0010
      - RO
      - ``DESC_LO``: bits 31:0 of the oldest descriptor. The read removes it
-       from the queue. Reads 0 when the queue is empty.
+       from the queue. Reads 0 when the queue is empty, and then sets
+       ``DESC_HI`` to 0.
    * - 0x0014
      - RO
      - ``DESC_HI``: bits 63:32 of the descriptor that the last ``DESC_LO``
@@ -371,6 +373,7 @@ ignore writes. Writes to read-only registers are ignored.
    * - 0x0018
      - RO
      - ``STATUS``: [3:0] lane has a resident flow, [7:4] lane is in a switch
+       (edges n+1 to n+9)
    * - 0x1000 to 0x1FFC
      - RO
      - Directory entry of way addr[10] and set addr[9:2], see below
@@ -379,8 +382,11 @@ ignore writes. Writes to read-only registers are ignored.
      - Tile t's space, t = 0 to 3, word address a = addr[11:2]
 
 Directory entries read as [15:0] tag, [17:16] tile, [22:18] slot, [31] valid,
-other bits 0. An invalid entry reads as 0, and 0x1800 to 0x1FFC read as 0. Entry (way w, set s) is at 0x1000 + 0x400 w + 4 s. A directory
-read waits for a cycle in which the directory macros are free.
+other bits 0. An invalid entry reads as 0, and 0x1800 to 0x1FFC read as 0.
+Entry (way w, set s) is at 0x1000 + 0x400 w + 4 s. A directory read takes a
+cycle in which no lookup is served, ahead of a pending-buffer write to the
+same way, which then slips by one cycle. It returns the entry as a lookup
+would see it at that time, buffered installs included.
 
 .. list-table:: Tile space (word address a)
    :header-rows: 1
@@ -408,9 +414,12 @@ Clock crossing and APB timing
 An APB transfer raises a request that is synchronized into ``clk`` by two
 flip-flops, performed there, and acknowledged back through two ``pclk``
 flip-flops. ``apb_ready`` rises for one ``pclk`` cycle at the end of the
-transfer. A transfer takes about six ``pclk`` cycles. The next transfer can
-start as soon as the previous one ends, and waits inside the block until the
-crossing is idle.
+transfer, in its access phase. The block starts the request in the setup
+phase, so ``apb_enable`` only marks the phase. A transfer takes several
+``pclk`` cycles. The next transfer can start as soon as the previous one
+ends, and waits inside the block until the crossing is idle. ``apb_ready``
+is a register, so it falls at the first ``pclk`` edge after ``presetn``
+falls.
 
 Resets
 ------
