@@ -139,23 +139,38 @@ check-floorplan: $(B)/2_floorplan.odb $(B)/5_3_place.odb
 	@echo "check: placed"
 	$(call run_check,scripts/check_floorplan.tcl,$(B)/logs/check_placed.log,CHECK_STAGE=placed CHECK_DEF=$(B)/5_3_place.def)
 
-# The check must pass the floorplan as built and fail a copy with one
-# context macro turned
+# The check must pass the floorplan as built and fail a broken copy: in
+# the tile one context macro turned, at the top the pins of lanes 0 and 1
+# swapped
+ifeq ($(DESIGN),rxe_top)
+SELFTEST_BROKEN := two lane groups swapped
+SELFTEST_FAILS  := ^FAIL pins_
+define selftest_edit
+	@awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } \
+	    pins { gsub(/nfa0_/, "nfaX_"); gsub(/nfa1_/, "nfa0_"); gsub(/nfaX_/, "nfa1_") } { print }' $(1) > $(2)
+endef
+else
+SELFTEST_BROKEN := one context macro unmirrored
+SELFTEST_FAILS  := ^FAIL context_
+define selftest_edit
+	@awk '!done && /fakeram7_64x256 \+ FIXED .* FN ;/ { sub(/ FN ;/, " N ;"); done = 1 } { print }' $(1) > $(2)
+endef
+endif
+
 check-floorplan-selftest: $(B)/2_floorplan.odb
 	@mkdir -p $(B)/selftest
-	@awk '!done && /fakeram7_64x256 \+ FIXED .* FN ;/ { sub(/ FN ;/, " N ;"); done = 1 } { print }' \
-	    $(B)/2_floorplan.def > $(B)/selftest/turned_macro.def
-	@! cmp -s $(B)/2_floorplan.def $(B)/selftest/turned_macro.def
+	$(call selftest_edit,$(B)/2_floorplan.def,$(B)/selftest/broken.def)
+	@! cmp -s $(B)/2_floorplan.def $(B)/selftest/broken.def
 	@echo "selftest: check on the floorplan as built"
 	@CHECK_STAGE=floorplan CHECK_DEF=$(B)/2_floorplan.def \
 	    $(PNR) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $(B)/logs/selftest_clean.log 2>&1 \
 	    || { grep "^FAIL" $(B)/logs/selftest_clean.log; echo "selftest: FAIL, the clean floorplan fails"; exit 1; }
-	@echo "selftest: check on a copy with one context macro unmirrored"
-	@if CHECK_STAGE=floorplan CHECK_DEF=$(B)/selftest/turned_macro.def \
+	@echo "selftest: check on a copy with $(SELFTEST_BROKEN)"
+	@if CHECK_STAGE=floorplan CHECK_DEF=$(B)/selftest/broken.def \
 	    $(PNR) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $(B)/logs/selftest.log 2>&1; then \
-	    echo "selftest: FAIL, the check passed a turned macro"; exit 1; fi
-	@grep -E "^FAIL context_" $(B)/logs/selftest.log
-	@echo "selftest: PASS, the check refused the turned macro"
+	    echo "selftest: FAIL, the check passed a copy with $(SELFTEST_BROKEN)"; exit 1; fi
+	@grep -E "$(SELFTEST_FAILS)" $(B)/logs/selftest.log
+	@echo "selftest: PASS, the check refused the copy with $(SELFTEST_BROKEN)"
 
 clean-tile:
 	rm -rf $(TILE_B)

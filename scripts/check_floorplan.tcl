@@ -27,6 +27,11 @@ foreach vt $flow(vts) {
 foreach macro $flow(macros) {
     read_lef $lef_dir/$macro.lef
 }
+if {[info exists flow(blocks)]} {
+    foreach block_name $flow(blocks) {
+        read_lef $flow(block_views)/$block_name.lef
+    }
+}
 read_def $def
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -64,70 +69,172 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set used [expr {$cell_area / ($core_area - $macro_area)}]
-set figure [format "%.1f%% (%.0f um2 of cells in %.0f um2 of free core)" [expr {100 * $used}] $cell_area [expr {$core_area - $macro_area}]]
-if {$stage eq "floorplan"} {
-    set target $floorplan(utilization)
-    set tolerance $floorplan(tolerance)
-    result utilization [expr {abs($used - $target) <= $tolerance}] \
-        "$figure, target [expr {100 * $target}] +/- [expr {100 * $tolerance}]%"
-} else {
-    puts "INFO utilization: $figure after placement"
-}
-
-# Outline
 set core_w [um [$core dx]]
 set core_h [um [$core dy]]
-set aspect [expr {$core_w / $core_h}]
-result outline [expr {$aspect > 1.0 && $aspect < 1.5}] \
-    [format "core %.2f x %.2f um (%.2f:1), die %.2f x %.2f um" $core_w $core_h $aspect [um [$die dx]] [um [$die dy]]]
+if {[info exists floorplan(context)]} {
+    set used [expr {$cell_area / ($core_area - $macro_area)}]
+    set figure [format "%.1f%% (%.0f um2 of cells in %.0f um2 of free core)" [expr {100 * $used}] $cell_area [expr {$core_area - $macro_area}]]
+    if {$stage eq "floorplan"} {
+        set target $floorplan(utilization)
+        set tolerance $floorplan(tolerance)
+        result utilization [expr {abs($used - $target) <= $tolerance}] \
+            "$figure, target [expr {100 * $target}] +/- [expr {100 * $tolerance}]%"
+    } else {
+        puts "INFO utilization: $figure after placement"
+    }
 
-# Context macros: corner and orientation by index
+    # Outline
+    set aspect [expr {$core_w / $core_h}]
+    result outline [expr {$aspect > 1.0 && $aspect < 1.5}] \
+        [format "core %.2f x %.2f um (%.2f:1), die %.2f x %.2f um" $core_w $core_h $aspect [um [$die dx]] [um [$die dy]]]
+}
+
 set halo [expr {round($floorplan(halo) * $dbu)}]
 set column [expr {round($floorplan(column) * $dbu)}]
 set track [expr {round($floorplan(track) * $dbu)}]
-set contexts {}
-foreach inst $macros {
-    if {[[$inst getMaster] getName] eq $floorplan(context)} {
-        lappend contexts $inst
-    }
-}
-result context_count [expr {[llength $contexts] == 4}] "[llength $contexts] $floorplan(context) macros"
-foreach inst $contexts {
-    set name [$inst getName]
-    if {![regexp {\[(\d+)} $name -> k] && ![regexp {(\d+)} $name -> k]} {
-        set k none
-    }
-    if {![info exists floorplan(context_$k)]} {
-        result context_index 0 "no index in $name"
-        continue
-    }
-    lassign $floorplan(context_$k) row side orientation
-    set box [$inst getBBox]
-    set x_ok [expr {$side eq "west" ? [$box xMin] == [$core xMin] : [$core xMax] - [$box xMax] < $column}]
-    set y_ok [expr {$row eq "south" ? [$box yMin] == [$core yMin] : [$core yMax] - [$box yMax] < $track}]
-    result context_$k [expr {$x_ok && $y_ok && [$inst getOrient] eq $orientation}] \
-        "$name at ($row $side), [$inst getOrient], wanted $orientation"
-}
 
-# Class table: in the middle, clear of the context macros' pin bands
-foreach inst $macros {
-    if {[[$inst getMaster] getName] ne $floorplan(class)} {
-        continue
-    }
-    set box [$inst getBBox]
-    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
-    set band [expr {$floorplan(pin_band) * $dbu}]
-    set clear 1
-    foreach other $contexts {
-        set edge [expr {[$other getOrient] eq "MY" ? [[$other getBBox] xMax] : [[$other getBBox] xMin]}]
-        if {[$box xMin] < $edge + $band && [$box xMax] > $edge - $band} {
-            set clear 0
+if {[info exists floorplan(context)]} {
+    # Context macros: corner and orientation by index
+    set contexts {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq $floorplan(context)} {
+            lappend contexts $inst
         }
     }
-    result class_table [expr {$clear && abs($centre - $middle) <= 0.1 * [$core dx]}] \
-        [format "[$inst getName] centred %.1f um from the middle, pin bands clear: %s" [um [expr {$centre - $middle}]] $clear]
+    result context_count [expr {[llength $contexts] == 4}] "[llength $contexts] $floorplan(context) macros"
+    foreach inst $contexts {
+        set name [$inst getName]
+        if {![regexp {\[(\d+)} $name -> k] && ![regexp {(\d+)} $name -> k]} {
+            set k none
+        }
+        if {![info exists floorplan(context_$k)]} {
+            result context_index 0 "no index in $name"
+            continue
+        }
+        lassign $floorplan(context_$k) row side orientation
+        set box [$inst getBBox]
+        set x_ok [expr {$side eq "west" ? [$box xMin] == [$core xMin] : [$core xMax] - [$box xMax] < $column}]
+        set y_ok [expr {$row eq "south" ? [$box yMin] == [$core yMin] : [$core yMax] - [$box yMax] < $track}]
+        result context_$k [expr {$x_ok && $y_ok && [$inst getOrient] eq $orientation}] \
+            "$name at ($row $side), [$inst getOrient], wanted $orientation"
+    }
+
+    # Class table: in the middle, clear of the context macros' pin bands
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ne $floorplan(class)} {
+            continue
+        }
+        set box [$inst getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
+        set band [expr {$floorplan(pin_band) * $dbu}]
+        set clear 1
+        foreach other $contexts {
+            set edge [expr {[$other getOrient] eq "MY" ? [[$other getBBox] xMax] : [[$other getBBox] xMin]}]
+            if {[$box xMin] < $edge + $band && [$box xMax] > $edge - $band} {
+                set clear 0
+            }
+        }
+        result class_table [expr {$clear && abs($centre - $middle) <= 0.1 * [$core dx]}] \
+            [format "[$inst getName] centred %.1f um from the middle, pin bands clear: %s" [um [expr {$centre - $middle}]] $clear]
+    }
+}
+
+# Tile column: four tiles in index order from the south, one above the
+# other, turned as the settings say, with channels no wider than the limit
+if {[info exists floorplan(tile)]} {
+    set tiles {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq $floorplan(tile) && [regexp $floorplan(tile_name) [$inst getName] -> k]} {
+            lappend tiles [list $k $inst]
+        }
+    }
+    set tiles [lsort -integer -index 0 $tiles]
+    result tile_count [expr {[lmap tile $tiles {lindex $tile 0}] eq {0 1 2 3}}] "[llength $tiles] $floorplan(tile) instances"
+    set column_x0 [[[lindex $tiles 0 1] getBBox] xMin]
+    set column_x1 [[[lindex $tiles 0 1] getBBox] xMax]
+    set previous ""
+    foreach tile $tiles {
+        lassign $tile k inst
+        set box [$inst getBBox]
+        result tile_$k [expr {[$box xMin] == $column_x0 && [$inst getOrient] eq $floorplan(tile_orient)}] \
+            [format "[$inst getName] at (%.3f, %.3f) um, %s, wanted %s in the column at x = %.3f" \
+                [um [$box xMin]] [um [$box yMin]] [$inst getOrient] $floorplan(tile_orient) [um $column_x0]]
+        if {$previous ne ""} {
+            set channel [um [expr {[$box yMin] - [[$previous getBBox] yMax]}]]
+            result channel_[expr {$k - 1}]_$k [expr {$channel > 0 && $channel <= $floorplan(channel_max)}] \
+                [format "%.2f um between tiles %d and %d, limit %.2f" $channel [expr {$k - 1}] $k $floorplan(channel_max)]
+        }
+        set previous $inst
+    }
+    set tile_box [lindex $tiles 0 1]
+
+    # Directory ways in the west strip, the descriptor queue in the east one,
+    # each turned so that its pins face the strip's logic
+    foreach inst $macros {
+        set master [[$inst getMaster] getName]
+        set box [$inst getBBox]
+        if {$master eq $floorplan(directory)} {
+            result macro_[$inst getName] [expr {[$box xMax] <= $column_x0 && [$inst getOrient] eq $floorplan(directory_orient)}] \
+                "[$inst getOrient] in the west strip, wanted $floorplan(directory_orient), pins facing west"
+        } elseif {$master eq $floorplan(queue)} {
+            result macro_[$inst getName] [expr {[$box xMin] >= $column_x1 && [$inst getOrient] eq $floorplan(queue_orient)}] \
+                "[$inst getOrient] in the east strip, wanted $floorplan(queue_orient), pins facing east"
+        }
+    }
+
+    # Utilization of each strip, which is sized to hold its cells at the
+    # target at most. Before placement a cell counts by its module.
+    proc strip_of {name} {
+        foreach module $::floorplan(east_modules) {
+            if {[string match "$module.*" $name]} {
+                return east
+            }
+        }
+        return west
+    }
+    foreach side {west east} {
+        set x0 [expr {$side eq "west" ? [$core xMin] : $column_x1}]
+        set x1 [expr {$side eq "west" ? $column_x0 : [$core xMax]}]
+        set cells 0.0
+        set blocked 0.0
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            if {[$inst isPlaced]} {
+                set inside [expr {$centre >= $x0 && $centre <= $x1}]
+            } else {
+                set inside [expr {[strip_of [$inst getName]] eq $side}]
+            }
+            if {!$inside} {
+                continue
+            }
+            set area [expr {[um [$box dx]] * [um [$box dy]]}]
+            if {[[$inst getMaster] isBlock]} {
+                set blocked [expr {$blocked + $area}]
+            } else {
+                set cells [expr {$cells + $area}]
+            }
+        }
+        set free [expr {[um [expr {$x1 - $x0}]] * $core_h - $blocked}]
+        set used [expr {$cells / $free}]
+        set figure [format "%.1f%% (%.0f um2 of cells in %.0f um2 of free strip, %.2f um wide)" \
+            [expr {100 * $used}] $cells $free [um [expr {$x1 - $x0}]]]
+        if {$stage eq "floorplan"} {
+            result utilization_$side [expr {$used <= $floorplan(utilization)}] "$figure, at most [expr {100 * $floorplan(utilization)}]%"
+        } else {
+            puts "INFO utilization_$side: $figure after placement"
+        }
+    }
+    puts [format "INFO outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_w $core_h [um [$die dx]] [um [$die dy]]]
+
+    # Pin groups of the west edge, lane by lane from the south
+    set floorplan(pins_west) {}
+    for {set lane 0} {$lane < $floorplan(lanes)} {incr lane} {
+        foreach group $floorplan(lane_pins) {
+            lappend floorplan(pins_west) nfa${lane}_$group
+        }
+    }
 }
 
 # Keep-outs: no row and no cell within the halo of a macro, and a blockage over it
@@ -183,6 +290,9 @@ proc pin_layer {bterm} {
 }
 set grouped {}
 foreach side {west east south north} {
+    if {![info exists floorplan(pins_$side)]} {
+        continue
+    }
     set layer [expr {$side in {west east} ? $floorplan(pin_layer_h) : $floorplan(pin_layer_v)}]
     set direction [expr {$side in {west east} ? "HORIZONTAL" : "VERTICAL"}]
     set wanted {}
@@ -220,6 +330,29 @@ foreach bterm [$block getBTerms] {
 }
 result pins_listed [expr {![llength $loose]}] "signal pins outside the settings' groups: [lrange $loose 0 9]"
 
+# Each lane's pins lie beside its own tile
+if {[info exists floorplan(tile)]} {
+    foreach tile $tiles {
+        lassign $tile lane inst
+        set box [$inst getBBox]
+        set outside {}
+        set count 0
+        foreach bterm [$block getBTerms] {
+            if {![string match "nfa${lane}_*" [$bterm getName]]} {
+                continue
+            }
+            incr count
+            set pin [$bterm getBBox]
+            if {[$pin yMin] < [$box yMin] || [$pin yMax] > [$box yMax]} {
+                lappend outside [$bterm getName]
+            }
+        }
+        result pins_lane$lane [expr {$count > 0 && ![llength $outside]}] \
+            [format "%d pins of lane %d beside [$inst getName] (%.2f to %.2f um), outside: %s" \
+                $count $lane [um [$box yMin]] [um [$box yMax]] [lrange $outside 0 4]]
+    }
+}
+
 # Routing layers against the locked limits
 set top [lindex [split $route(signal_layers) -] 1]
 set top_level [[$tech findLayer $top] getRoutingLevel]
@@ -250,11 +383,32 @@ if {$stage eq "placed"} {
         set layer [expr {$bterm eq "NULL" ? "none" : [pin_layer $bterm]}]
         result supply_$net [expr {$layer eq $limit_supply}] "pin on $layer"
     }
+
+    # Layers above the signal limit carry the supply mesh, and only it
+    set supply_level [[$tech findLayer $limit_supply] getRoutingLevel]
+    if {$supply_level > $limit_level} {
+        set mesh {}
+        for {set level [expr {$limit_level + 1}]} {$level <= $supply_level} {incr level} {
+            lappend mesh [[$tech findRoutingLayer $level] getName]
+        }
+        foreach net {VDD VSS} {
+            set layers {}
+            foreach swire [[$block findNet $net] getSWires] {
+                foreach wire [$swire getWires] {
+                    if {![$wire isVia]} {
+                        dict set layers [[$wire getTechLayer] getName] 1
+                    }
+                }
+            }
+            set missing [lmap layer $mesh {expr {[dict exists $layers $layer] ? [continue] : $layer}}]
+            result mesh_$net [expr {![llength $missing]}] "straps on [lsort [dict keys $layers]], missing on the mesh layers: $missing"
+        }
+    }
 }
 
 # Unit groups: the vector flops of each group of units lie on the side of
 # the context macro that holds them
-if {$stage eq "placed"} {
+if {$stage eq "placed" && [info exists floorplan(unit_flops)]} {
     set sums {}
     foreach inst [$block getInsts] {
         if {[regexp $floorplan(unit_flops) [$inst getName] -> unit]} {
@@ -282,8 +436,10 @@ if {$stage eq "placed"} {
     }
 }
 
-# Scan chains, traced from each scan input through buffers to its output
+# Scan chains, traced from each scan input through buffers and blocks to
+# its output
 proc next_loads {net} {
+    global scan
     set found {}
     set todo [list $net]
     set seen {}
@@ -303,6 +459,8 @@ proc next_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {[string match SDFH* $master] && $pin eq "SI"} {
                 lappend found [list flop $inst]
+            } elseif {[[$inst getMaster] isBlock] && [regexp "^$scan(in)\\\[(\\d+)\\\]\$" $pin -> index]} {
+                lappend found [list block $inst $index]
             } elseif {[regexp {^(BUF|INV|HB)} $master]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL"} {
@@ -318,7 +476,45 @@ proc next_loads {net} {
     }
     return $found
 }
+
+# The clock port behind a flop, through buffers, inverters and clock gates
+proc clock_source {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 32 && $iterm ne "NULL"} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return none
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return none
+        }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver findITerm A]
+        }
+    }
+    return none
+}
+
 if {$stage eq "placed"} {
+    if {[info exists scan(clock_chains)]} {
+        set clock_chains $scan(clock_chains)
+    } else {
+        set clock_chains [list clk [lsearch -all [lrepeat $scan(chains) x] x]]
+    }
+    set blocks [expr {[info exists scan(blocks)] ? $scan(blocks) : {}}]
+    set block_clock [lindex $clock_chains 0]
     set flops 0
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -327,39 +523,64 @@ if {$stage eq "placed"} {
     }
     set visited {}
     set lengths {}
-    for {set k 0} {$k < $scan(chains)} {incr k} {
-        set bterm [$block findBTerm "$scan(in)\[$k\]"]
-        set problem ""
-        set length 0
-        set last ""
-        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-        while {$net ne "NULL" && $problem eq ""} {
-            set loads [next_loads $net]
-            set flop_loads [lsearch -all -inline -index 0 $loads flop]
-            set port_loads [lsearch -all -inline -index 0 $loads port]
-            if {[llength $flop_loads] == 1} {
-                set last [lindex $flop_loads 0 1]
-                if {[dict exists $visited [$last getName]]} {
-                    set problem "[$last getName] twice"
+    dict for {clock indexes} $clock_chains {
+        foreach k $indexes {
+            set bterm [$block findBTerm "$scan(in)\[$k\]"]
+            set problem ""
+            set length 0
+            set last ""
+            set crossed {}
+            set clocks {}
+            set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+            while {$net ne "NULL" && $problem eq ""} {
+                set loads [next_loads $net]
+                set flop_loads [lsearch -all -inline -index 0 $loads flop]
+                set block_loads [lsearch -all -inline -index 0 $loads block]
+                set port_loads [lsearch -all -inline -index 0 $loads port]
+                if {[llength $flop_loads] + [llength $block_loads] > 1} {
+                    set problem "[llength $flop_loads] scan inputs and [llength $block_loads] block inputs after [expr {$last eq "" ? "the input" : [$last getName]}]"
+                } elseif {[llength $flop_loads] == 1} {
+                    if {[llength $crossed]} {
+                        set problem "a flop of the level after the blocks"
+                        break
+                    }
+                    set last [lindex $flop_loads 0 1]
+                    if {[dict exists $visited [$last getName]]} {
+                        set problem "[$last getName] twice"
+                        break
+                    }
+                    dict set visited [$last getName] 1
+                    dict incr clocks [clock_source $last]
+                    incr length
+                    set net [[$last findITerm QN] getNet]
+                } elseif {[llength $block_loads] == 1} {
+                    lassign [lindex $block_loads 0] kind inst index
+                    lappend crossed "[$inst getName]\[$index\]"
+                    set last ""
+                    set net [[$inst findITerm "$scan(out)\[$index\]"] getNet]
+                } elseif {[lsearch -exact -index 1 $port_loads "$scan(out)\[$k\]"] >= 0} {
                     break
+                } else {
+                    set problem "no scan input and ports {$port_loads} after [expr {$last eq "" ? "the input" : [$last getName]}]"
                 }
-                dict set visited [$last getName] 1
-                incr length
-                set net [[$last findITerm QN] getNet]
-            } elseif {[llength $flop_loads] == 0 && [lsearch -exact -index 1 $port_loads "$scan(out)\[$k\]"] >= 0} {
-                break
-            } else {
-                set problem "[llength $flop_loads] scan inputs and ports {$port_loads} after [expr {$last eq "" ? "the input" : [$last getName]}]"
             }
+            if {$net eq "NULL" && $problem eq ""} {
+                set problem "open net after $length flops"
+            }
+            if {$last ne "" && [string match $scan(sync_first) [$last getName]]} {
+                set problem "ends on a synchronizer's first stage"
+            }
+            if {[dict size $clocks] && [dict keys $clocks] ne $clock} {
+                set problem "flops on the clocks $clocks, wanted $clock alone"
+            }
+            set wanted_blocks [expr {$clock eq $block_clock ? [lmap name $blocks {set name "$name\[$k\]"}] : {}}]
+            if {$crossed ne $wanted_blocks} {
+                set problem "passes {$crossed}, wanted {$wanted_blocks}"
+            }
+            lappend lengths $length
+            set through [expr {[llength $crossed] ? ", then [join $crossed {, }]" : ""}]
+            result scan_chain_$k [expr {$problem eq "" && $length > 0}] "$length flops on $clock$through $problem"
         }
-        if {$net eq "NULL" && $problem eq ""} {
-            set problem "open net after $length flops"
-        }
-        if {$last ne "" && [string match $scan(sync_first) [$last getName]]} {
-            set problem "ends on a synchronizer's first stage"
-        }
-        lappend lengths $length
-        result scan_chain_$k [expr {$problem eq "" && $length > 0}] "$length flops $problem"
     }
     result scan_cover [expr {[dict size $visited] == $flops}] "[dict size $visited] of $flops scan flops on the $scan(chains) chains, lengths $lengths"
 }
