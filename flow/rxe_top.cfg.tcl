@@ -5,6 +5,8 @@ set flow(vts)            {L SL}
 set flow(corner)         SS
 set flow(macros)         {fakeram_256x64 fakeram7_128x64}
 set flow(blocks)         {rxe_tile}
+# Until the tile is routed its views come from the placed tile, with ideal
+# clocks and estimated wires, so every figure of the top is an estimate
 set flow(block_views)    build/rxe_tile/views
 set flow(site)           asap7sc7p5t
 set flow(tap_cell)       TAPCELL_ASAP7_75t_L
@@ -104,11 +106,11 @@ set pdn(m9_resistance)   8.9e-3
 
 # Bumps
 # The chip's bump array is taken as a square grid for each rail, with the
-# ground bumps half a pitch off the supply bumps in both directions. Each
-# bump feeds the mesh through the M9 straps of its net under its pad.
+# ground bumps half a pitch off the supply bumps in both directions, and
+# centred on the core. Each bump feeds the mesh through the M9 straps of
+# its net under its pad.
 set pdn(bump_pitch)      50.0
 set pdn(bump_pad)        16.0
-set pdn(bump_origin)     {12.5 12.5}
 set pdn(source_step)     2.0
 
 # Scan

@@ -62,12 +62,19 @@ set core_box [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMi
 lassign $core_box cx0 cy0 cx1 cy1
 set half [expr {$pdn(bump_pad) / 2.0}]
 set step $pdn(source_step)
-lassign $pdn(bump_origin) origin_x origin_y
+
+# Centre the array on the core, supply and ground bumps alternating at
+# half the pitch along each axis, so that both rails get as many pads
+set spacing [expr {$pdn(bump_pitch) / 2.0}]
+set span_x [expr {$cx1 - $cx0 - $pdn(bump_pad)}]
+set span_y [expr {$cy1 - $cy0 - $pdn(bump_pad)}]
+set origin_x [expr {$cx0 + $half + ($span_x - floor($span_x / $spacing) * $spacing) / 2.0}]
+set origin_y [expr {$cy0 + $half + ($span_y - floor($span_y / $spacing) * $spacing) / 2.0}]
 set bump_offset(VDD) {0.0 0.0}
-set bump_offset(VSS) [list [expr {$pdn(bump_pitch) / 2.0}] [expr {$pdn(bump_pitch) / 2.0}]]
+set bump_offset(VSS) [list $spacing $spacing]
 set sources [open $build/power_sources.toml w]
 puts $sources "# Bump sources of rxe_top, written by flow/top_pdn.tcl from the built grid"
-puts $sources "# [format {Pads of %.1f um every %.1f um a rail} $pdn(bump_pad) $pdn(bump_pitch)]"
+puts $sources "# [format {Pads of %.1f um every %.1f um a rail, first supply pad centred at (%.3f, %.3f) um} $pdn(bump_pad) $pdn(bump_pitch) $origin_x $origin_y]"
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
     set straps {}
@@ -82,11 +89,8 @@ foreach net {VDD VSS} {
     set points {}
     set bumps 0
     lassign $bump_offset($net) offset_x offset_y
-    for {set bx [expr {$origin_x + $offset_x}]} {$bx + $half <= $cx1} {set bx [expr {$bx + $pdn(bump_pitch)}]} {
-        for {set by [expr {$origin_y + $offset_y}]} {$by + $half <= $cy1} {set by [expr {$by + $pdn(bump_pitch)}]} {
-            if {$bx - $half < $cx0 || $by - $half < $cy0} {
-                continue
-            }
+    for {set bx [expr {$origin_x + $offset_x}]} {$bx + $half <= $cx1 + 1e-6} {set bx [expr {$bx + $pdn(bump_pitch)}]} {
+        for {set by [expr {$origin_y + $offset_y}]} {$by + $half <= $cy1 + 1e-6} {set by [expr {$by + $pdn(bump_pitch)}]} {
             set found 0
             foreach strap $straps {
                 lassign $strap x y0 y1
