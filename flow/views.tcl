@@ -7,10 +7,28 @@ file mkdir $views
 read_db $source
 puts "views: $design at $flow(corner) from $source"
 
+# Find how far the layout has come: a built clock tree leaves the clock
+# port with a few buffers to drive, and routing leaves wires on the nets
+set block [ord::get_db_block]
+set clock_loads [llength [[[$block findBTerm clk] getNet] getITerms]]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set ::clock_tree_built [expr {$clock_loads < 100}]
+puts "views: clock tree built $::clock_tree_built, routed $routed"
+
 # Constraints without the port driving cell, which the parent adds itself
 set ::sdc_no_driving_cell 1
 flow_constraints
-estimate_parasitics -placement
+if {$routed} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # Timing view of this corner alone
 write_timing_model -library_name ${design}_$flow(corner) $views/${design}_$flow(corner).lib
