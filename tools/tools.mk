@@ -1,6 +1,6 @@
 # Tool commands
 
-THREADS ?= 8
+THREADS ?= 6
 SYNTH   ?= gatesyn
 PNR     ?= laypnr
 SIM     ?= poppy
@@ -28,7 +28,14 @@ define run_pnr
 	@echo "layout: $(1) -> $(2)"
 	@env $(3) $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 || { grep -E "ERROR|Error" $(2) | tail -20; exit 1; }
 	@if grep -E "$(PNR_STOP_CODES)" $(2); then echo "layout: $(1) reads constraints that match nothing"; exit 1; fi
-	@grep -E "^(floorplan|pdn|scan|place|views|flow):|worst slack|^tns" $(2) || true
+	@grep -E "^(floorplan|pdn|scan|place|cts|repair|groute|route|fill|final|views|flow):|worst slack|^tns" $(2) || true
+endef
+
+# $(call congestion_report,LOG,REPORT): the global router's last table of
+# use by layer, and its overflow
+define congestion_report
+	@sed -n '/GRT-9038/p; /GRT-0096/,/GRT-0014/p' $(1) > $(2)
+	@grep -E "GRT-9011|^Total" $(2)
 endef
 
 # $(call run_check,SCRIPT,LOG,VARIABLES), for a check that prints its own verdict
