@@ -15,16 +15,30 @@ if {[info exists ::env(FLOW_CORNER)] && $::env(FLOW_CORNER) ne ""} {
 # Pin the thread count
 set_thread_count $::env(FLOW_THREADS)
 
-# Read the timing libraries of the slow corner
-foreach vt $flow(vts) {
-    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}VT_$flow(corner)_nldm_*.lib*]] {
-        if {![string match *FAKE* $lib]} {
-            read_liberty $lib
+# Read the timing libraries of one corner
+proc flow_read_libraries {tag args} {
+    global flow lib_dir
+    foreach vt $flow(vts) {
+        foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}VT_${tag}_nldm_*.lib*]] {
+            if {![string match *FAKE* $lib]} {
+                read_liberty {*}$args $lib
+            }
         }
     }
+    foreach macro $flow(macros) {
+        read_liberty {*}$args $lib_dir/$macro.lib
+    }
 }
-foreach macro $flow(macros) {
-    read_liberty $lib_dir/$macro.lib
+
+# Load the slow corner alone, or every corner of flow(corners) where the
+# stage sets flow_multi_corner. The macros have one view, read into each.
+if {[info exists ::flow_multi_corner] && $::flow_multi_corner} {
+    define_corners {*}$flow(corners)
+    foreach corner $flow(corners) {
+        flow_read_libraries $corner -corner $corner
+    }
+} else {
+    flow_read_libraries $flow(corner)
 }
 
 # Hardened blocks by their timing views

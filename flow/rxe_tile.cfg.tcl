@@ -3,6 +3,7 @@
 # Libraries
 set flow(vts)            {L SL}
 set flow(corner)         SS
+set flow(corners)        {SS FF}
 set flow(macros)         {fakeram7_64x256 fakeram7_256x32}
 set flow(site)           asap7sc7p5t
 set flow(tap_cell)       TAPCELL_ASAP7_75t_L
@@ -75,6 +76,25 @@ set scan(sync_first)     *first_stage*
 set place(density)       0.65
 set place(tap_distance)  25
 set place(setup_margin)  10
+
+# Clock tree
+set cts(wire_layer)      M5
+set cts(root_buffer)     BUFx12_ASAP7_75t_L
+set cts(buffers)         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(macro_drives)    {
+    BUFx8_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L
+    {BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+}
+set cts(macro_passes)    3
+set cts(macro_lead)      30
+set cts(lead_corner)     FF
+set cts(macro_slew)      60
+
+# Repair after the tree
+set repair(setup_margin) 10
+set repair(hold_margin)  10
 
 # Views
 set flow(abstract_corner) SS
