@@ -37,6 +37,11 @@ endif
 # UNITS is passed to synthesis only when given, else the RTL's default holds
 UNITS ?=
 
+# Views of the tile, from its final layout once that exists
+ifneq ($(wildcard build/rxe_tile/6_final.odb),)
+TILE_LAYOUT ?= build/rxe_tile/6_final.odb
+endif
+
 # Views of the tile, from its latest layout
 TILE_B       := build/rxe_tile
 TILE_LAYOUT  ?= $(TILE_B)/5_3_place.odb
@@ -68,7 +73,7 @@ FLOORPLAN_TCL  := flow/floorplan.tcl
 PDN_TCL        := flow/pdn.tcl
 endif
 
-.PHONY: all synth floorplan pdn scan gplace stitch place check-floorplan check-floorplan-selftest clean-tile tile-views clean-top FORCE
+.PHONY: all synth floorplan pdn scan gplace stitch place cts groute route fill final picture check-floorplan check-floorplan-selftest clean-tile tile-views clean-top FORCE
 all: place
 
 # Content stamps
@@ -131,6 +136,50 @@ scan: $(B)/4_scan.odb
 gplace: $(B)/5_1_gplace.odb
 stitch: $(B)/5_2_stitch.odb
 place: $(B)/5_3_place.odb
+
+# Clock tree, routing and fill
+$(eval $(call layout_stage,6_cts,flow/cts.tcl,$(B)/5_3_place.odb))
+$(eval $(call layout_stage,6_repair,flow/cts_repair.tcl,$(B)/6_cts.odb))
+$(eval $(call layout_stage,7_1_groute,flow/global_route.tcl,$(B)/6_repair.odb))
+$(eval $(call layout_stage,7_2_route,flow/detail_route.tcl,$(B)/7_1_groute.odb))
+$(eval $(call layout_stage,8_fill,flow/fill.tcl,$(B)/7_2_route.odb))
+$(eval $(call layout_stage,6_final,flow/final.tcl,$(B)/8_fill.odb))
+
+cts: $(B)/6_repair.odb
+groute: $(B)/reports/7_1_groute_congestion.txt
+route: $(B)/7_2_route.odb
+fill: $(B)/8_fill.odb
+final: $(B)/6_final.gds $(B)/reports/7_1_groute_congestion.txt
+picture: $(B)/tile.png
+
+$(B)/reports/7_1_groute_congestion.txt: $(B)/7_1_groute.odb
+	$(call congestion_report,$(B)/logs/7_1_groute.log,$@)
+
+# GDS, streamed from the final DEF and merged with the kit's cells
+KLAYOUT    ?= klayout
+PLATFORM   := $(FLOW_HOME)/platforms/asap7
+GDS_MACROS := fakeram7_64x256 fakeram7_256x32
+GDS_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach macro,$(GDS_MACROS),$(PLATFORM)/lef/$(macro).lef)
+GDS_CELLS  := $(foreach vt,L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(B)/6_final.gds: $(B)/6_final.odb flow/stream_gds.py
+	@echo "gds: $(B)/6_final.def -> $@"
+	@$(KLAYOUT) -zz -r flow/stream_gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	    -rd def_file=$(B)/6_final.def -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" \
+	    -rd "allowed_empty=$(GDS_MACROS)" -rd pin_datatype=251 -rd out_file=$(@:.gds=.part.gds) \
+	    > $(B)/logs/6_final_gds.log 2>&1 || { tail -20 $(B)/logs/6_final_gds.log; exit 1; }
+	@grep "^gds:" $(B)/logs/6_final_gds.log
+	@mv $(@:.gds=.part.gds) $@
+
+# Picture of the routed tile, held under 200 kB
+$(B)/tile.png: $(B)/6_final.gds flow/picture.py
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/picture.py -rd gds_file=$< \
+	    -rd layer_file=$(PLATFORM)/KLayout/asap7.lyp -rd picture_width=900 -rd out_file=$@ \
+	    > $(B)/logs/tile_png.log 2>&1 || { tail -20 $(B)/logs/tile_png.log; exit 1; }
+	@grep "^picture:" $(B)/logs/tile_png.log
+	@test $$(stat -c %s $@) -lt 200000 || { echo "picture: $@ is 200 kB or more"; rm $@; exit 1; }
 
 # Floorplan and scan check
 check-floorplan: $(B)/2_floorplan.odb $(B)/5_3_place.odb

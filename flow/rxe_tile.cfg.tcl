@@ -96,6 +96,20 @@ set cts(macro_slew)      60
 set repair(setup_margin) 10
 set repair(hold_margin)  10
 
+# Global and detailed routing
+set route(adjustment)    0.25
+set route(iterations)    30
+set route(drt_iterations) 64
+
+# Fill
+set fill(cells)          {}
+foreach vt $flow(vts) {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill(cells) ${cell}_ASAP7_75t_$vt
+    }
+}
+set fill(physical)       {TAPCELL* DECAP* FILLER*}
+
 # Views
 set flow(abstract_corner) SS
 set flow(view_corners)    {SS TT FF}

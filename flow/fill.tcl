@@ -1,0 +1,17 @@
+# Filler and decap cells
+
+source flow/load.tcl
+read_db $build/7_2_route.odb
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+
+# Fill every gap in the rows, decaps first
+flow_hook fill
+filler_placement $fill(cells)
+global_connect
+check_placement -verbose
+flow_check_supplies 8_fill
+
+# The new cells' metal must leave the routes clean
+drt::check_drc -output_file $build/reports/8_fill_drc.rpt
+
+flow_save 8_fill

@@ -1,0 +1,21 @@
+# Final database, DEF and netlist
+
+source flow/load.tcl
+read_db $build/8_fill.odb
+flow_check_supplies 6_final
+check_placement -verbose
+flow_save 6_final 1
+
+# Netlist without the physical cells
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        foreach pattern $fill(physical) {
+            if {[string match $pattern [$master getName]]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+}
+write_verilog -remove_cells $physical $build/6_final.v
+puts "final: wrote 6_final.v without [llength $physical] physical cell types"

@@ -1,0 +1,42 @@
+# GDS of the final layout
+
+import sys
+
+import pya as db
+
+# Read the DEF with the platform's layer map and every LEF by its own path
+# The technology file names its LEF relative to the DEF's folder, which
+# loses the vias of a DEF read from elsewhere.
+tech = db.Technology()
+tech.load(tech_file)
+options = tech.load_layout_options
+config = options.lefdef_config
+config.lef_files = lef_files.split()
+config.read_lef_with_def = False
+config.produce_placement_blockages = False
+config.produce_regions = False
+config.macro_layout_files = gds_files.split()
+options.lefdef_config = config
+print(f"gds: reading {def_file}")
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# Every standard cell must come from the kit's GDS
+empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name not in allowed_empty.split())
+if empty:
+    sys.exit(f"gds: cells without layout: {' '.join(empty[:10])}")
+
+# Copy the pins to the drawn datatype, so that the deck and the top's wires see their metal
+copied = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype == int(pin_datatype):
+        drawn = layout.layer(info.layer, 0)
+        shapes = top.shapes(index)
+        copied += shapes.size()
+        top.shapes(drawn).insert(shapes)
+print(f"gds: {copied} pin shapes copied to datatype 0")
+
+layout.write(out_file)
+print(f"gds: wrote {out_file}, {sum(1 for _ in layout.each_cell())} cells")
