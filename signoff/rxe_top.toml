@@ -1,5 +1,5 @@
 # Top-level sign-off configuration
-include = "signoff/rxe_top.limits.toml"
+include = ["signoff/rxe_top.limits.toml", "signoff/rxe_top.power.toml"]
 design = "design.json"
 
 [files]
@@ -42,3 +42,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement"
+
+# Ports that the specification's budgets leave out (test, clock and reset ports, and every port in
+# the shift mode) get the lane budget, the tightest of the block's.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
