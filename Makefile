@@ -361,6 +361,7 @@ ifeq ($(DESIGN),rxe_top)
 SIM_BLOCK_NETLISTS  := $(SIM_TILE_NETLIST)
 SIM_BLOCKS          := rxe_tile=$(SIM_TILE_NETLIST)
 FOUR_STATE_BENCH    := four_state_top
+# The lanes stay idle through the directory clear, 256 cycles after release
 FOUR_STATE_CYCLES   := 400
 # Below 7.5 ns no pclk edge falls inside reset
 FOUR_STATE_SHORT_NS := 7.0
@@ -373,7 +374,7 @@ FOUR_STATE_CYCLES   := 64
 FOUR_STATE_SHORT_NS := 0.3
 endif
 
-# Netlists that a check needs, or its verdict
+# Give the check's verdict where an input is missing
 define need_files
 	@for file in $(2); do \
 	    if [ ! -f $$file ]; then echo "$(1): FAIL, $$file is missing"; exit 1; fi; \
