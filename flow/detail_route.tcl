@@ -4,6 +4,7 @@ set flow_multi_corner 1
 source flow/load.tcl
 read_db $build/7_1_groute.odb
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+set_dont_use $flow(dont_use)
 
 # Route on the global guides
 flow_hook detail_route
@@ -11,12 +12,15 @@ lassign [split $route(signal_layers) -] bottom top
 detailed_route -output_drc $build/reports/7_2_route_drc.rpt -droute_end_iter $route(drt_iterations) \
     -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 
+# Repair what the extracted wires show, where the layout tool can
+set ::clock_tree_built 1
+flow_constraints
+flow_hook routed
+
 # Save before extraction, which drops the router's patches
 flow_save 7_2_route 1
 
 # Report timing on the extracted wires
-set ::clock_tree_built 1
-flow_constraints
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/7_2_route.spef
 read_spef $build/7_2_route.spef

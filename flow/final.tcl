@@ -6,6 +6,15 @@ flow_check_supplies 6_final
 check_placement -verbose
 flow_save 6_final 1
 
+# Count the hold buffers that the repairs left
+set hold_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+        incr hold_buffers
+    }
+}
+puts "final: $hold_buffers hold buffers"
+
 # Netlist without the physical cells
 set physical {}
 foreach lib [[ord::get_db] getLibs] {

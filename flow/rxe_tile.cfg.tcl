@@ -100,6 +100,8 @@ set repair(hold_margin)  10
 set route(adjustment)    0.25
 set route(iterations)    30
 set route(drt_iterations) 64
+set route(setup_margin)  10
+set route(hold_margin)   3
 
 # Fill
 set fill(cells)          {}
