@@ -9,8 +9,18 @@ set_dont_use $flow(dont_use)
 # Route on the global guides
 flow_hook detail_route
 lassign [split $route(signal_layers) -] bottom top
-detailed_route -output_drc $build/reports/7_2_route_drc.rpt -droute_end_iter $route(drt_iterations) \
+set drc $build/reports/7_2_route_drc.rpt
+detailed_route -output_drc $drc -droute_end_iter $route(drt_iterations) \
     -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+
+# Stop on a route that did not converge
+set report [open $drc]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+if {$violations} {
+    error "route: $violations violations remain, see $drc"
+}
+puts "route: no violations"
 
 # Repair what the extracted wires show, where the layout tool can
 set ::clock_tree_built 1

@@ -12,6 +12,14 @@ check_placement -verbose
 flow_check_supplies 8_fill
 
 # The new cells' metal must leave the routes clean
-drt::check_drc -output_file $build/reports/8_fill_drc.rpt
+set drc $build/reports/8_fill_drc.rpt
+drt::check_drc -output_file $drc
+set report [open $drc]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+if {$violations} {
+    error "fill: $violations violations with the new cells, see $drc"
+}
+puts "fill: no violations"
 
 flow_save 8_fill
