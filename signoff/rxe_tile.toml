@@ -37,3 +37,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement"
+
+# The top's macros, for the top's bench in which the tile is tested where it stands
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
