@@ -7,14 +7,15 @@ flow_constraints
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 set_dont_use $flow(dont_use)
 
-# The platform prices clock wires at 51 ohm/um, far above the upper layers
+# Price clock wires as the layer they run on
+# The platform puts them at 51 ohm/um, where M5 has 19.
 set_wire_rc -clock -layer $cts(wire_layer)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
-# Arrival of the rising clock edge at a pin, midway between early and late
+# Read the rising clock edge at a pin, midway between early and late
 proc clock_arrival {pin corner} {
     sta::with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -146,7 +147,7 @@ proc remove_chain {iterm chain} {
     }
 }
 
-# The root net, driven by the buffer on the clock port
+# Start every chain on the root net, driven by the buffer on the clock port
 set root [lindex $tree 1]
 
 # Hang each SRAM on the tree net, through the chain of buffers, that brings
@@ -194,7 +195,7 @@ proc choose_chains {hooked} {
     return $hooked
 }
 
-# Lead of each SRAM at a corner, on the parasitics in force
+# Measure the lead of each SRAM at a corner, on the parasitics in force
 proc leads {hooked corner} {
     set found {}
     foreach entry $hooked {

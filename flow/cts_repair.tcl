@@ -4,7 +4,7 @@ set flow_multi_corner 1
 source flow/load.tcl
 read_db $build/6_cts.odb
 
-# Constraints again, with the port budgets counted from the tree's mean
+# Read the constraints again, with the port budgets counted from the tree's mean
 set ::clock_tree_built 1
 flow_constraints
 set_wire_rc -clock -layer $cts(wire_layer)

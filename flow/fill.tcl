@@ -11,7 +11,7 @@ global_connect
 check_placement -verbose
 flow_check_supplies 8_fill
 
-# The new cells' metal must leave the routes clean
+# Check that the new cells' metal leaves the routes clean
 set drc $build/reports/8_fill_drc.rpt
 drt::check_drc -output_file $drc
 set report [open $drc]

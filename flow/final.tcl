@@ -15,7 +15,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "final: $hold_buffers hold buffers"
 
-# Netlist without the physical cells
+# Write the netlist without the physical cells
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

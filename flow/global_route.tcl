@@ -8,7 +8,7 @@ flow_constraints
 set_wire_rc -clock -layer $cts(wire_layer)
 set_dont_use $flow(dont_use)
 
-# Layers and their spare capacity
+# Set the layers and their spare capacity
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
 

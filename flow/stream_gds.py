@@ -22,7 +22,7 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Every standard cell must come from the kit's GDS
+# Refuse a standard cell that the kit's GDS does not draw
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name not in allowed_empty.split())
 if empty:
     sys.exit(f"gds: cells without layout: {' '.join(empty[:10])}")
