@@ -173,10 +173,11 @@ $(B)/6_final.gds: $(B)/6_final.odb flow/stream_gds.py
 	@grep "^gds:" $(B)/logs/6_final_gds.log
 	@mv $(@:.gds=.part.gds) $@
 
-# Picture of the routed tile, held under 200 kB
-$(B)/tile.png: $(B)/6_final.gds flow/picture.py
-	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/picture.py -rd gds_file=$< \
-	    -rd layer_file=$(PLATFORM)/KLayout/asap7.lyp -rd picture_width=900 -rd out_file=$@ \
+# Picture of the routed tile from M3 to M6, held under 200 kB
+$(B)/tile.png: $(B)/6_final.odb flow/picture.py
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/picture.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	    -rd def_file=$(B)/6_final.def -rd "lef_files=$(GDS_LEFS)" -rd layer_file=$(PLATFORM)/KLayout/asap7.lyp \
+	    -rd outline_layer=235 -rd "shown_layers=30 40 50 60" -rd picture_width=900 -rd out_file=$@ \
 	    > $(B)/logs/tile_png.log 2>&1 || { tail -20 $(B)/logs/tile_png.log; exit 1; }
 	@grep "^picture:" $(B)/logs/tile_png.log
 	@test $$(stat -c %s $@) -lt 200000 || { echo "picture: $@ is 200 kB or more"; rm $@; exit 1; }
