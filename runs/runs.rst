@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is a run that decided something. The commit is the one whose RTL,
+constraints and flow the run built. Slacks are in ps at SS (setup) and FF
+(hold, routed runs) or SS (hold, placed runs with ideal clocks). Area is the
+standard-cell area in um2. Figures that involve the SRAM macros rest on their
+typical-only timing views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 8 12 8 9 8 8 7 9
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``tile-synth-1``
+     - 8eb63ad
+     - tile
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,451
+   * - ``tile-place-1``
+     - 8eb63ad
+     - tile
+     - placement
+     - +61.5
+     - 0
+     - +11.6
+     - n/a
+     - n/a
+     - 2,778
+   * - ``top-place-1``
+     - 3b87fc2
+     - top
+     - placement
+     - -31.1
+     - -529.5
+     - +12.7
+     - n/a
+     - n/a
+     - 4,558 (own)
+   * - ``bench-1``
+     - d6ae106
+     - both
+     - RTL bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``tile-route-1``
+     - 1f70ad5
+     - tile
+     - GDS
+     - +60.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 2,805
+
+The records of these runs are the ``.rst`` files beside this one.
