@@ -230,8 +230,9 @@ clean-top:
 
 # Tile views
 # Each corner's Liberty is written in a session with that corner alone, and
-# the LEF abstract in the slow one. From the placed tile they rest on ideal
-# clocks and estimated wires.
+# the LEF abstract in the slow one. The routed tile gives them its tree and
+# the extracted wires of each corner's SPEF, while the placed tile gives
+# ideal clocks and estimated wires.
 tile-views: $(TILE_LEF) $(TILE_LIBS)
 
 ifneq ($(DESIGN),rxe_tile)

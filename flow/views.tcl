@@ -24,10 +24,20 @@ puts "views: clock tree built $::clock_tree_built, routed $routed"
 # Constraints without the port driving cell, which the parent adds itself
 set ::sdc_no_driving_cell 1
 flow_constraints
+
+# Extract the routed wires and hand them to the timer through a SPEF of this
+# corner, since the extraction alone leaves the timer with pin loads only
 if {$routed} {
+    set spef $views/${design}_$flow(corner).spef
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    puts "views: wrote and read back [file tail $spef]"
 } else {
     estimate_parasitics -placement
+}
+if {$::clock_tree_built} {
+    puts [format "views: mean clock arrival at the registers %.1f ps" [mean_clock_arrival clk]]
 }
 
 # Timing view of this corner alone
