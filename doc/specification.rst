@@ -362,51 +362,52 @@ measures the 46% with a script of its own.
      - Run
    * - ``UNITS``
      - 32 planned
-     -
-     -
+     - 32
+     - ``tile-synth-1``
    * - Tile cells
      - about 26,000 estimated
-     -
-     -
+     - 19,138 (24 units: 14,448)
+     - ``tile-synth-1``
    * - Tile standard-cell area (um2)
      - at least 2,214 for a 1.3:1 outline
-     -
-     -
+     - 2,451 synthesized, 2,805 routed
+     - ``tile-synth-1``, ``tile-route-1``
    * - Tile macro area (um2)
      - 6,575.5
-     -
-     -
+     - 6,575.5
+     - ``tile-place-1``
    * - Tile core height (um)
      - 93.6 plus macro spacing, or more
-     -
-     -
+     - 95.85 (die 100.17)
+     - ``tile-place-1``
    * - Tile core width (um)
      - 1.3 x height
-     -
-     -
+     - 123.98 (die 128.30)
+     - ``tile-place-1``
    * - Tile utilization
      - 46%
-     -
-     -
+     - 46.9% at the floorplan
+     - ``tile-place-1``
    * - Top cells
      - about 16,000 estimated
-     -
-     -
+     - 20,057 of the top's own
+     - ``top-place-1``
    * - Top macro area (um2)
      - 1,765.6
-     -
-     -
+     - 1,765.6
+     - ``top-place-1``
    * - Top core (um)
      - one tile wide plus both strips, four tiles and three channels high
-     -
-     -
+     - 190.94 x 447.93 (die 199.58 x 456.57)
+     - ``top-place-1``
    * - Channel between tiles (um)
      - at most 12
-     -
-     -
+     - 9.99
+     - ``top-place-1``
 
-The measured figures are set at trial synthesis and at the floorplan run
-that follows it, and the run column names that run's record.
+The run column names the record of the run in ``runs/``. The tile's
+cells came out below the estimate, so ``UNITS`` stays at 32, the largest
+value allowed.
 
 Clocks
 ------
@@ -595,8 +596,9 @@ The limits' driving cell on ``nfaL_flow`` and the 5 fF load on
 ``nfaL_in_ready`` are timed inside these 167 ps. The path holds an input
 buffer, 16 XNORs against the accept register, the reduction tree, the AND
 with the enable and ``rst_n`` and an output buffer. In LVT at SS such a chain
-takes about 190 ps, so up to about 25 cells a lane may be SLVT. The slack
-comes from the trial placement (set at trial placement).
+takes about 190 ps, so up to about 25 cells a lane may be SLVT. The placed
+slack is +3.0 ps on the worst lane, with about 38 SLVT cells a lane
+(``top-place-1``).
 
 Throughput
 ~~~~~~~~~~
@@ -743,8 +745,8 @@ one buffer rather than five. The cost is 30 ps of setup on the paths
 into the macros. The save path runs straight from the vector flops and has
 over 500 ps of setup slack, and the class table address comes from the E1
 register. Paths out of the macros (the class word and the restore bus into the
-loop) gain the 30 ps. The count of hold buffers comes from the tile's clock
-tree run (set at the tile clock tree run).
+loop) gain the 30 ps. The tile's routed layout keeps 364 hold buffers, and only 8 of
+the 1,103 macro inputs are driven by one (``tile-route-1``).
 
 IR split
 ~~~~~~~~
