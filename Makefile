@@ -446,3 +446,6 @@ slvt-share-selftest: slvt-share
 	@cat $(CHECK_B)/selftest/slvt_share.log
 	@grep -qE "^slvt-share: FAIL, ([0-9]+) of \1 cells SLVT" $(CHECK_B)/selftest/slvt_share.log
 	@echo "selftest: PASS, the share check refused a copy with every cell SLVT"
+
+# Flat timing across the hierarchy
+include flow/flat.mk
