@@ -96,8 +96,12 @@ if {$sdc_mode eq "func"} {
 }
 
 # Resets
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# The resets are asynchronous, so their delay counts from the clock edge at
+# the port and not from the tree's mean. Against the mean, the bound from
+# rst_n to each lane's ready would start at the top's insertion delay,
+# about 400 ps at SS once the tree waits for the tiles' own.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 
 # rst_n is asynchronous. It asserts the core reset synchronizer at once and
 # gates each lane's ready, so it is bounded to one core cycle.
