@@ -41,10 +41,16 @@ if {[info exists ::flow_multi_corner] && $::flow_multi_corner} {
     flow_read_libraries $flow(corner)
 }
 
-# Hardened blocks by their timing views
+# Hardened blocks by their timing views, one a corner
 if {[info exists flow(blocks)]} {
     foreach block $flow(blocks) {
-        read_liberty $flow(block_views)/${block}_$flow(corner).lib
+        if {[info exists ::flow_multi_corner] && $::flow_multi_corner} {
+            foreach corner $flow(corners) {
+                read_liberty -corner $corner $flow(block_views)/${block}_$corner.lib
+            }
+        } else {
+            read_liberty $flow(block_views)/${block}_$flow(corner).lib
+        }
     }
 }
 
@@ -88,6 +94,29 @@ proc flow_check_constraints {stage} {
             set gaps [join [lsearch -all -inline -not [split $gaps \n] "*$code*"] \n]
         }
     }
+
+    # Drop the input ports that drive nothing, and a heading left with no
+    # names under it. The layout tool lists such ports as endpoints once
+    # their input delay has a reference pin.
+    set idle {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && ![llength [[$bterm getNet] getITerms]]} {
+            lappend idle [$bterm getName]
+        }
+    }
+    set kept {}
+    foreach line [split $gaps \n] {
+        if {[string trim $line] ni $idle} {
+            lappend kept $line
+        }
+    }
+    set lines {}
+    foreach line $kept next [lrange $kept 1 end] {
+        if {![string match "*unconstrained endpoints*" $line] || [string match " *" $next]} {
+            lappend lines $line
+        }
+    }
+    set gaps [string trim [join $lines \n]]
     if {$gaps ne ""} {
         puts $gaps
         error "$stage: the constraints leave gaps, see $file"
