@@ -33,12 +33,13 @@ proc mean_arrival {pins corner} {
 }
 
 # Find the registers that launch into each SRAM
-# Ports and the SRAMs themselves are left out, so that the mean is that of
-# the flops whose hold the lead protects.
+# Ports, the SRAMs themselves and hardened blocks are left out, so that the
+# mean is that of the flops whose hold the lead protects.
+set blocks [expr {[info exists flow(blocks)] ? $flow(blocks) : {}}]
 set macros {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] ni $flow(macros)} {
         continue
     }
     set name [$inst getName]
@@ -49,7 +50,7 @@ foreach iterm [$clock_net getITerms] {
             continue
         }
         set cell [get_cells -of_objects $start]
-        if {[get_property $cell ref_name] in $flow(macros)} {
+        if {[get_property $cell ref_name] in [concat $flow(macros) $blocks]} {
             continue
         }
         lappend launch {*}[get_pins -of_objects $cell -filter "is_clock"]
@@ -147,17 +148,40 @@ proc remove_chain {iterm chain} {
     }
 }
 
+# Measure from a net's driver to a pin, in database units
+proc driver_distance {net iterm} {
+    set pin [$iterm getBBox]
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+            lassign [[$driver getInst] getLocation] x y
+            return [expr {abs($x - ([$pin xMin] + [$pin xMax]) / 2) + abs($y - ([$pin yMin] + [$pin yMax]) / 2)}]
+        }
+    }
+    return 0
+}
+
 # Start every chain on the root net, driven by the buffer on the clock port
 set root [lindex $tree 1]
+
+# Find the lead of an SRAM and the corner that it is judged at, from the
+# settings of its own master or else the common ones
+proc macro_lead {iterm} {
+    global cts
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[info exists cts(macro_leads)] && [dict exists $cts(macro_leads) $master]} {
+        return [dict get $cts(macro_leads) $master]
+    }
+    return [list $cts(macro_lead) $cts(lead_corner)]
+}
 
 # Hang each SRAM on the tree net, through the chain of buffers, that brings
 # its clock closest to its lead ahead of the registers that launch into it,
 # and keeps the slew at its pin sharp
-# The lead is judged at the fast corner, where the SRAMs' hold binds. Each
-# chain loads the net that it hangs on, so later passes settle the others.
+# The lead is judged at the fast corner, where the SRAMs' hold binds, unless
+# the settings of a master name another. Each chain loads the net that it
+# hangs on, so later passes settle the others.
 proc choose_chains {hooked} {
     global cts tree
-    set corner $cts(lead_corner)
     for {set pass 1} {$pass <= $cts(macro_passes)} {incr pass} {
         set settled {}
         foreach entry $hooked {
@@ -165,13 +189,24 @@ proc choose_chains {hooked} {
             set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             remove_chain $iterm $chain
             estimate_parasitics -placement
-            set target [expr {[mean_arrival $launch $corner] - $cts(macro_lead)}]
-            set best {}
+            lassign [macro_lead $iterm] lead corner
+            set target [expr {[mean_arrival $launch $corner] - $lead}]
+            set candidates {}
             foreach net $tree {
                 set driver [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
                 if {![llength $driver] || [clock_arrival [lindex $driver 0] $corner] >= $target} {
                     continue
                 }
+                lappend candidates [list [driver_distance $net $iterm] $net]
+            }
+
+            # Try only the nets nearest the pin where the tree is large
+            if {[info exists cts(macro_candidates)]} {
+                set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$cts(macro_candidates) - 1}]]
+            }
+            set best {}
+            foreach candidate $candidates {
+                set net [lindex $candidate 1]
                 foreach cells $cts(macro_drives) {
                     set chain [build_chain $iterm $net $cells $tag]
                     estimate_parasitics -placement
@@ -232,6 +267,28 @@ foreach corner $flow(corners) {
     set line "cts: leads at $corner [lmap lead [leads $hooked $corner] {format %.1f $lead}] ps"
     puts $line
     puts $file $line
+}
+
+# Report where the tree reaches each hardened block, against the mean of
+# the level's own registers, for the block's insertion delay to fill
+set ::clock_tree_built 1
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $blocks} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set times {}
+        foreach corner $flow(corners) {
+            lappend times [format "%s %.1f against %.1f" $corner [clock_arrival $pin $corner] [mean_clock_arrival clk $corner]]
+        }
+        set line "cts: [get_full_name $pin] at [join $times {, }] ps"
+        puts $line
+        puts $file $line
+    }
 }
 close $file
 report_clock_skew

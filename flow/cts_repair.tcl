@@ -13,11 +13,38 @@ set_dont_use $flow(dont_use)
 flow_check_constraints 6_repair
 estimate_parasitics -placement
 
+# Report the paths across the edges of hardened blocks, into them and out
+proc block_edges {when} {
+    global flow
+    if {![info exists flow(blocks)]} {
+        return
+    }
+    set cells {}
+    foreach name $flow(blocks) {
+        lappend cells {*}[get_cells -hierarchical -filter "ref_name == $name"]
+    }
+    set inputs [get_pins -of_objects $cells -filter "direction == input && is_clock == 0"]
+    set outputs [get_pins -of_objects $cells -filter "direction == output"]
+    foreach way {into out} {
+        set figures {}
+        foreach {delay corner} {max SS min FF} {
+            if {$way eq "into"} {
+                set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -to $inputs] 0]
+            } else {
+                set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -through $outputs] 0]
+            }
+            lappend figures [format "%s at %s %.1f" [expr {$delay eq "max" ? "setup" : "hold"}] $corner [get_property $path slack]]
+        }
+        puts "repair: $when, $way the blocks [join $figures {, }] ps"
+    }
+}
+
 # Report the slack before repair
 puts "repair: before, setup at SS and hold at FF"
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+block_edges before
 
 # Repair slew and load on the tree's new nets
 repair_design
@@ -61,5 +88,6 @@ puts "repair: after, setup at SS and hold at FF"
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+block_edges after
 report_design_area
 flow_save 6_repair 1

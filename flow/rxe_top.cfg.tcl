@@ -3,10 +3,12 @@
 # Libraries
 set flow(vts)            {L SL}
 set flow(corner)         SS
+set flow(corners)        {SS FF}
 set flow(macros)         {fakeram_256x64 fakeram7_128x64}
 set flow(blocks)         {rxe_tile}
-# Until the tile is routed its views come from the placed tile, with ideal
-# clocks and estimated wires, so every figure of the top is an estimate
+# The tile's views come from its final layout once it is routed. Before
+# that they come from the placed tile, with ideal clocks and estimated
+# wires, and every figure of the top is an estimate.
 set flow(block_views)    build/rxe_tile/views
 set flow(site)           asap7sc7p5t
 set flow(tap_cell)       TAPCELL_ASAP7_75t_L
@@ -140,3 +142,49 @@ set place(port_paths) {
     nfa2_flow[*] nfa2_in_ready
     nfa3_flow[*] nfa3_in_ready
 }
+
+# Clock tree
+set cts(wire_layer)      M5
+set cts(root_buffer)     BUFx12_ASAP7_75t_L
+set cts(buffers)         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(macro_drives)    {
+    BUFx8_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L
+    {BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+}
+set cts(macro_passes)    3
+set cts(macro_lead)      10
+set cts(lead_corner)     FF
+set cts(macro_slew)      60
+set cts(macro_candidates) 16
+
+# The directory ways are clocked 40 ps after the registers that feed them
+# at SS, not ahead. Their address comes from a lane's tag port through the
+# mismatch compare and the lane select, in 800 - 300 - 50 - 25 ps at SS less
+# the variation of a 400 ps tree, while their read data have over 400 ps to
+# spare. With a lead of 10 ps the address stayed 72 ps short after repair.
+# Hold repair pads the short paths into them instead.
+set cts(macro_leads)     {fakeram_256x64 {-40 SS}}
+
+# Repair after the tree
+set repair(setup_margin) 10
+set repair(hold_margin)  5
+
+# Global and detailed routing
+set route(adjustment)    0.25
+set route(iterations)    30
+set route(drt_iterations) 64
+set route(setup_margin)  10
+set route(hold_margin)   3
+
+# Fill
+set fill(cells)          {}
+foreach vt $flow(vts) {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill(cells) ${cell}_ASAP7_75t_$vt
+    }
+}
+set fill(physical)       {TAPCELL* DECAP* FILLER*}
