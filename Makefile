@@ -61,6 +61,13 @@ SYNTH_BARRED   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*
 LEVEL_VIEWS    := $(TILE_LEF) $(TILE_LIBS)
 FLOORPLAN_TCL  := flow/top_floorplan.tcl
 PDN_TCL        := flow/top_pdn.tcl
+GDS_MACROS     := fakeram_256x64 fakeram7_128x64
+GDS_BLOCKS     := $(TILE_B)/6_final.gds
+GDS_BLOCK_LEFS := $(TILE_LEF)
+GDS_EMPTY      := $(GDS_MACROS) fakeram7_64x256 fakeram7_256x32
+PICTURE        := $(B)/top.png
+PICTURE_LAYERS := 40 50 60 70
+PICTURE_WIDTH  := 420
 else
 SYNTH_SOURCES  := $(TILE_FILES)
 SYNTH_INCDIRS  := $(TILE_INCLUDE)
@@ -71,6 +78,13 @@ SYNTH_BARRED   :=
 LEVEL_VIEWS    :=
 FLOORPLAN_TCL  := flow/floorplan.tcl
 PDN_TCL        := flow/pdn.tcl
+GDS_MACROS     := fakeram7_64x256 fakeram7_256x32
+GDS_BLOCKS     :=
+GDS_BLOCK_LEFS :=
+GDS_EMPTY      := $(GDS_MACROS)
+PICTURE        := $(B)/tile.png
+PICTURE_LAYERS := 30 40 50 60
+PICTURE_WIDTH  := 900
 endif
 
 .PHONY: all synth floorplan pdn scan gplace stitch place cts groute route fill final picture check-floorplan check-floorplan-selftest clean-tile tile-views clean-top FORCE
@@ -150,36 +164,43 @@ groute: $(B)/reports/7_1_groute_congestion.txt
 route: $(B)/7_2_route.odb
 fill: $(B)/8_fill.odb
 final: $(B)/6_final.gds $(B)/reports/7_1_groute_congestion.txt
-picture: $(B)/tile.png
+picture: $(PICTURE)
 
 $(B)/reports/7_1_groute_congestion.txt: $(B)/7_1_groute.odb
 	$(call congestion_report,$(B)/logs/7_1_groute.log,$@)
 
-# GDS, streamed from the final DEF and merged with the kit's cells
+# GDS, streamed from the final DEF and merged with the kit's cells and the
+# hardened blocks' own GDS
+# The blocks' files are named by absolute path, because the reader takes
+# a relative LEF path from the DEF's folder.
 KLAYOUT    ?= klayout
 PLATFORM   := $(FLOW_HOME)/platforms/asap7
-GDS_MACROS := fakeram7_64x256 fakeram7_256x32
 GDS_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
               $(foreach vt,L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-              $(foreach macro,$(GDS_MACROS),$(PLATFORM)/lef/$(macro).lef)
-GDS_CELLS  := $(foreach vt,L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+              $(foreach macro,$(GDS_MACROS),$(PLATFORM)/lef/$(macro).lef) $(abspath $(GDS_BLOCK_LEFS))
+GDS_CELLS  := $(foreach vt,L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(GDS_BLOCKS))
 
-$(B)/6_final.gds: $(B)/6_final.odb flow/stream_gds.py
+ifneq ($(DESIGN),rxe_tile)
+$(GDS_BLOCKS): FORCE
+	@$(MAKE) --no-print-directory DESIGN=rxe_tile $@
+endif
+
+$(B)/6_final.gds: $(B)/6_final.odb flow/stream_gds.py $(GDS_BLOCKS)
 	@echo "gds: $(B)/6_final.def -> $@"
 	@$(KLAYOUT) -zz -r flow/stream_gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
 	    -rd def_file=$(B)/6_final.def -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" \
-	    -rd "allowed_empty=$(GDS_MACROS)" -rd pin_datatype=251 -rd out_file=$(@:.gds=.part.gds) \
+	    -rd "allowed_empty=$(GDS_EMPTY)" -rd pin_datatype=251 -rd out_file=$(@:.gds=.part.gds) \
 	    > $(B)/logs/6_final_gds.log 2>&1 || { tail -20 $(B)/logs/6_final_gds.log; exit 1; }
 	@grep "^gds:" $(B)/logs/6_final_gds.log
 	@mv $(@:.gds=.part.gds) $@
 
-# Picture of the routed tile from M3 to M6, held under 200 kB
-$(B)/tile.png: $(B)/6_final.odb flow/picture.py
+# Picture of the routed layout on its upper signal layers, held under 200 kB
+$(PICTURE): $(B)/6_final.odb flow/picture.py
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/picture.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
 	    -rd def_file=$(B)/6_final.def -rd "lef_files=$(GDS_LEFS)" -rd layer_file=$(PLATFORM)/KLayout/asap7.lyp \
-	    -rd outline_layer=235 -rd "shown_layers=30 40 50 60" -rd picture_width=900 -rd out_file=$@ \
-	    > $(B)/logs/tile_png.log 2>&1 || { tail -20 $(B)/logs/tile_png.log; exit 1; }
-	@grep "^picture:" $(B)/logs/tile_png.log
+	    -rd outline_layer=235 -rd "shown_layers=$(PICTURE_LAYERS)" -rd picture_width=$(PICTURE_WIDTH) -rd out_file=$@ \
+	    > $(B)/logs/$(basename $(notdir $@))_png.log 2>&1 || { tail -20 $(B)/logs/$(basename $(notdir $@))_png.log; exit 1; }
+	@grep "^picture:" $(B)/logs/$(basename $(notdir $@))_png.log
 	@test $$(stat -c %s $@) -lt 200000 || { echo "picture: $@ is 200 kB or more"; rm $@; exit 1; }
 
 # Floorplan and scan check

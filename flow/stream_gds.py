@@ -22,6 +22,28 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
+
+def drawing(cell):
+    shapes = [sorted(str(shape) for shape in cell.shapes(index).each()) for index in layout.layer_indexes()]
+    return shapes + [sorted(str(inst) for inst in cell.each_inst())]
+
+
+# Merge the cells that a block's GDS brings in again under a suffixed name,
+# where they are drawn exactly as the kit's
+merged = 0
+for cell in list(layout.each_cell()):
+    base = layout.cell(cell.name.rsplit("$", 1)[0]) if "$" in cell.name else None
+    if base is None or drawing(base) != drawing(cell):
+        continue
+    for parent_index in list(cell.each_parent_cell()):
+        parent = layout.cell(parent_index)
+        for inst in [inst for inst in parent.each_inst() if inst.cell_index == cell.cell_index()]:
+            inst.cell_index = base.cell_index()
+    layout.delete_cell(cell.cell_index())
+    merged += 1
+if merged:
+    print(f"gds: {merged} cells of the blocks merged with the kit's")
+
 # Refuse a standard cell that the kit's GDS does not draw
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name not in allowed_empty.split())
 if empty:
