@@ -30,24 +30,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8, "target_ns": 0.8},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rxe_top_tb",
-    "files": ["tb/rxe_ref.sv", "tb/rxe_top_tb.sv"],
+    "files": [
+      "tb/rxe_ref.sv",
+      "tb/rxe_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=switch",
+      "+test=review",
+      "+test=table",
+      "+test=backpressure",
+      "+test=regmap",
+      "+test=reset",
+      "+test=sweep",
+      "+test=stall",
+      "+test=mix"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rxe_model.py",
-  "macros": ["rxe_tile", "fakeram7_256x32", "fakeram7_64x256", "fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "rxe_tile",
+    "fakeram7_256x32",
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rxe_top.cfg.tcl", "sdc": ["constraints/rxe_top.sdc"]},
-  "goal": {"figure": "bench_payload_bytes_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rxe_top.cfg.tcl",
+    "sdc": [
+      "constraints/rxe_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_bytes_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

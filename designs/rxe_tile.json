@@ -54,7 +54,17 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=switch",
+      "+test=review",
+      "+test=table",
+      "+test=backpressure",
+      "+test=regmap",
+      "+test=reset",
+      "+test=sweep",
+      "+test=stall",
+      "+test=mix"
     ]
   },
   "spec": "doc/interface.rst",
