@@ -10,6 +10,10 @@ and :doc:`specification` and :doc:`interface` describe the fixed design.
 Finding 20 came from a later reading of the plan. A later change to the
 architecture is reviewed in the same way.
 
+The last column names the testbench runs described in :doc:`verification`,
+which all pass on the RTL, and the layout runs and reports that check the
+rest. The gate-level runs of the bench do not pass yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 9 27 20
@@ -28,8 +32,9 @@ architecture is reviewed in the same way.
      - serious
      - The high bound is 7 bits in the base revision, 64 to 127 act as 63,
        and after the ECO only 127 means unbounded.
-     - +test=review (high bounds 63 and 64 to 127), and the ECO 1 bench with
-       x{2,64}, a four-unit x{10,256} and an unbounded unit
+     - +test=review (high bounds of 63 and of 64 to 127 in the base
+       revision). The ECO 1 bench (x{2,64}, a four-unit x{10,256} and an
+       unbounded unit) is not written yet.
    * - 2
      - Units restored on the same edge as the unit below them (units 4 to 7
        all load in beat 1 at n+10) shift in bit 63 of that unit's flop, which
@@ -38,9 +43,8 @@ architecture is reviewed in the same way.
      - serious
      - The chain input is bit 63 of the lower unit's source (restore bus or
        flop), and chains stay inside aligned groups of four.
-     - +test=review (flow B leaves bit 63 of unit 4 set, the lane runs flow
-       A and returns to B with a repetition across units 4 and 5, and the
-       mirror case)
+     - +test=review (a chained repetition across a restore, in both
+       directions and in both beats)
    * - 3
      - Four lanes switch in step on one single-port directory. With each read
        after the previous install, lane 3's slot reaches its tile after n+8
@@ -52,8 +56,9 @@ architecture is reviewed in the same way.
        cycle, reads go in lane order at n+1 to n+4, victim slots are chosen
        before the read returns, and installs wait in a pending-update buffer
        that each lookup searches.
-     - +test=switch (four lanes in step, misses into full tiles, four new
-       tags in one set, then hits), +test=workload
+     - +test=switch (four lanes in step into full tiles, four new tags in
+       one set, then hits), +test=workload (four-cycle switches on four
+       lanes in step)
    * - 4
      - A class table write or read-back that takes the macro at an arbitrary
        edge either loses the read of the byte at E1 or holds that byte for
@@ -61,7 +66,8 @@ architecture is reviewed in the same way.
      - serious
      - The tile uses an idle cycle or a switch bubble, or asks the top for a
        bubble and takes the macro when it reaches E2.
-     - +test=table
+     - +test=table (at most one bubble per access, every exit on time),
+       +test=stall (one stall cycle per table write at full rate)
    * - 5
      - The kit's models of fakeram7_256x32 and fakeram_256x64 OR each write
        into the word and read unknown data when not enabled. A directory
@@ -71,8 +77,9 @@ architecture is reviewed in the same way.
      - The project writes plain-overwrite models of all four macros and
        names them in the sign-off configurations. Directory valid bits are
        registers.
-     - +test=switch (directory eviction), +test=table (a reload that clears
-       bits), four-state run after reset
+     - +test=switch and +test=regmap (directory evictions and
+       invalidations), +test=table (class word reloads that clear bits),
+       four-state run after reset
    * - 6
      - A reset of one side during an APB access has no defined outcome. A
        2-cycle ``rst_n`` pulse after the core took a request performs it again
@@ -81,13 +88,15 @@ architecture is reviewed in the same way.
        old acknowledge to the next transfer, which returns wrong data
        without an error.
      - serious
-     - The core reset is seen on the ``pclk`` side, an access open when
-       either reset asserts ends with ``apb_slverr`` and is never performed
-       twice, and each reset is held at least 20 ns, which covers the other
-       side's synchronizer and the longest open core access.
-     - +test=reset_core, +test=reset_apb, +test=reset_both (each at 20 ns, in
-       each cycle of an access to tile 3's table and of a ``DESC_LO`` read,
-       then an access in the first cycle after the reset)
+     - The core reset is seen on the ``pclk`` side. An access open when
+       ``rst_n`` asserts ends with ``apb_slverr``, one cut by ``presetn`` is
+       performed once or not at all, and none is performed twice. Each reset
+       is held at least 20 ns, which covers the other side's synchronizer
+       and the longest open core access.
+     - +test=sweep (each reset alone and both together at 20 ns, in every
+       ``clk`` cycle of a class table write to tile 3 and of a ``DESC_LO``
+       read), +test=reset (twelve resets from a random state inside open
+       accesses, each followed by an access at the first ``pclk`` edge)
    * - 7
      - The resident tag resets to a value that a flow can carry, so a first
        packet with that tag skips its switch and uses vectors that were never
@@ -97,8 +106,10 @@ architecture is reviewed in the same way.
      - serious
      - A resident-valid bit cleared by reset, clock gates enabled during
        reset, and ready ANDed with the raw ``rst_n``.
-     - +test=first (first tag equal to the reset value), +test=reset_core
-       (``rst_n`` low mid-packet with valid high), four-state run after reset
+     - +test=reset (first flows after ``rst_n`` with tag 0, the reset
+       value, and with the old tag, ``rst_n`` low mid-packet with valid
+       high), +test=switch (lane 0's first flow with tag 0), four-state run
+       after reset
    * - 8
      - The ready path as first drawn (input buffer, 16 XNORs, NAND4 and NOR4
        tree, stall AND, output buffer) takes about 190 ps in LVT at SS,
@@ -115,7 +126,8 @@ architecture is reviewed in the same way.
      - minor
      - Ready stays low until the egress queue is empty. The queue holds the
        bytes in flight and one more, eight entries.
-     - +test=egress (drops of 1 and 20 cycles mid-packet)
+     - +test=backpressure (drops of 1 and 20 cycles mid-packet, on four
+       lanes in step and on each lane alone, and random drops), +test=mix
    * - 10
      - Four lanes of 64-byte packets switch about 74 million times a second,
        far more than APB can read, so a full log loses descriptors without
@@ -123,8 +135,9 @@ architecture is reviewed in the same way.
      - minor
      - ``LOG_MASK`` selects which switches are logged, and drops are counted
        in ``DROP_COUNT``.
-     - +test=review (queue filled past 128 with every kind logged),
-       +test=apb
+     - +test=review and +test=workload (queue filled past 128, drops equal
+       to the model's), +test=regmap (full queue and the ``DROP_COUNT``
+       clear)
    * - 11
      - Hold at the about 1,100 macro inputs of a tile would need about five
        delay buffers each.
@@ -137,13 +150,15 @@ architecture is reviewed in the same way.
      - minor
      - A hit needs the tile to match. The other tile's entry is replaced and
        its slot freed.
-     - +test=switch (one tag on lane 0, then on lane 2)
+     - +test=switch (flows seen on another lane, two lanes taking one new
+       tag in the same cycle), +test=mix (tags shared between lanes)
    * - 13
      - A fifth unit in a chain falls outside the group OR.
      - minor
      - Chains only inside aligned groups of four. The chain bit of unit
        4g+3 reads zero and ignores writes.
-     - +test=review (chain bits set on five units in a row), +test=apb
+     - +test=review (chain bits set on five units in a row), +test=regmap
+       (the chain bit of unit 4g+3 after a write of ones)
    * - 14
      - With one orientation for both columns, one pair of context macros has
        its pins toward the tile edge rather than the array.
@@ -183,7 +198,8 @@ architecture is reviewed in the same way.
      - minor
      - No change of design. The map is part of the dispatcher and is counted
        at trial synthesis.
-     - +test=switch (slot evictions)
+     - +test=switch (slot evictions in every tile), +test=regmap (a walk of
+       every directory set with slot evictions), trial synthesis
    * - 20
      - Stalling a lane by inverting one bit of the accept register lets a
        different flow's byte in. With flow 0x0010 resident and bit 0
@@ -195,5 +211,6 @@ architecture is reviewed in the same way.
      - The accept register always holds the true resident tag, and every
        stall acts only through the registered enable. The ready path gains
        no gate.
-     - +test=stall (a table bubble and an egress stall with 0x0011 offered),
-       +test=egress
+     - +test=stall (the resident tag and its 16 one-bit neighbours probed
+       in every cycle, 0x0011 offered in a table bubble and in an exit
+       stall)
