@@ -215,7 +215,9 @@ cycles, so 64-byte packets use 64 of every 68 cycles on each lane.
 
 A flow that the directory does not hold gets a context slot of its own and
 starts from all-zero vectors. The first flow after reset always starts a
-switch, whatever its tag, and starts from zero.
+switch, whatever its tag, and starts from zero. The cycle in which that
+first switch starts depends on the release of the reset synchronizer, so for
+it only at least four cycles with ``nfaL_in_ready`` low are guaranteed.
 
 Flow directory
 --------------
@@ -324,10 +326,12 @@ Class table access
 A table write or read-back needs the tile's class table macro for one cycle.
 The tile uses a cycle in which no byte of its lane is at the table stage: an
 idle cycle, a switch bubble, or a bubble that it asks for. When it asks, the
-lane's ``nfaL_in_ready`` is low for one cycle. Every byte keeps its 7-cycle
-latency. A byte accepted before the APB write starts sees the old class word,
-and a byte accepted after the APB write has completed sees the new one. For a
-byte accepted during the access, the order is free.
+lane's ``nfaL_in_ready`` is low for one cycle. Any access in tile t's space
+(class words, unit registers or tile status) may cost lane t one such bubble,
+and never more than one. Every byte keeps its 7-cycle latency. A byte
+accepted before the APB write starts sees the old class word, and a byte
+accepted after the APB write has completed sees the new one. For a byte
+accepted during the access, the order is free.
 
 A write to a unit register takes effect within a few cycles. Write unit
 registers while their lane is idle. For bytes in flight during the write, the
@@ -338,7 +342,9 @@ Configuration registers
 
 All registers are 32 bits wide and sit behind the clock crossing, so every
 access takes several ``pclk`` cycles. Unmapped addresses read as zero and
-ignore writes. Writes to read-only registers are ignored.
+ignore writes. Writes to read-only registers are ignored. In ``LOG_MASK``,
+``DESC_COUNT``, ``STATUS``, the directory entries, the unit registers and the
+tile status, every bit outside the fields listed reads as 0.
 
 .. list-table:: APB map
    :header-rows: 1
@@ -381,8 +387,8 @@ ignore writes. Writes to read-only registers are ignored.
      - RW
      - Tile t's space, t = 0 to 3, word address a = addr[11:2]
 
-Directory entries read as [15:0] tag, [17:16] tile, [22:18] slot, [31] valid,
-other bits 0. An invalid entry reads as 0, and 0x1800 to 0x1FFC read as 0.
+Directory entries read as [15:0] tag, [17:16] tile, [22:18] slot and [31]
+valid. An invalid entry reads as 0, and 0x1800 to 0x1FFC read as 0.
 Entry (way w, set s) is at 0x1000 + 0x400 w + 4 s. A directory read takes a
 cycle in which no lookup is served, ahead of a pending-buffer write to the
 same way, which then slips by one cycle. It returns the entry as a lookup
@@ -405,8 +411,7 @@ would see it at that time, buffered installs included.
        [24] enable. Reset 0.
    * - 0x120
      - RO
-     - Tile status: [5:0] ``UNITS``, [8] a switch sequence is running. Other
-       bits read 0.
+     - Tile status: [5:0] ``UNITS``, [8] a switch sequence is running
 
 Clock crossing and APB timing
 -----------------------------
@@ -438,23 +443,30 @@ through a two-stage synchronizer of its own clock.
    * - ``rst_n`` low
      - Every ``nfaL_in_ready`` goes low at once. Exit vectors in flight are
        lost, ``nfaL_exit_valid`` falls at the next edge, the descriptor queue
-       and the directory are emptied, unit registers clear. Class table
-       contents are kept but may be corrupted by an access that is cut off.
-   * - APB access while the core is in reset
-     - Ends with ``apb_slverr`` high and has no effect. The core counts as in
-       reset from the fall of ``rst_n`` until two ``pclk`` edges after it
-       rises.
+       and the directory are emptied, and unit registers clear. The class
+       table keeps its contents, except that a class word under a write cut
+       off by ``rst_n`` is unknown until it is rewritten.
+   * - APB access that starts while ``rst_n`` is low
+     - Ends with ``apb_slverr`` high and has no effect.
    * - ``rst_n`` falls during an APB access
-     - The access ends with ``apb_slverr`` high. It is never performed a
-       second time after the reset.
+     - If ``rst_n`` falls before ``apb_ready`` has risen, the access ends with
+       ``apb_slverr`` high. If it falls later, in the access's last cycle,
+       the access either ends with ``apb_slverr`` or completes. It is never
+       performed a second time after the reset.
+   * - APB access that starts within three ``pclk`` periods after ``rst_n``
+       rises
+     - Either ends with ``apb_slverr`` high and has no effect, or completes,
+       because the release reaches the ``pclk`` side through a synchronizer.
    * - ``presetn`` low
-     - ``apb_ready`` is low. An open access ends. If the core had taken it,
-       the core finishes it (a write is done, a ``DESC_LO`` read removes one
-       descriptor) and drops its acknowledge. It is never performed twice.
-   * - First edge after either reset
-     - A transfer that starts there waits until the block leaves reset
-       (``presetn``) or ends with ``apb_slverr`` (core still counted in
-       reset), and is never lost silently.
+     - ``apb_ready`` is low. An open access ends without a response, and it
+       has been performed once or not at all, never twice (a write may or may
+       not have landed, and a ``DESC_LO`` read removes at most one
+       descriptor).
+   * - First ``pclk`` edge after either reset
+     - A transfer that starts at the first edge after ``presetn`` rises
+       completes. One that starts at the first edge after ``rst_n`` rises
+       falls in the three-period window above. Either way it ends with
+       ``apb_ready`` and is never lost.
 
 Each reset must be held low for at least 20 ns (two ``pclk`` periods, 25
 ``clk`` periods) with both clocks running. That covers each domain's own
