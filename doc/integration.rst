@@ -86,8 +86,9 @@ APB
 Every access crosses from ``pclk`` into ``clk`` and back, so it takes about
 six ``pclk`` cycles, and ``apb_ready`` rises for one cycle at its end. A new
 transfer can start as soon as the previous one ends. An access while the
-core is in reset, or one that a reset cuts off, ends with ``apb_slverr`` high
-and has no effect. Class table writes and read-backs are allowed while
+core is in reset, or one that ``rst_n`` cuts off, ends with ``apb_slverr``
+high and has no effect. One that ``presetn`` cuts off may have been performed
+once or not at all, and never twice. Class table writes and read-backs are allowed while
 traffic runs, and each costs the lane of its tile at most one bubble. Write
 the unit registers of a lane while it is idle.
 
@@ -144,19 +145,25 @@ its pattern complemented. Compare a flush against the parity below.
      - Path
      - Length
      - Output
-   * - 0 to 7
+   * - 0 to 6
      - ``clk``
-     - top, tile 0, tile 1, tile 2, tile 3
-     - set at scan insertion
-     - set at scan insertion
+     - 602 top flops, then chain k of tiles 0 to 3 (369 each)
+     - 2,078
+     - true
+   * - 7
+     - ``clk``
+     - 603 top flops, then chain 7 of tiles 0 to 3 (370 each)
+     - 2,083
+     - complemented
    * - 8
      - ``pclk``
      - top
-     - set at scan insertion
-     - set at scan insertion
+     - 86
+     - true
 
-The length and the parity of each chain, one row a chain, are entered here
-from the scan insertion report of the final layout.
+The figures come from the scan shift simulation of the routed top
+(``make DESIGN=rxe_top scan-shift``), which traces each chain in the final
+netlist and shifts a pattern through it.
 
 Power
 -----
