@@ -60,7 +60,11 @@ detailed_placement
 set block [ord::get_db_block]
 set before [lmap inst [$block getInsts] {$inst getName}]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $repair(hold_margin)
+set hold_options {}
+if {[info exists repair(hold_setup_margin)]} {
+    lappend hold_options -setup_margin $repair(hold_setup_margin)
+}
+repair_timing -hold -hold_margin $repair(hold_margin) {*}$hold_options
 detailed_placement
 check_placement -verbose
 

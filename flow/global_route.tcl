@@ -15,7 +15,12 @@ set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
 # Route, and stop on any overflow that remains
 flow_hook global_route
 set congestion $build/reports/7_1_groute_congestion.rpt
+file delete $congestion
 global_route -congestion_iterations $route(iterations) -congestion_report_file $congestion -verbose
+if {[file exists $congestion] && [file size $congestion] > 0} {
+    error "groute: overflow remains, see $congestion"
+}
+puts "groute: no overflow"
 
 # Report timing on the global routes
 estimate_parasitics -global_routing

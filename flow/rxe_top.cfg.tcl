@@ -161,20 +161,27 @@ set cts(lead_corner)     FF
 set cts(macro_slew)      60
 set cts(macro_candidates) 16
 
-# The directory ways are clocked 40 ps after the registers that feed them
+# The directory ways are clocked 50 ps after the registers that feed them
 # at SS, not ahead. Their address comes from a lane's tag port through the
 # mismatch compare and the lane select, in 800 - 300 - 50 - 25 ps at SS less
 # the variation of a 400 ps tree, while their read data have over 400 ps to
 # spare. With a lead of 10 ps the address stayed 72 ps short after repair.
 # Hold repair pads the short paths into them instead.
-set cts(macro_leads)     {fakeram_256x64 {-40 SS}}
+set cts(macro_leads)     {fakeram_256x64 {-50 SS}}
 
 # Repair after the tree
+# Hold repair keeps 20 ps of setup in hand. Without it, its buffers on the
+# short branches of the lane inputs left the paths from nfaL_exit_ready to
+# the egress registers up to 9 ps short once routed.
 set repair(setup_margin) 10
 set repair(hold_margin)  5
+set repair(hold_setup_margin) 20
 
 # Global and detailed routing
-set route(adjustment)    0.25
+# Global routing holds back a fifth of each layer's tracks, where the tile
+# holds back a quarter. At a quarter one edge in the middle channel stayed
+# a track over, though the top's layers are less than a tenth used.
+set route(adjustment)    0.20
 set route(iterations)    30
 set route(drt_iterations) 64
 set route(setup_margin)  10
