@@ -71,5 +71,15 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - 2,805
+   * - ``top-route-1``
+     - e2d0b58
+     - top
+     - GDS
+     - +1.7
+     - 0
+     - +5.1
+     - 0
+     - not run
+     - 3,704 (own)
 
 The records of these runs are the ``.rst`` files beside this one.
