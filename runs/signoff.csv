@@ -1,0 +1,15 @@
+name,figure,value
+rxe_tile,bench_exit_latency_cycles,7
+rxe_tile,bench_payload_bytes_per_kcycle,3764
+rxe_tile,cell_area_um2,2804.58
+rxe_tile,core_area_um2,5093.09
+rxe_tile,die_area_um2,12852.2
+rxe_tile,excepted_endpoints,0
+rxe_tile,exceptions,2
+rxe_tile,hold_slack_ns,0.010417
+rxe_tile,period_ns,0.8
+rxe_tile,power_mw,46.9653
+rxe_tile,setup_slack_ns,0.060589
+rxe_tile,synth_cells,19133
+rxe_tile,timed_endpoints,14222
+rxe_tile,wire_length_um,160208
