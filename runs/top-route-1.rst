@@ -57,7 +57,7 @@ cleared.
      - +5.1 ps
    * - Setup at SS and hold at FF, shift (sign-off)
      - +75 ps, +5.0 ps
-     - +249 ps, +5.1 ps
+     - +66 ps, +5.1 ps
    * - Worst lane ready path at SS (sign-off)
      - +16.4 ps (lane 0)
      - +12.5 ps (lane 3)
@@ -72,7 +72,8 @@ cleared.
      - 1,690
 
 ``signoff run --only slack,electrical,clocks,routing,placement,macros,grid``
-passed every item on this run. An open timer on the flow's own extraction
+passed every item on this run. In shift the worst path is the bound from
+rst_n to ``nfa3_in_ready``, and the registers meet setup by 249 ps. An open timer on the flow's own extraction
 reads the ready paths of lanes 0 to 3 at +16.1, +36.4, +30.5 and +11.8 ps
 at SS. The port registers lie within 22.8 ps of the mean arrival (limit
 40), the clock-pin slew at TT is 25.0 ps (limit 60), and the top holds
