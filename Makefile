@@ -292,12 +292,12 @@ model-check:
 	@echo "model: committed cases"
 	python3 model/check_cases.py
 
-# Sources, bench and mutants, without layout
+# Sources, bench, mutants and coverage (from the RTL freeze on), without layout
 bench-tile:
-	$(SIGNOFF) run signoff/rxe_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SO_OUT)/bench_tile
+	$(SIGNOFF) run signoff/rxe_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SO_OUT)/bench_tile
 
 bench-top:
-	$(SIGNOFF) run signoff/rxe_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SO_OUT)/bench_top
+	$(SIGNOFF) run signoff/rxe_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SO_OUT)/bench_top
 
 # Constraints and taps before routing
 early-tile: build/rxe_tile/5_3_place.odb
