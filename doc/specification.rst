@@ -517,6 +517,17 @@ levels add, so the budget is shared as 0.5% inside a tile and 2.5% at the top
      -
      - 119
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 3b87fc2. That RTL has been
+through synthesis, layout and sign-off at both levels, reaches 99.6% of
+lines and 99.3% of branches in the bench at the top, and meets the mutant
+bars. A later change to ``rtl/`` or ``macros/`` needs a reason from a
+sign-off report, a review finding or a failing test, and is named in the
+run record that follows it. The two late changes below are applied as ECOs
+to the routed databases, and leave the frozen RTL as it is.
+
 Late changes
 ------------
 

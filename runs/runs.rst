@@ -81,5 +81,15 @@ typical-only timing views and are estimates.
      - 0
      - not run
      - 3,704 (own)
+   * - ``tile-signoff-1``
+     - b974e81
+     - tile
+     - sign-off PASS
+     - +60.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 2,805
 
 The records of these runs are the ``.rst`` files beside this one.
