@@ -51,3 +51,48 @@ input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# The APB byte-address bits 1:0 select nothing, because every register is a word, and the block
+# starts a transfer in its setup phase, so PENABLE only marks the phase.
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_enable"]
+reason = "word registers ignore the byte address bits, and a transfer starts in its setup phase"
+
+# Clock crossings of the APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_cfg.acknowledge"]
+reason = "the APB request and the core's acknowledge each pass a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_data", "u_apb.request_write"]
+reason = "held stable while the request is high, and taken by the core only once the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.response_data"]
+reason = "held stable while the acknowledge is high, and taken on the APB side only once the synchronized acknowledge rises"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.rst_n_out", "u_core_reset_seen.first_stage", "u_core_reset_seen.rst_n_out"]
+modes = ["func"]
+reason = "the core reset is synchronized on clk, and its copy on the APB side on pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.first_stage", "u_apb_reset.rst_n_out"]
+modes = ["func"]
+reason = "the APB reset is synchronized on pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_ingress*.tile_valid"]
+modes = ["func"]
+reason = "the raw reset gates each lane's ready; when it falls the synchronized reset asserts at once and clears the lane register at the next edge, and when it rises the lane enable is still held low by the synchronized reset, so the register never takes the edge"
