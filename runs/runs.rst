@@ -91,5 +91,15 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - 2,805
+   * - ``top-signoff-1``
+     - af5fbdc
+     - top
+     - sign-off FAIL (5 checks)
+     - +1.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 3,704 (own)
 
 The records of these runs are the ``.rst`` files beside this one.
