@@ -436,8 +436,13 @@ One ``clk`` tree, entered at the south edge, feeds the top's registers and
 the four tiles' clock pins. The top's tree is balanced against the tiles'
 insertion delay, which their timing views give. Inside a tile the five SRAMs
 are clocked about 30 ps ahead of the array's flops, which meets the macros'
-input hold without delay buffers (see Sizes and margins). ``pclk`` has a
-separate tree in the east strip.
+input hold without delay buffers (see Sizes and margins). At the top the
+descriptor queue's SRAM is clocked about 17 ps ahead of its registers at FF,
+but the two directory ways are clocked 40 to 50 ps after theirs. Their
+address comes from a lane's tag port in the mismatch cycle and has no cycle
+to spare, while their read data have over 400 ps, so the ways take the
+clock late and hold repair pads the short paths into them
+(``top-route-1``). ``pclk`` has a separate tree in the east strip.
 
 .. list-table:: Crossings
    :header-rows: 1
