@@ -77,8 +77,9 @@ set route(supply_layer)  M9
 
 # Power grid
 # Rails and the M5 and M6 straps feed the strips' cells. M7 straps cross
-# the tiles and join their M6 supply pins. M8 and M9 form the mesh under
-# the bumps.
+# the tiles in supply and ground pairs, one pair centred on the tile
+# column, and join their M6 supply pins. M8 and M9 form the mesh under the
+# bumps, at the M7 pitch so that a pad covers three straps of its net.
 set pdn(rail_width)      0.018
 set pdn(rail_pitch)      0.54
 set pdn(m5_width)        0.12
@@ -90,16 +91,15 @@ set pdn(m6_spacing)      0.096
 set pdn(m6_pitch)        5.4
 set pdn(m6_offset)       0.513
 set pdn(m7_width)        0.544
-set pdn(m7_spacing)      4.856
-set pdn(m7_pitch)        10.8
-set pdn(m7_offset)       1.0
+set pdn(m7_spacing)      0.806
+set pdn(m7_pitch)        5.4
 set pdn(m8_width)        1.6
-set pdn(m8_spacing)      3.8
-set pdn(m8_pitch)        10.8
+set pdn(m8_spacing)      1.1
+set pdn(m8_pitch)        5.4
 set pdn(m8_offset)       1.0
 set pdn(m9_width)        1.6
-set pdn(m9_spacing)      3.8
-set pdn(m9_pitch)        10.8
+set pdn(m9_spacing)      1.1
+set pdn(m9_pitch)        5.4
 set pdn(m9_offset)       1.0
 set pdn(v6_cut_pitch)    {0.34 0.08}
 set pdn(v8_cut_pitch)    0.114
@@ -116,12 +116,15 @@ set pdn(bump_pad)        16.0
 set pdn(source_step)     2.0
 
 # Scan
-# Chains 0 to 7 run through the top's clk flops and then chain k of each
-# tile from south to north. Chain 8 holds the pclk flops.
+# Chains 0 to 7 run through chain k of each tile from south to north and
+# then through the top's clk flops. Chain 8 holds the pclk flops. A band of
+# six rows keeps a chain from crossing a wide column, such as one in a
+# channel between tiles, once for every flop.
 set scan(chains)         9
 set scan(clock_chains)   {clk {0 1 2 3 4 5 6 7} pclk {8}}
 set scan(blocks)         {u_tile0 u_tile1 u_tile2 u_tile3}
 set scan(order)          return
+set scan(band)           3.24
 set scan(swap)           {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan(no_scan)        {DFFASRHQNx1_ASAP7_75t_*}
 set scan(enable)         scan_en

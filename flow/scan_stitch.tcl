@@ -67,15 +67,31 @@ foreach root [dict keys $roots] {
 # Cut each clock's flops into one column a chain, west to east
 # In a tile each chain runs from its scan_in pin on the south edge to its
 # scan_out pin on the north edge, snaking across its column in bands of
-# two rows. At the top each chain goes north through the west half of its
-# column and back south through the east half, because it continues at
-# the south edge, into the first tile or to its scan_out pin.
+# two rows. At the top a chain that passes the tiles takes the level's own
+# flops after the last tile, so that the first tile's scan inputs stay on
+# the ports as the RTL has them. It enters the level at the last tile's
+# north edge and runs south to its scan_out pin, snaking across its column
+# in bands as a tile's chain does. A chain without tiles goes north through
+# the west half of its column and back south through the east half, since
+# both its pins are on the south edge.
 set band [expr {2 * 0.27}]
+if {[info exists scan(band)]} {
+    set band $scan(band)
+}
 set order snake
 if {[info exists scan(order)]} {
     set order $scan(order)
 }
+set blocks {}
+if {[info exists scan(blocks)]} {
+    set blocks $scan(blocks)
+}
+set block_clock [lindex $clock_chains 0]
 dict for {root indexes} $clock_chains {
+    set chain_order $order
+    if {$order eq "return" && [llength $blocks] && $root eq $block_clock} {
+        set chain_order south
+    }
     set by_x [lsort -real -index 1 [expr {[dict exists $flops $root] ? [dict get $flops $root] : {}}]]
     set total [llength $by_x]
     set chains [llength $indexes]
@@ -89,8 +105,11 @@ dict for {root indexes} $clock_chains {
         set index 0
         foreach flop $column {
             lassign $flop inst x y
-            if {$order eq "snake"} {
+            if {$chain_order eq "snake"} {
                 set row [expr {int(floor($y / $band))}]
+                set key [expr {$row % 2 ? -$x : $x}]
+            } elseif {$chain_order eq "south"} {
+                set row [expr {int(floor(-$y / $band))}]
                 set key [expr {$row % 2 ? -$x : $x}]
             } else {
                 set row [expr {$index < $half ? 0 : 1}]
@@ -163,22 +182,11 @@ proc release_tie {net} {
 }
 
 # Stitch
-# A chain of the blocks' clock passes chain k of each block in turn, after
-# the level's own flops.
-set blocks {}
-if {[info exists scan(blocks)]} {
-    set blocks $scan(blocks)
-}
-set block_clock [lindex $clock_chains 0]
+# A chain of the blocks' clock passes chain k of each block in turn, and
+# then the level's own flops.
 for {set k 0} {$k < $scan(chains)} {incr k} {
     set chain $chain_flops($k)
     set previous [port_net "$scan(in)\[$k\]"]
-    foreach inst $chain {
-        set si [$inst findITerm SI]
-        $si disconnect
-        $si connect $previous
-        set previous [[$inst findITerm QN] getNet]
-    }
     set passed {}
     if {$chain_clock($k) eq $block_clock} {
         foreach name $blocks {
@@ -197,6 +205,12 @@ for {set k 0} {$k < $scan(chains)} {incr k} {
             lappend passed $name
         }
     }
+    foreach inst $chain {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
 
     set sink [output_sink "$scan(out)\[$k\]"]
     set old [$sink getNet]
@@ -210,8 +224,8 @@ for {set k 0} {$k < $scan(chains)} {incr k} {
     } else {
         set span "with no flops of its own"
     }
-    set through [expr {[llength $passed] ? ", then through [join $passed {, }]" : ""}]
-    puts "scan: chain $k on $chain_clock($k) has [llength $chain] flops, $span$through"
+    set through [expr {[llength $passed] ? " after [join $passed {, }]" : ""}]
+    puts "scan: chain $k on $chain_clock($k) has [llength $chain] flops$through, $span"
 }
 
 flow_hook scan_stitch

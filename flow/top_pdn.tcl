@@ -13,6 +13,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_layer_rc -layer M8 -resistance $pdn(m8_resistance)
 set_layer_rc -layer M9 -resistance $pdn(m9_resistance)
 
+# Centre a pair of M7 straps on the tile column
+# Sign-off draws each tile's current at the middle of its M6 supply pins,
+# so a supply and a ground strap straddle the column's centre line there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set column {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $flow(blocks)} {
+        set box [$inst getBBox]
+        lappend column [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+}
+if {[llength [lsort -unique $column]] != 1} {
+    error "pdn: the tiles are not in one column: $column"
+}
+set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set pair [expr {$pdn(m7_width) + $pdn(m7_spacing)}]
+set centre [lindex $column 0]
+set pdn(m7_offset) [expr {fmod($centre - $pair / 2.0 - $core_x0, $pdn(m7_pitch))}]
+puts [format "pdn: tile column centred at x = %.3f um, M7 offset %.3f um" $centre $pdn(m7_offset)]
+
 # Rails and straps of the strips, and the mesh under the bumps
 # M5 and M6 stop at the tiles, whose abstract blocks M1 to M6, while M7,
 # M8 and M9 run over them.
@@ -54,8 +75,6 @@ foreach net {VDD VSS} {
 # Each bump is a square pad on a grid of its own rail. Its source points
 # lie on the M9 straps of its net under the pad, one every source_step
 # along each strap, so that sign-off feeds the mesh over the pad's width.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_box [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
     [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]

@@ -532,6 +532,7 @@ if {$stage eq "placed"} {
             set crossed {}
             set clocks {}
             set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+            set wanted_blocks [expr {$clock eq $block_clock ? [lmap name $blocks {set name "$name\[$k\]"}] : {}}]
             while {$net ne "NULL" && $problem eq ""} {
                 set loads [next_loads $net]
                 set flop_loads [lsearch -all -inline -index 0 $loads flop]
@@ -540,8 +541,8 @@ if {$stage eq "placed"} {
                 if {[llength $flop_loads] + [llength $block_loads] > 1} {
                     set problem "[llength $flop_loads] scan inputs and [llength $block_loads] block inputs after [expr {$last eq "" ? "the input" : [$last getName]}]"
                 } elseif {[llength $flop_loads] == 1} {
-                    if {[llength $crossed]} {
-                        set problem "a flop of the level after the blocks"
+                    if {[llength $crossed] < [llength $wanted_blocks]} {
+                        set problem "a flop of the level ahead of the blocks"
                         break
                     }
                     set last [lindex $flop_loads 0 1]
@@ -573,12 +574,11 @@ if {$stage eq "placed"} {
             if {[dict size $clocks] && [dict keys $clocks] ne $clock} {
                 set problem "flops on the clocks $clocks, wanted $clock alone"
             }
-            set wanted_blocks [expr {$clock eq $block_clock ? [lmap name $blocks {set name "$name\[$k\]"}] : {}}]
             if {$crossed ne $wanted_blocks} {
                 set problem "passes {$crossed}, wanted {$wanted_blocks}"
             }
             lappend lengths $length
-            set through [expr {[llength $crossed] ? ", then [join $crossed {, }]" : ""}]
+            set through [expr {[llength $crossed] ? " after [join $crossed {, }]" : ""}]
             result scan_chain_$k [expr {$problem eq "" && $length > 0}] "$length flops on $clock$through $problem"
         }
     }
