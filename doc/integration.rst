@@ -127,8 +127,8 @@ chip routing over it.
 Scan
 ----
 
-The block has nine chains. Chains 0 to 7 run on ``clk`` and pass the top's
-flops and then the same chain of tiles 0 to 3. Chain 8 runs on ``pclk``.
+The block has nine chains. Chains 0 to 7 run on ``clk`` and pass the same
+chain of tiles 0 to 3 and then the top's flops. Chain 8 runs on ``pclk``.
 Shift at 100 MHz on both clocks with ``scan_en`` high, and hold ``scan_en``
 low in functional mode. The reset synchronizers are not on any chain, so hold
 ``rst_n`` and ``presetn`` high during scan test to keep them released.
@@ -147,12 +147,12 @@ its pattern complemented. Compare a flush against the parity below.
      - Output
    * - 0 to 6
      - ``clk``
-     - 602 top flops, then chain k of tiles 0 to 3 (369 each)
+     - chain k of tiles 0 to 3 (369 each), then 602 top flops
      - 2,078
      - true
    * - 7
      - ``clk``
-     - 603 top flops, then chain 7 of tiles 0 to 3 (370 each)
+     - chain 7 of tiles 0 to 3 (370 each), then 603 top flops
      - 2,083
      - complemented
    * - 8
@@ -172,8 +172,10 @@ Connect the chip's bump array to the block's M8 and M9 mesh. The block has
 one supply and one ground. The static drop is held to 3% of the supply on
 each rail, shared as 2.5% in the top's mesh and 0.5% inside each tile, and it
 is computed with each bump as a pad-sized group of source points on the
-straps under it. Tell the block's owners if your bump pitch or positions
-differ from the ones used in sign-off. The macros are estimated at 119 mW in
+straps under it. Sign-off takes 16 um pads, 50 um apart on each rail, with
+the ground pads half a pitch off the supply pads in both directions and the
+array centred on the core (``signoff/rxe_top.power.toml``). Tell the block's
+owners if your bump pitch or positions differ. The macros are estimated at 119 mW in
 all (27 mW a tile and 11 mW at the top).
 
 Hand-off views

@@ -478,9 +478,9 @@ Scan
 
 Scan uses the kit's scan flops, and the clock gates have their test enable on
 ``scan_en``. Chains are per clock and never mix clocks. Each tile has eight
-``clk`` chains. The top has eight ``clk`` chains, and chain k passes the
-top's ``clk`` flops and then chain k of tiles 0 to 3 in order. Chain 8 holds
-the ``pclk`` flops at the top. The reset synchronizers are on no chain, and
+``clk`` chains. The top has eight ``clk`` chains, and chain k passes chain k
+of tiles 0 to 3 in order and then the top's ``clk`` flops, so that tile 0's
+scan inputs are the block's own. Chain 8 holds the ``pclk`` flops at the top. The reset synchronizers are on no chain, and
 no chain ends on a synchronizer's first stage.
 
 The kit's scan flop has only an inverted output, so each scan flop inverts
@@ -495,7 +495,11 @@ The top carries a mesh on M8 and M9, fed from the chip's bump array. Each
 bump is given to sign-off as a pad-sized group of source points on the straps
 under it, because a single point per bump overstates the drop on the thin M9.
 The tile's grid ends at M6, where its supply pins are, and the top reaches
-them with vias through M7.
+them with vias through M7. The top's M7 straps come in supply and ground
+pairs every 5.4 um, with one pair centred on the tile column, and M8 and M9
+run at the same pitch, so that each bump pad covers three straps of its net.
+Sign-off draws a tile's current at the middle of its supply pins, so the
+straps nearest the column's centre line carry most of it.
 
 Static drop is held to 3% of the supply on each rail. The drops of the two
 levels add, so the budget is shared as 0.5% inside a tile and 2.5% at the top

@@ -101,5 +101,25 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - 3,704 (own)
+   * - ``top-route-2``
+     - bdfb831
+     - top
+     - GDS
+     - +3.9
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 3,650 (own)
+   * - ``top-signoff-2``
+     - bdfb831
+     - top
+     - sign-off FAIL (4 checks, each on a pending row or record to clear)
+     - +3.9
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 3,650 (own)
 
 The records of these runs are the ``.rst`` files beside this one.
