@@ -319,9 +319,9 @@ SIGNOFF_CHECKS := \
 	"sign-off rxe_top|$(SIGNOFF) run signoff/rxe_top.toml --out $(SO_OUT)/rxe_top" \
 	"flat timing|$(MAKE) flat-timing" \
 	"scan shift rxe_tile|$(MAKE) DESIGN=rxe_tile scan-shift SIM_NETLIST=build/rxe_tile/6_final.v" \
-	"scan shift rxe_top|$(MAKE) DESIGN=rxe_top scan-shift SIM_NETLIST=build/rxe_top/6_final.v" \
+	"scan shift rxe_top|$(MAKE) DESIGN=rxe_top scan-shift SIM_NETLIST=build/rxe_top/6_final.v SIM_TILE_NETLIST=build/rxe_tile/6_final.v" \
 	"four-state rxe_tile|$(MAKE) DESIGN=rxe_tile four-state SIM_NETLIST=build/rxe_tile/6_final.v" \
-	"four-state rxe_top|$(MAKE) DESIGN=rxe_top four-state SIM_NETLIST=build/rxe_top/6_final.v" \
+	"four-state rxe_top|$(MAKE) DESIGN=rxe_top four-state SIM_NETLIST=build/rxe_top/6_final.v SIM_TILE_NETLIST=build/rxe_tile/6_final.v" \
 	"SLVT share rxe_tile|$(MAKE) DESIGN=rxe_tile slvt-share" \
 	"SLVT share rxe_top|$(MAKE) DESIGN=rxe_top slvt-share" \
 	"floorplan rxe_tile|$(MAKE) DESIGN=rxe_tile check-floorplan" \

@@ -131,6 +131,8 @@ set scan(enable)         scan_en
 set scan(in)             scan_in
 set scan(out)            scan_out
 set scan(sync_first)     *first_stage*
+# Synthesis names a register with a synchronous reset *$_SDFF*
+set scan(known_last)     {*$_SDFF*}
 
 # Placement
 set place(density)       0.60

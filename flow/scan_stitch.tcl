@@ -127,6 +127,23 @@ dict for {root indexes} $clock_chains {
         if {[llength $chain] > 1 && [string match $scan(sync_first) [$last getName]]} {
             set chain [linsert [lreplace $chain end end] end-1 $last]
         }
+
+        # End each chain on a flop that reset loads, so that scan_out is
+        # known in functional mode once reset is over
+        if {[info exists scan(known_last)]} {
+            set index [llength $chain]
+            while {[incr index -1] >= 0} {
+                set flop [lindex $chain $index]
+                if {[string match $scan(known_last) [$flop getName]]
+                    && ![string match $scan(sync_first) [$flop getName]]} {
+                    break
+                }
+            }
+            if {$index < 0} {
+                error "scan: chain $k has no flop that matches $scan(known_last)"
+            }
+            set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+        }
         set chain_flops($k) $chain
         set chain_clock($k) $root
     }
