@@ -4,7 +4,8 @@ Runs
 Each row is a run that decided something. The commit is the one whose RTL,
 constraints and flow the run built. Slacks are in ps at SS (setup) and FF
 (hold, routed runs) or SS (hold, placed runs with ideal clocks). Area is the
-standard-cell area in um2. Figures that involve the SRAM macros rest on their
+standard-cell area in um2, at the top of its own logic alone. Rows for both levels
+give the tile's figure and then the top's. Figures that involve the SRAM macros rest on their
 typical-only timing views and are estimates.
 
 .. list-table::
@@ -121,5 +122,25 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - 3,650 (own)
+   * - ``signoff-1``
+     - 5f6f82a
+     - both
+     - make signoff: both levels PASS, 3 own checks FAIL
+     - +60.6 / +3.9
+     - 0
+     - +10.4 / +1.6
+     - 0
+     - 0
+     - 2,805 / 3,650
+   * - ``signoff-2``
+     - eb59f7d
+     - both
+     - make signoff: both levels PASS, flat timing FAIL
+     - +60.6 / +8.3
+     - 0
+     - +10.4 / +4.9
+     - 0
+     - 0
+     - 2,805 / 3,661
 
 The records of these runs are the ``.rst`` files beside this one.
