@@ -275,6 +275,48 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call tile_view,$(corner))))
 $(TILE_LEF): $(TILE_VIEWS)/rxe_tile_SS.lib
 	@test -f $@
 
+# Hand-off views of the base revision
+# The top's Liberty is written one corner a session and its LEF in the slow
+# one, as the tile's are, and its constraints one mode a session. Each
+# level's layout, netlist and views are then gathered in a folder of its own.
+TOP_B     := build/rxe_top
+TOP_VIEWS := $(TOP_B)/views
+TOP_LIBS  := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/rxe_top_$(corner).lib)
+TOP_SDCS  := $(foreach mode,func shift,$(TOP_VIEWS)/rxe_top_$(mode).sdc)
+HANDOFF   := build/handoff/base
+
+.PHONY: handoff
+$(TOP_VIEWS)/stamps/views.sha: FORCE
+	@$(MAKE) --no-print-directory DESIGN=rxe_top final
+	$(call stamp,$(TOP_B)/6_final.odb $(TILE_LIBS) flow/views.tcl flow/write_sdc.tcl flow/load.tcl flow/rxe_top.cfg.tcl constraints/rxe_top.sdc tools/tools.mk)
+
+# $(call top_view,CORNER)
+define top_view
+$(TOP_VIEWS)/rxe_top_$(1).lib: $(TOP_VIEWS)/stamps/views.sha
+	@mkdir -p $(TOP_VIEWS)/logs
+	$$(call run_pnr,flow/views.tcl,$(TOP_VIEWS)/logs/views_$(1).log,FLOW_DESIGN=rxe_top FLOW_BUILD=$(TOP_B) FLOW_CORNER=$(1) VIEW_SOURCE=$(TOP_B)/6_final.odb)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view,$(corner))))
+
+# $(call top_sdc,MODE)
+define top_sdc
+$(TOP_VIEWS)/rxe_top_$(1).sdc: $(TOP_VIEWS)/rxe_top_SS.lib
+	$$(call run_pnr,flow/write_sdc.tcl,$(TOP_VIEWS)/logs/sdc_$(1).log,FLOW_DESIGN=rxe_top FLOW_BUILD=$(TOP_B) SIGNOFF_MODE=$(1) VIEW_SOURCE=$(TOP_B)/6_final.odb)
+endef
+$(foreach mode,func shift,$(eval $(call top_sdc,$(mode))))
+
+handoff: tile-views $(TOP_LIBS) $(TOP_SDCS)
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/rxe_tile $(HANDOFF)/rxe_top
+	@for level in rxe_tile rxe_top; do \
+	    cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	    cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	    cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib build/$$level/views/$${level}_*.spef $(HANDOFF)/$$level/; \
+	done
+	@cp $(TOP_SDCS) $(HANDOFF)/rxe_top/
+	@echo "handoff: the base revision's views in $(HANDOFF)"
+	@ls $(HANDOFF)/rxe_tile $(HANDOFF)/rxe_top
+
 # Integration targets
 SIGNOFF ?= signoff
 SO_OUT  := build/signoff

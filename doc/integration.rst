@@ -181,9 +181,9 @@ all (27 mW a tile and 11 mW at the top).
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels and both revisions (the
-base revision and the one with both ECOs) under ``build/handoff/``, in one
-folder a revision and level.
+``make handoff`` builds the views of both levels of the base revision under
+``build/handoff/base/``, in one folder a level. The revision with both ECOs
+is not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +203,8 @@ folder a revision and level.
    * - SPEF
      - Parasitics extracted from the final layout
    * - SDC
-     - One file a mode (``func``, ``shift``)
+     - One file a mode (``func``, ``shift``) for the top, with the port
+       budgets' reference registers resolved on the routed tree
 
 The Liberty views are written from constraints without the port driving
 cell, so the timing of your own driver is added at the chip. The tile's

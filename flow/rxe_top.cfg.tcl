@@ -3,6 +3,7 @@
 # Libraries
 set flow(vts)            {L SL}
 set flow(corner)         SS
+set flow(abstract_corner) SS
 set flow(corners)        {SS FF}
 set flow(macros)         {fakeram_256x64 fakeram7_128x64}
 set flow(blocks)         {rxe_tile}
