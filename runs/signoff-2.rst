@@ -70,7 +70,19 @@ under its instance::
    flat-timing: FF func PASS, setup WNS 46.1 ps TNS 0.0 ps, hold WNS 5.2 ps
    flat-timing: FF shift PASS, setup WNS 258.9 ps TNS 0.0 ps, hold WNS 5.2 ps
 
-The miss is on the four lane ready paths alone. Its cause is given in
-``signoff/pending``: the port budgets count from a register inside a tile in
-the flat netlist, whose clock this timer takes late at the input and early
-at the output.
+The miss is on the four lane ready paths alone, with the worst from
+``nfa0_flow[0]`` to ``nfa0_in_ready``. In the flat netlist the port budgets
+count from a register inside a tile (``u_tile3``), and this timer takes its
+clock late at the input and early at the output::
+
+   419.8  419.8   clock network delay (propagated)
+   300.0  719.8 ^ input external delay
+   ...
+   362.3 1162.3   clock network delay (propagated)
+   -42.0   slack (VIOLATED)
+
+Sign-off counts a port budget from the mean arrival, midway between early
+and late. Taken so at both ends, the path would read -42.0 + 57.5 = +15.5
+ps, and sign-off reads +16.2 ps with the tiles as blocks. The row in
+``signoff/pending`` stays until the project's flat timing counts port
+budgets the same way or the paths gain the margin.
