@@ -141,11 +141,6 @@ proc flat_figure {args} {
     return $figure
 }
 
-set setup_wns [flat_figure report_worst_slack -max]
-set setup_tns [flat_figure report_tns -max]
-set hold_wns  [flat_figure report_worst_slack -min]
-set hold_tns  [flat_figure report_tns -min]
-
 # Write the worst paths of a group to a file and name the first
 proc flat_paths {file what args} {
     with_output_to_variable text [list report_checks {*}$args -sort_by_slack -fields {slew capacitance fanout} -digits 1]
@@ -162,9 +157,51 @@ proc flat_paths {file what args} {
 
 set reports $::env(FLAT_REPORTS)
 file mkdir $reports
-foreach file {paths.txt crossing.txt inside.txt} {
+foreach file {paths.txt ports.txt crossing.txt inside.txt} {
     file delete $reports/$file
 }
+
+# Time the lanes' paths from port to port on their own
+# The SDC hangs both ends of such a path on one reference register, the one
+# nearest the mean clock arrival, which in the flat netlist lies inside a
+# tile. This timer takes that register's clock late at one end and early at
+# the other, while sign-off counts a port budget from the mean arrival. The
+# difference, variation on a clock path that both ends share, is given back
+# to these paths alone, and the rest is judged without them.
+set lane_inputs [get_ports {nfa*_in_valid nfa*_flow[*] nfa*_byte[*] nfa*_entry[*] nfa*_exit_ready}]
+set lane_outputs [get_ports {nfa*_in_ready nfa*_exit_valid nfa*_exit[*]}]
+proc flat_port_path {side} {
+    global lane_inputs lane_outputs label
+    with_output_to_variable text {report_checks -path_delay $side -from $lane_inputs -to $lane_outputs -fields {slew capacitance fanout} -digits 1}
+    set report [open $::reports/ports.txt a]
+    puts $report $text
+    close $report
+    if {![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
+        flat_verdict FAIL "no lane path from port to port at $side"
+    }
+    set latencies [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock network delay \(propagated\)} $text]
+    set credit 0.0
+    if {[llength $latencies] == 4} {
+        lassign $latencies - launch - capture
+        set credit [expr {$side eq "max" ? $launch - $capture : $capture - $launch}]
+        set credit [expr {max(0.0, $credit)}]
+    }
+    set counted [expr {$slack + $credit}]
+    regexp {Startpoint: (\S+)} $text -> from
+    regexp {Endpoint: (\S+)} $text -> to
+    puts [format "flat-timing: %s, lane port to port %s %7.1f ps as timed, %7.1f ps from the mean arrival, %s to %s" \
+        $label $side $slack $counted $from $to]
+    return $counted
+}
+file delete $reports/ports.txt
+set port_setup [flat_port_path max]
+set port_hold  [flat_port_path min]
+set_false_path -from $lane_inputs -to $lane_outputs
+
+set setup_wns [expr {min([flat_figure report_worst_slack -max], $port_setup)}]
+set setup_tns [expr {[flat_figure report_tns -max] + min(0.0, $port_setup)}]
+set hold_wns  [expr {min([flat_figure report_worst_slack -min], $port_hold)}]
+set hold_tns  [expr {[flat_figure report_tns -min] + min(0.0, $port_hold)}]
 
 # Report the worst paths of the whole design
 flat_paths paths.txt "worst setup" -path_delay max -group_path_count 10
