@@ -142,5 +142,15 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - 2,805 / 3,661
+   * - ``flat-2``
+     - 3410a53 (layout of eb59f7d)
+     - both, flat
+     - flat timing FAIL at SS func
+     - -2.9
+     - -37.4
+     - +5.2
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are the ``.rst`` files beside this one.

@@ -83,6 +83,5 @@ clock late at the input and early at the output::
 
 Sign-off counts a port budget from the mean arrival, midway between early
 and late. Taken so at both ends, the path would read -42.0 + 57.5 = +15.5
-ps, and sign-off reads +16.2 ps with the tiles as blocks. The row in
-``signoff/pending`` stays until the project's flat timing counts port
-budgets the same way or the paths gain the margin.
+ps, and sign-off reads +16.2 ps with the tiles as blocks. ``flat-2``
+then counted port-to-port budgets so, and found the next path at -2.9 ps.
