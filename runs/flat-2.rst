@@ -36,5 +36,8 @@ about 4 ps slower. The top's repair keeps 10 ps of setup margin, which this
 difference takes up. The miss stays in ``signoff/pending``. The self-test
 still refuses the clock cut to 400 ps and the tile without its SPEF.
 
-Not done: a rebuild of the top with more setup margin on the lane tag
-paths, which would need the whole sign-off again.
+A rebuild of the top with 20 ps of setup margin in place of 10 after the
+tree and on the routed wires read worse in flat timing, -13.6 ps at SS func
+from ``nfa0_flow[6]`` to ``u_ingress2.accept_tag_q[7]`` (+11.2 ps on the
+ready paths counted from the mean), so it was dropped and the signed-off
+layout of eb59f7d kept. Its configuration was never committed.
