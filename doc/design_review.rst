@@ -7,12 +7,12 @@ customer's requirements and the plan, worked concrete cases through them
 and corners, the clock and power plans, the design's own hazards) and kept
 only faults that it could show with a failing case. The plan was then fixed,
 and :doc:`specification` and :doc:`interface` describe the fixed design.
-Finding 20 came from a later reading of the plan. A later change to the
-architecture is reviewed in the same way.
+Findings 20 to 22 came from a second reading of the plan. Finding 22 changes
+the architecture (a context flush), so its change was reviewed in the same way
+before its RTL was written, and that review's findings follow the first table.
 
-The last column names the testbench runs described in :doc:`verification`,
-which all pass on the RTL, and the layout runs and reports that check the
-rest. The gate-level runs of the bench do not pass yet.
+The last column names the testbench runs described in :doc:`verification`
+and the layout runs and reports that check the rest.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +214,118 @@ rest. The gate-level runs of the bench do not pass yet.
      - +test=stall (the resident tag and its 16 one-bit neighbours probed
        in every cycle, 0x0011 offered in a table bubble and in an exit
        stall)
+   * - 21
+     - The APB side saw the core reset through a reset synchronizer that
+       ``rst_n`` asserts at once, and its state machine, ``apb_ready`` and
+       ``apb_slverr`` read that output as data without being reset by
+       ``rst_n``. When ``rst_n`` falls inside the setup window of a ``pclk``
+       edge, those flops can take different values, and an access can
+       complete without error although it never ran. No zero-delay
+       simulation shows this, and the crossing check took it as a reset
+       scheme.
+     - serious
+     - The APB side reads ``rst_n`` through a plain two-flop synchronizer on
+       ``pclk``, without a reset of its own, for the fall as well as the
+       rise. It acts by the fourth ``pclk`` edge, so ``rst_n`` must be held
+       40 ns. The crossing is listed as a synchronizer.
+     - reset-view check (fails on the old synchronizer), +test=sweep
+       (``rst_n`` falling at offsets across each ``pclk`` period of an open
+       access), crossings
+   * - 22
+     - A flow saved under an old rule keeps that rule's bits. Flow F is saved
+       with bit 10 of unit 5 set, firmware disables unit 5, writes a new
+       class column and the window 11 to 20 and enables it. When F returns,
+       its entry hits, bit 10 is restored and shifts to bit 11 on the first
+       byte of the new class, and the exit bit rises for a repetition that
+       never started. Only a core reset discarded such contexts.
+     - serious
+     - A flush command (``CONTROL`` bit 0) stalls the lanes, waits for every
+       switch and lookup to finish and the buffer to drain, and then drops
+       every resident flow, directory entry and slot at one edge. The
+       interface gives the firmware sequence for reprogramming a unit.
+     - +test=flush (the case above, with and without traffic on the other
+       lanes, and a flush during switches)
+
+Review of the context flush
+---------------------------
+
+The flush was reviewed from the requirements, the specification and the
+proposed change alone, before its RTL was written. The review worked a flush
+against every edge of a switch, a table bubble, exit back-pressure, an open
+APB access and each reset, and the firmware sequence. Findings that it found
+sound are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 26 26
+
+   * - #
+     - Case
+     - Fix
+     - Covered by
+   * - F1
+     - A lane whose switch the flush holds must not wait for a lookup. If it
+       did, it would be served in every cycle, the buffer would never drain
+       and the flush would never end.
+     - A held lane does not count as a candidate for the lookup, exactly as
+       a lane held by the buffer.
+     - +test=flush (flush during switches)
+   * - F2
+     - The edge at which the lanes stop and the edge of the discard were not
+       defined, and the bench needs them.
+     - The interface defines F, F+1 and D, and bounds D by F+13.
+     - +test=flush
+   * - F3
+     - If ``presetn`` cut the flush's APB write and the core abandoned the
+       flush, the lanes could stay stalled for good.
+     - Once started, the flush always runs to its discard.
+     - by construction in the dispatcher; not simulated
+   * - F4
+     - Resetting the new synchronizer of ``rst_n`` on the APB side breaks an
+       interface row either way: to 0, the first access after ``presetn``
+       ends with an error; to 1, an access can start into a core in reset
+       and still take effect.
+     - The synchronizer has no reset.
+     - +test=reset, +test=sweep, four-state run
+   * - F5
+     - The text that an access ends with ``apb_slverr`` whenever ``rst_n``
+       falls before ``apb_ready`` no longer holds: an access acknowledged
+       just before the fall completes normally.
+     - The interface's reset table gives both outcomes.
+     - +test=sweep
+   * - F6
+     - The 20 ns reset length, the crossing table and the integration notes
+       no longer held.
+     - 40 ns for ``rst_n``, 20 ns for ``presetn``, derived in the
+       specification.
+     - +test=sweep, +test=reset at 40 ns
+   * - F7
+     - Writing enable 0 and the new window in one write lets a byte already
+       in the pipeline meet the new window with an old vector.
+     - The firmware sequence disables the unit first and writes the new
+       fields in a second write.
+     - +test=flush follows the sequence
+   * - F8
+     - In a chain, an instance can shift from a newly enabled unit into one
+       that is still disabled and be lost.
+     - Reprogram the aligned group as one and enable it from the highest unit
+       down.
+     - interface text; not simulated
+   * - F9
+     - The lane enable must stay low from the discard to the lane's next
+       switch, or a byte of the old resident tag meets stale vectors.
+     - The discard clears the resident bit and the accept register, and the
+       stall lasts through the discard edge.
+     - +test=flush (old tag held on the port through the flush)
+   * - F10
+     - Exit bits of bytes taken before the flush arrive after the discard,
+       so the first descriptor after it could show bit 41 with bit 42 at 0,
+       and old tag, slot and run count.
+     - Without an old flow, the exit flag is built as 0, and the discard
+       clears the accept register and the run count.
+     - +test=flush (first descriptor of each lane)
+   * - F11
+     - Firmware cannot tell whether ``CONTROL`` exists, because an unmapped
+       write ends without error.
+     - The ``ID`` revision is 2.
+     - +test=regmap

@@ -24,8 +24,9 @@ Clocks and resets
    * - ``pclk``
      - 100 MHz, with no phase relation to ``clk``.
    * - ``rst_n``
-     - Core reset, active low, asynchronous. Hold it low for at least 20 ns
-       with both clocks running.
+     - Core reset, active low, asynchronous. Hold it low for at least 40 ns
+       with both clocks running, because the APB side learns of it through
+       a synchronizer.
    * - ``presetn``
      - APB reset, active low, asynchronous. Hold it low for at least 20 ns
        with both clocks running.

@@ -169,12 +169,14 @@ It does not depend on ``nfaL_in_valid``. While ``nfaL_in_valid`` is high and
 The lane enable register is low, so ``nfaL_in_ready`` is low for every tag,
 in each of these cases:
 
-* The lane has no resident flow (after reset, until its first switch).
+* The lane has no resident flow (after reset or a flush, until its first
+  switch).
 * The three cycles after a switch starts (see Flow switch).
 * One cycle after the tile asks for a table access slot (see Class table
   access).
 * The egress queue of the lane is not empty, or was stalled by
   ``nfaL_exit_ready`` in the previous cycle (see Exit back-pressure).
+* A flush is running (see Context flush).
 
 Flow switch
 -----------
@@ -263,14 +265,14 @@ A lookup served in cycle c reads the directory macros at edge c + 1 and is
 decided at edge c + 3, when its install, if any, enters a pending-update
 buffer of eight entries. Every later lookup searches the buffer by set and
 way. The buffer writes its oldest entry to its way's macro in each cycle in
-which no lookup is served, one entry a cycle. A switch starts in a cycle only
-while the buffer's entries, plus the lookups that wait or are not yet
-decided, plus the switches that lower-numbered lanes start in the same cycle,
-are fewer than eight. Until then the new tag is not accepted, because it is
-not the resident tag. Bytes of a running flow are not held back by the
-buffer. This rule only binds with packets of a few bytes on all four lanes.
-Valid and age bits are registers, cleared by reset, so the directory needs no
-clearing sequence.
+which no lookup is served, one entry a cycle. A switch on lane L starts in a
+cycle only while the buffer's entries, plus the lookups that wait or are not
+yet decided, plus L, are fewer than eight. Each lane thus keeps room for the
+lanes below it, whether they start a switch in that cycle or not. Until then
+the new tag is not accepted, because it is not the resident tag. Bytes of a
+running flow are not held back by the buffer. This rule only binds with packets of a few bytes on all four lanes.
+Valid and age bits are registers, cleared by reset and by a flush, so the
+directory needs no clearing sequence.
 
 Descriptor log
 --------------
@@ -300,7 +302,8 @@ the queue is full, the descriptor is dropped and ``DROP_COUNT`` increases.
    * - 41
      - Some exit bit was set for a byte of the old flow's run
    * - 42
-     - The lane had a resident flow (0 for the first switch after reset)
+     - The lane had a resident flow (0 for the first switch after reset or
+       after a flush). When it is 0, bits 31:16, 41, 47:43 and 63:48 are 0.
    * - 47:43
      - Old flow's slot (0 when there was none)
    * - 63:48
@@ -337,6 +340,92 @@ A write to a unit register takes effect within a few cycles. Write unit
 registers while their lane is idle. For bytes in flight during the write, the
 order is free.
 
+Context flush
+-------------
+
+A saved context keeps the vector bits that were built under the unit
+registers and class words in force at the time, and a later write to them
+changes none of those bits. A flush discards every saved and resident context
+of every lane, so that each flow starts again from zero vectors. Write 1 to
+``CONTROL`` bit 0 to start it. The write ends with ``apb_ready`` once the
+flush is done, so no polling is needed.
+
+Call F the edge at which the core starts the flush, during the ``CONTROL``
+write. Then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Action
+   * - F
+     - No switch starts in a cycle that begins at F or later. A lane whose
+       switch is held this way does not wait for a lookup.
+   * - F+1
+     - Every lane enable register is low. The last byte of a lane can be
+       accepted at F+1. It and every earlier byte leave normally, with their
+       exit vectors seven cycles after acceptance, back-pressure included.
+   * - D
+     - Once every switch that started before F has passed n+9, no lookup
+       waits or is undecided and the pending-update buffer has written its
+       last install, and two cycles after that, every lane loses its
+       resident flow, every directory entry becomes invalid, every tile's
+       slots become free and its replacement pointer returns to slot 0. D
+       comes at most 13 cycles after F.
+   * - D+1
+     - The lanes are free again. The write then ends like any core access.
+
+After D each lane behaves as after reset. The first flow offered starts a
+switch whatever its tag, nothing is saved for it, and its lookup misses (or
+evicts, when more than two lanes offer tags of one set), so its vectors start
+from zero. Its descriptor has bit 42 at 0. The runs that were resident at F
+end without a descriptor. The descriptor queue, ``DROP_COUNT``, ``LOG_MASK``,
+the unit registers and the class table are kept. The context macros keep
+their contents, but no directory entry refers to them any more, and the
+slot-to-entry maps need no clearing because every slot taken after D records
+its entry before anything can evict it.
+
+The flush does not wait for the egress queues, so it ends on time under exit
+back-pressure too. Once the core has started a flush it always runs it to D.
+If ``presetn`` falls during the write, the write ends without a response and
+the flush has run once or not at all. If ``rst_n`` falls, the reset discards
+at least as much, and the write ends with ``apb_slverr``. A ``STATUS`` read
+after the flush can already show resident flows again, because each lane
+switches on its next byte. The ``ID`` revision 2 tells firmware that
+``CONTROL`` exists.
+
+Reprogramming a counter unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With traffic running, reprogram unit u of tile t in this order:
+
+1. Write unit u's register with its old fields and enable 0.
+2. Write it again with the new low bound, high bound and chain bit, still
+   with enable 0.
+3. Write the class words that change column u.
+4. Write ``CONTROL`` with bit 0 set.
+5. Write unit u's register with the new fields and enable 1.
+
+Once step 1 has taken effect, every byte clears unit u's vector, because a
+disabled unit keeps no bit. A byte that was already in the pipeline at step 1
+has left it long before step 2 lands, because an APB transfer takes far longer
+than the seven-cycle pipeline, so no old vector is ever judged against the
+new window. The flush then discards every context saved under the old rule,
+and contexts saved between steps 4 and 5 hold zeros for unit u.
+
+For a chain, reprogram the whole aligned group of four as one: disable every
+unit of it in step 1, and in step 5 enable the units from the highest to the
+lowest, so that no instance shifts out of an enabled unit into one that is
+still disabled. To reprogram units in several tiles, do steps 1 to 3 in each
+tile, one flush, and then step 5 in each tile.
+
+The flush discards every repetition in progress on every rule and every tile.
+That can miss a match that spans the reprogramming, but it never gives a
+false exit. If any step ends with ``apb_slverr``, the core was reset: load
+every unit register and class word again. If ``presetn`` falls during the
+sequence, repeat it from step 1.
+
 Configuration registers
 -----------------------
 
@@ -355,7 +444,7 @@ tile status, every bit outside the fields listed reads as 0.
      - Register
    * - 0x0000
      - RO
-     - ``ID``: [31:16] 0x5258, [15:8] ``UNITS``, [7:0] revision 1
+     - ``ID``: [31:16] 0x5258, [15:8] ``UNITS``, [7:0] revision 2
    * - 0x0004
      - RW
      - ``LOG_MASK``: [0] log hits, [1] log misses, [2] log evictions,
@@ -380,6 +469,11 @@ tile status, every bit outside the fields listed reads as 0.
      - RO
      - ``STATUS``: [3:0] lane has a resident flow, [7:4] lane is in a switch
        (edges n+1 to n+9)
+   * - 0x001C
+     - WO
+     - ``CONTROL``: [0] flush. Writing 1 discards every saved and resident
+       context (see Context flush), and the write ends once that is done.
+       Writing 0 has no effect. Reads as 0.
    * - 0x1000 to 0x1FFC
      - RO
      - Directory entry of way addr[10] and set addr[9:2], see below
@@ -432,7 +526,9 @@ Resets
 ``rst_n`` resets the core: lanes, tiles, directory, descriptor queue,
 registers and the core side of the crossing. ``presetn`` resets the ``pclk``
 side of the crossing only. Each reset is asserted at once and released
-through a two-stage synchronizer of its own clock.
+through a two-stage synchronizer of its own clock. The ``pclk`` side reads the
+state of ``rst_n`` through a two-flop synchronizer of its own, for its fall
+as well as its rise, and acts on a fall by the fourth ``pclk`` edge after it.
 
 .. list-table::
    :header-rows: 1
@@ -449,10 +545,12 @@ through a two-stage synchronizer of its own clock.
    * - APB access that starts while ``rst_n`` is low
      - Ends with ``apb_slverr`` high and has no effect.
    * - ``rst_n`` falls during an APB access
-     - If ``rst_n`` falls before ``apb_ready`` has risen, the access ends with
-       ``apb_slverr`` high. If it falls later, in the access's last cycle,
-       the access either ends with ``apb_slverr`` or completes. It is never
-       performed a second time after the reset.
+     - If the core had not acknowledged the access when ``rst_n`` fell, the
+       access ends with ``apb_slverr`` high and has no effect that outlasts
+       the reset (a class word under a write cut off by the reset is
+       unknown). If the core had acknowledged it, the access either completes
+       or ends with ``apb_slverr``, and it was performed exactly once. It is
+       never performed a second time after the reset.
    * - APB access that starts within three ``pclk`` periods after ``rst_n``
        rises
      - Either ends with ``apb_slverr`` high and has no effect, or completes,
@@ -468,11 +566,12 @@ through a two-stage synchronizer of its own clock.
        falls in the three-period window above. Either way it ends with
        ``apb_ready`` and is never lost.
 
-Each reset must be held low for at least 20 ns (two ``pclk`` periods, 25
-``clk`` periods) with both clocks running. That covers each domain's own
-synchronizer, the other side of the crossing, and the longest open core
-access. The first flow after ``rst_n`` starts a switch on each lane, whatever
-its tag.
+Hold ``rst_n`` low for at least 40 ns (four ``pclk`` periods, 50 ``clk``
+periods) and ``presetn`` for at least 20 ns (two ``pclk`` periods, 25 ``clk``
+periods), with both clocks running. ``rst_n`` needs the longer time because
+the ``pclk`` side learns of it through a synchronizer and must drop an open
+request before the core leaves reset. The first flow after ``rst_n`` starts a
+switch on each lane, whatever its tag.
 
 Scan
 ----

@@ -268,10 +268,14 @@ Resets
 Each is asserted at once and released through a two-stage synchronizer of its
 own clock. The reset synchronizers are the only flops with an asynchronous
 reset. Every other flop resets synchronously from them, so the scan flops need
-no reset pin. A synchronized copy of the core reset is seen on the ``pclk``
-side, and an APB access that is open when either reset asserts ends with
-``apb_slverr`` and never runs twice. Each reset must be held for at least
-20 ns, as derived below.
+no reset pin. The ``pclk`` side reads ``rst_n`` as data, through a plain
+two-flop synchronizer on ``pclk`` that changes only on its edges, for the fall
+as well as the rise. Its flops have no reset, so that an access that starts
+right after ``presetn`` finds the core's true state, and they hold a known
+value once ``presetn`` has been held for two ``pclk`` edges. An APB access
+that is open when either reset asserts ends with ``apb_slverr`` or completes,
+and never runs twice. ``rst_n`` must be held for at least 40 ns and
+``presetn`` for at least 20 ns, as derived below.
 
 Memories
 --------
@@ -463,9 +467,9 @@ clock late and hold repair pads the short paths into them
    * - Read data
      - ``clk`` to ``pclk``
      - Held stable while the acknowledge is high
-   * - Copy of the core reset
-     - ``clk`` to ``pclk``
-     - Asserted at once, released by two ``pclk`` flops
+   * - ``rst_n`` as seen by the APB side
+     - port to ``pclk``
+     - Two-flop synchronizer for both edges
    * - ``rst_n`` and ``presetn``
      - port to its clock
      - Reset synchronizer of two stages
@@ -704,9 +708,12 @@ Reset length
 Each reset is asserted asynchronously, and the flops behind its synchronizer
 reset at a later clock edge. The first edge of a clock may fall too close to
 the assertion to be counted on, so the second edge is the one relied on. Two
-``pclk`` periods are 20 ns, which is 25 ``clk`` periods.
+``pclk`` periods are 20 ns, which is 25 ``clk`` periods. The ``pclk`` side
+reads ``rst_n`` through two plain flops, and its state machine acts one edge
+after the second of them, so it acts on the fall at the fourth ``pclk`` edge,
+40 ns (50 ``clk`` periods).
 
-.. list-table:: ``rst_n`` held 20 ns, times from its fall
+.. list-table:: ``rst_n`` held 40 ns, times from its fall
    :header-rows: 1
    :widths: 70 30
 
@@ -716,12 +723,17 @@ the assertion to be counted on, so the second edge is the one relied on. Two
      - at once
    * - Core logic is reset, at the second ``clk`` edge
      - 1.6 ns
-   * - The ``pclk`` side sees the core reset, ends an open access with
-       ``apb_slverr`` and drops its request, at the second ``pclk`` edge
+   * - The first synchronizer flop on the ``pclk`` side takes the low, at
+       the second ``pclk`` edge
      - 20 ns
+   * - The second flop follows, at the third ``pclk`` edge
+     - 30 ns
+   * - The ``pclk`` side ends an open access with ``apb_slverr`` and drops
+       its request, at the fourth ``pclk`` edge
+     - 40 ns
    * - The core leaves reset, two ``clk`` edges after ``rst_n`` rises, and
        finds the request low
-     - after 20 ns
+     - after 41.6 ns
 
 .. list-table:: ``presetn`` held 20 ns, times from its fall
    :header-rows: 1
@@ -742,10 +754,27 @@ the assertion to be counted on, so the second edge is the one relied on. Two
        rises, and finds the acknowledge low
      - after 30 ns
 
-So 20 ns clears the handshake on both sides, provided that no core access
-takes more than 25 ``clk`` cycles from the request to the acknowledge. A
-directory read must therefore not wait longer than that for a free macro
-cycle. The same bound holds when both resets are applied together.
+So 20 ns of ``presetn`` clears the handshake on both sides, provided that no
+core access takes more than 25 ``clk`` cycles from the request to the
+acknowledge. A directory read must therefore not wait longer than that for a
+free macro cycle. When both resets are applied together, ``rst_n`` needs its
+40 ns and ``presetn`` its 20 ns.
+
+The longest core access is the flush. Its worst case has all four lanes
+start a switch in the cycle before F with four installs in the buffer. The
+lookups are decided by F+5 and fill the buffer to eight, the buffer writes
+one install a cycle from F+3 and is empty from F+11, the switch sequences end
+at F+8, and two quiet cycles put the discard at F+13. The router takes the
+request one cycle before F and raises the acknowledge two cycles after the
+discard, so the access takes 16 ``clk`` cycles from the request to the
+acknowledge, within the 25.
+
+Every effect of a core access is complete when its acknowledge rises, except
+that a unit register write reaches the counter units a few cycles later. The
+next access reaches the core at least three ``pclk`` periods after the
+acknowledge (two ``pclk`` flops, ``apb_ready``, the next setup phase and two
+``clk`` flops), about 37 ``clk`` cycles, so no access overtakes an earlier
+one's effect.
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~

@@ -264,27 +264,31 @@ def check_lanes():
         check("lane %d in step" % lane, edges(result.accepts[lane]), expected)
 
     # pending-update buffer with one-byte packets of new flows on every lane
+    # Lane L starts only while the count plus L stays under eight, so lanes 2
+    # and 3 wait from cycle 10, lane 2 starts in cycles 15 and 21 and lane 3
+    # in cycles 24 and 29.
     model = block(every_byte)
     streams = [[(0, 0x3000 + 16 * lane + index, 0x61, 0) for index in range(4)] for lane in range(4)]
     result = model.run(streams)
     check("buffer lane 0", edges(result.accepts[0]), [5, 10, 15, 20])
-    check("buffer lane 1", edges(result.accepts[1]), [5, 10, 15, 22])
-    check("buffer lane 2", edges(result.accepts[2]), [5, 10, 18, 24])
-    check("buffer lane 3", edges(result.accepts[3]), [5, 10, 26, 31])
-    check("lane-cycles held by the buffer", result.buffer_stalls, 17)
-    check("buffer peak", result.buffer_peak, 7)
+    check("buffer lane 1", edges(result.accepts[1]), [5, 10, 15, 20])
+    check("buffer lane 2", edges(result.accepts[2]), [5, 10, 20, 26])
+    check("buffer lane 3", edges(result.accepts[3]), [5, 10, 29, 34])
+    check("lane-cycles held by the buffer", result.buffer_stalls, 20)
+    check("buffer peak", result.buffer_peak, 6)
 
     # the same with returning flows, whose hits add no install
     model = block(every_byte)
     streams = [[(0, 0x3400 + 16 * lane + index % 2, 0x61, 0) for index in range(4)] for lane in range(4)]
     result = model.run(streams)
     check("buffer with hits, lane 0", edges(result.accepts[0]), [5, 10, 15, 20])
-    check("buffer with hits, lane 1", edges(result.accepts[1]), [5, 10, 15, 21])
-    check("buffer with hits, lane 2", edges(result.accepts[2]), [5, 10, 18, 23])
-    check("buffer with hits, lane 3", edges(result.accepts[3]), [5, 10, 18, 23])
-    check("lane-cycles held with hits", result.buffer_stalls, 7)
+    check("buffer with hits, lane 1", edges(result.accepts[1]), [5, 10, 15, 20])
+    check("buffer with hits, lane 2", edges(result.accepts[2]), [5, 10, 19, 24])
+    check("buffer with hits, lane 3", edges(result.accepts[3]), [5, 10, 19, 24])
+    check("lane-cycles held with hits", result.buffer_stalls, 8)
 
     # an install can be written in the cycle that it enters, which gives lane 1 its switch in cycle 16
+    # Lane 3 keeps room for the three lanes below it, so its third switch waits from cycle 14 to 19.
     model = block(every_byte)
     streams = [packet(0x3000, 1) + packet(0x3001, 2, gap=1) + packet(0x3002, 1),
                packet(0x3010, 1) + packet(0x3011, 1, gap=6) + packet(0x3010, 1),
@@ -292,7 +296,7 @@ def check_lanes():
                packet(0x3030, 1, gap=4) + packet(0x3031, 1) + packet(0x3030, 1)]
     result = model.run(streams)
     check("write on entry, edges", [edges(accepts) for accepts in result.accepts],
-          [[5, 11, 12, 17], [5, 16, 21], [9, 14, 19, 20, 21], [9, 14, 19]])
+          [[5, 11, 12, 17], [5, 16, 21], [9, 14, 19, 20, 21], [9, 14, 24]])
 
     # a running flow keeps its rate while the buffer holds the other lanes
     model = block(every_byte)
@@ -326,9 +330,57 @@ def check_lanes():
           [(2, rxe.MISS), (1, rxe.MISS)])
 
     # registers
-    check("ID", model.apb_read(rxe.REG_ID), 0x52582001)
+    check("ID", model.apb_read(rxe.REG_ID), 0x52582002)
     check("tile status", model.apb_read(rxe.tile_address(3, rxe.TILE_STATUS_WORD)), 32)
     check("unmapped reads zero", model.apb_read(0x0020), 0)
+
+
+# flush after a unit is reprogrammed
+
+def reprogram(flush):
+    """Flow F saved with bit 10 of unit 5 set, then unit 5 moved to class b and x{11,20}, then F again."""
+    flow_f = 0x0F05
+    flow_g = 0x0C03
+    model = block(lambda tile, byte: 1 << 5 if byte == 0x61 else 0,
+                  [(0, 5, rxe.repetition_word(30, 40))], log_mask=0xF07)
+    model.run([packet(flow_f, 11, {0: 1 << 5}) + packet(flow_g, 3, byte=0x63), [], [], []])
+    saved = model.tiles[0].contexts[0][5]
+
+    # firmware sequence, with or without step 3
+    model.apb_write(rxe.unit_address(0, 5), rxe.repetition_word(11, 20, enable=False))
+    model.apb_write(rxe.class_address(0, 0x61), 0)
+    model.apb_write(rxe.class_address(0, 0x62), 1 << 5)
+    if flush:
+        model.apb_write(rxe.REG_CONTROL, 1)
+    registers = [model.apb_read(rxe.REG_STATUS), model.apb_read(rxe.directory_address(0, rxe.set_index(flow_f))),
+                 model.apb_read(rxe.directory_address(0, rxe.set_index(flow_g))), model.apb_read(rxe.REG_CONTROL)]
+    model.apb_write(rxe.unit_address(0, 5), rxe.repetition_word(11, 20))
+
+    result = model.run([packet(flow_f, 22, {0: 1 << 5}, byte=0x62), [], [], []])
+    return model, saved, registers, result
+
+
+def check_flush():
+    print("flush")
+    model, saved, registers, result = reprogram(flush=True)
+    check("F leaves with bit 10 of unit 5", saved, 1 << 10)
+    check("STATUS, F and G entries and CONTROL after the flush", registers, [0, 0, 0, 0])
+    check("F starts from zero under x{11,20}", bits(result.accepts[0], 5), [0] * 10 + [1] * 10 + [0] * 2)
+    check("F accept edges after the flush", edges(result.accepts[0]), list(range(5, 27)))
+    words = descriptors(model)
+    check("first switch after the flush", summary(words[-1:], "new_tag", "old_tag", "new_slot", "kind",
+                                                 "had_resident", "old_slot", "run_bytes"),
+          [(0x0F05, 0, 0, rxe.MISS, 0, 0, 0)])
+    check("queue kept through the flush", len(words), 3)
+    check("unit 5 register kept", model.apb_read(rxe.unit_address(0, 5)), rxe.repetition_word(11, 20))
+    check("log mask kept", model.apb_read(rxe.REG_LOG_MASK), 0xF07)
+
+    # without step 3 the restored bit 10 shifts into the new window on the first byte
+    model, saved, registers, result = reprogram(flush=False)
+    check("without a flush F exits at once", bits(result.accepts[0], 5), [1] * 9 + [0] + [1] * 10 + [0] * 2)
+    check("without a flush F hits", summary(descriptors(model)[-1:], "kind", "had_resident", "old_tag"),
+          [(rxe.HIT, 1, 0x0C03)])
+    check("without a flush STATUS and the F entry", registers[:2], [1, 1 << 31 | 0x0F05])
 
 
 def main():
@@ -338,6 +390,7 @@ def main():
     check_spacing()
     check_directory()
     check_lanes()
+    check_flush()
     if failures:
         print("model check failed: %d mismatches" % len(failures))
         return 1

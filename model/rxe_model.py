@@ -39,6 +39,7 @@ REG_DROP_COUNT = 0x000C
 REG_DESC_LO = 0x0010
 REG_DESC_HI = 0x0014
 REG_STATUS = 0x0018
+REG_CONTROL = 0x001C
 DIRECTORY_BASE = 0x1000
 DIRECTORY_END = 0x1800
 TILE_BASE = 0x4000
@@ -299,6 +300,16 @@ class Directory:
     def read(self, way, set_):
         return self.entries[set_][way].read()
 
+    def flush(self):
+        for set_ in range(SETS):
+            for entry in self.entries[set_]:
+                entry.valid = False
+            self.age[set_] = 0
+        for tile in range(len(self.free)):
+            self.free[tile] = [True] * SLOTS
+            self.owner[tile] = [None] * SLOTS
+            self.pointer[tile] = 0
+
 
 def descriptor_word(new_tag, old_tag, new_slot, lane, kind, exit_seen, had_resident, old_slot, run_bytes):
     return (new_tag & 0xFFFF
@@ -478,6 +489,9 @@ class Rxe:
             self.log.mask = data & LOG_MASK_BITS
         elif addr == REG_DROP_COUNT:
             self.log.drops = 0
+        elif addr == REG_CONTROL:
+            if data & 1:
+                self.flush()
         elif TILE_BASE <= addr < TILE_BASE + LANES * TILE_STRIDE:
             tile = (addr - TILE_BASE) // TILE_STRIDE
             self.tiles[tile].write(addr >> 2 & 0x3FF, data)
@@ -485,7 +499,7 @@ class Rxe:
     def apb_read(self, addr):
         addr &= 0xFFFC
         if addr == REG_ID:
-            return 0x5258 << 16 | self.units << 8 | 1
+            return 0x5258 << 16 | self.units << 8 | 2
         if addr == REG_LOG_MASK:
             return self.log.mask
         if addr == REG_DESC_COUNT:
@@ -514,11 +528,37 @@ class Rxe:
 
     # traffic
 
+    def flush(self):
+        """CONTROL flush between runs: every saved and resident context is discarded."""
+        if any(not lane.finished for lane in self.lanes) or self.waiting or self.deciding:
+            raise ModelError("the model flushes only between runs")
+        for lane in self.lanes:
+            lane.resident = None
+            lane.slot = 0
+            lane.run_bytes = 0
+            lane.run_exit = False
+        self.directory.flush()
+        self.pending = 0
+
     def run(self, streams, limit=1000000):
-        """Replay one byte stream per lane from edge 0 and return the result."""
-        if self.cycle:
-            raise ModelError("the model replays one traffic run after reset")
+        """Replay one byte stream per lane from edge 0 and return the result.
+
+        A later run goes on from the lanes, directory and log that the run
+        before it left, once the block has settled. Its edge 0 comes after
+        any writes made between the two runs.
+        """
+        previous = self.lanes
         self.lanes = [Lane(index, stream) for index, stream in enumerate(streams)]
+        for lane, before in zip(self.lanes, previous):
+            lane.resident = before.resident
+            lane.slot = before.slot
+            lane.run_bytes = before.run_bytes
+            lane.run_exit = before.run_exit
+
+        # the buffer writes its last installs while the block settles
+        self.pending = 0
+        self.buffer_holds = []
+        self.buffer_peak = 0
         cycle = 0
         while not self._idle(cycle):
             self._step(cycle)
@@ -550,7 +590,6 @@ class Rxe:
 
         # room counted at the start of the cycle
         occupancy = self.pending + len(self.waiting) + len(self.deciding)
-        started = 0
 
         # lanes in order
         for lane in self.lanes:
@@ -561,11 +600,11 @@ class Rxe:
                 if cycle >= lane.stall_end:
                     self._accept(lane, item, cycle + 1)
             elif cycle >= lane.next_switch:
-                if occupancy + started >= PENDING_DEPTH:
+                # each lane keeps room for every lane below it
+                if occupancy + lane.index >= PENDING_DEPTH:
                     self.buffer_holds.append((cycle, lane.index))
                     continue
                 self._start_switch(lane, item, cycle)
-                started += 1
 
         # one lookup per cycle, or one buffered install written
         if self.waiting:

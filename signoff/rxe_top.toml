@@ -79,9 +79,16 @@ reason = "held stable while the acknowledge is high, and taken on the APB side o
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.first_stage", "u_core_reset.rst_n_out", "u_core_reset_seen.first_stage", "u_core_reset_seen.rst_n_out"]
+to = ["u_core_reset.first_stage", "u_core_reset.rst_n_out"]
 modes = ["func"]
-reason = "the core reset is synchronized on clk, and its copy on the APB side on pclk"
+reason = "the core reset is synchronized on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_core_reset_seen.first_stage"]
+modes = ["func"]
+reason = "the APB side reads the core reset as data, through a two-flop synchronizer on pclk that changes only on its edges"
 
 [[crossing]]
 scheme = "reset"

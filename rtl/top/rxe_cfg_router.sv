@@ -27,6 +27,8 @@ module rxe_cfg_router #(
   output logic [7:0]       probe_set,
   input  logic             probe_done,
   input  logic [31:0]      probe_data,
+  output logic             flush_start,
+  input  logic             flush_done,
   output logic [3:0]       tile_req,
   output logic             tile_write,
   output logic [9:0]       tile_addr,
@@ -37,7 +39,7 @@ module rxe_cfg_router #(
 
   localparam int TILES = 4;
 
-  localparam logic [31:0] ID_VALUE = {16'h5258, 8'(UNITS), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h5258, 8'(UNITS), 8'h02};
 
   // Register word addresses
   localparam logic [9:0] REG_ID         = 10'h000;
@@ -47,6 +49,7 @@ module rxe_cfg_router #(
   localparam logic [9:0] REG_DESC_LO    = 10'h004;
   localparam logic [9:0] REG_DESC_HI    = 10'h005;
   localparam logic [9:0] REG_STATUS     = 10'h006;
+  localparam logic [9:0] REG_CONTROL    = 10'h007;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -106,7 +109,8 @@ module rxe_cfg_router #(
   assign pop_start   = launch_q & top_space & (word == REG_DESC_LO) & ~command_write_q;
   assign probe_start = launch_q & directory_space & ~command_write_q;
   assign drop_clear  = launch_q & top_space & (word == REG_DROP_COUNT) & command_write_q;
-  assign local_done  = launch_q & ~tile_space & ~pop_start & ~probe_start;
+  assign flush_start = launch_q & top_space & (word == REG_CONTROL) & command_write_q & command_data_q[0];
+  assign local_done  = launch_q & ~tile_space & ~pop_start & ~probe_start & ~flush_start;
   assign probe_way   = command_address_q[8];
   assign probe_set   = command_address_q[7:0];
 
@@ -174,7 +178,7 @@ module rxe_cfg_router #(
   end
 
   // Result of the access
-  assign done = local_done | pop_done | probe_done | tile_done_q;
+  assign done = local_done | pop_done | probe_done | tile_done_q | flush_done;
 
   always_comb begin
     if (command_write_q)

@@ -79,6 +79,8 @@ module rxe_desc_queue (
   // Build each lane's descriptor
   // The old run's fields are taken at n+6, before a switch that starts at
   // n+5 replaces them, and the lookup's fields and the exit flag at n+7.
+  // Without an old flow the exit flag is 0, although vectors of bytes taken
+  // before a flush may still leave.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (log_copy[lane]) begin
@@ -92,7 +94,7 @@ module rxe_desc_queue (
         desc_q[lane][36:32] <= new_slot[lane];
         desc_q[lane][38:37] <= 2'(lane);
         desc_q[lane][40:39] <= kind[lane];
-        desc_q[lane][41]    <= fired_q[lane] | exit_seen[lane];
+        desc_q[lane][41]    <= (fired_q[lane] | exit_seen[lane]) & desc_q[lane][42];
       end
     end
   end

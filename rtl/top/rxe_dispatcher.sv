@@ -15,7 +15,12 @@ module rxe_dispatcher (
   input  logic             probe_way,
   input  logic [7:0]       probe_set,
   output logic             probe_done,
-  output logic [31:0]      probe_data
+  output logic [31:0]      probe_data,
+  input  logic             flush_start,
+  input  logic             lanes_switching,
+  output logic             flush_hold,
+  output logic             flush_clear,
+  output logic             flush_done
 );
 
   localparam int LANES        = 4;
@@ -43,8 +48,7 @@ module rxe_dispatcher (
   logic [1:0]             lookup_lane;
   logic [7:0]             lookup_set;
   logic [4:0]             occupancy;
-  logic [4:0]             wanted;
-  logic                   room;
+  logic [LANES-1:0]       room;
   logic                   probe_pending_q;
   logic                   probe_taken;
 
@@ -138,6 +142,11 @@ module rxe_dispatcher (
   logic             write_taken;
   logic [1:0][22:0] read_entry;
 
+  // Flush
+  logic                  flush_q;
+  logic                  quiet;
+  logic                  quiet_q;
+
   // Per-lane results
   logic [LANES-1:0]      restore_q;
   logic [LANES-1:0][4:0] slot_q;
@@ -148,25 +157,23 @@ module rxe_dispatcher (
   assign kind    = kind_q;
 
   // Start switches while the buffer has room for every lookup in flight
-  // Lower lanes take their room first, so a lane has room when the buffer's
-  // count plus the lanes below it that want a switch stays under the depth.
+  // Each lane keeps room for the lanes below it, whether they start or not,
+  // so that no lane's start waits on another lane's port tag in the same
+  // cycle. The lanes sit far apart on the die.
   always_comb begin
     occupancy = {1'b0, buffer_count} + {4'd0, stage_a_lookup_q} + {4'd0, stage_b_lookup_q};
     for (int lane = 0; lane < LANES; lane++)
       occupancy = occupancy + {4'd0, lookup_wait_q[lane]};
-    wanted = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      switch_start[lane] = switch_want[lane] & (occupancy + wanted < 5'(BUFFER_DEPTH));
-      wanted = wanted + {4'd0, switch_want[lane]};
+      room[lane]         = (occupancy + 5'(lane) < 5'(BUFFER_DEPTH));
+      switch_start[lane] = switch_want[lane] & room[lane] & ~flush_q;
     end
   end
 
   // Serve the lowest waiting lane
-  // The lowest lane that wants a switch always has room unless the buffer is
-  // full, so the choice needs no room count. A lane that starts now reads
-  // at the hash of the port's tag, a waiting lane at that of its resident tag.
-  assign room       = (occupancy < 5'(BUFFER_DEPTH));
-  assign candidate  = lookup_wait_q | (switch_want & {LANES{room}});
+  // A lane that starts now reads at the hash of the port's tag, a waiting
+  // lane at that of its resident tag.
+  assign candidate   = lookup_wait_q | switch_start;
   assign lookup_read = |candidate;
 
   always_comb begin
@@ -188,6 +195,37 @@ module rxe_dispatcher (
       lookup_wait_q <= '0;
     else
       lookup_wait_q <= (lookup_wait_q | switch_start) & ~grant;
+  end
+
+  // Flush of every context
+  // The lanes hold still until no switch runs, no lookup is open and the
+  // buffer has drained. The quiet state must last two cycles, so that the
+  // slot map has recorded the last install, and then every entry, slot and
+  // resident flow is dropped at one edge.
+  assign quiet = ~lanes_switching & ~|lookup_wait_q & ~stage_a_lookup_q & ~stage_b_lookup_q &
+                 (buffer_count == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_q <= 1'b0;
+      quiet_q <= 1'b0;
+    end else begin
+      quiet_q <= quiet & flush_q;
+      if (flush_start)
+        flush_q <= 1'b1;
+      else if (flush_clear)
+        flush_q <= 1'b0;
+    end
+  end
+
+  assign flush_hold  = flush_q;
+  assign flush_clear = flush_q & quiet_q & quiet;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      flush_done <= 1'b0;
+    else
+      flush_done <= flush_clear;
   end
 
   // Hold a register read until the macros are free
@@ -291,6 +329,7 @@ module rxe_dispatcher (
     .take_tile     (stage_b_lane_q),
     .take_slot     (chosen_slot),
     .advance       (victim_clear),
+    .clear         (flush_clear),
     .release_slot  (install & dropped),
     .release_tile  (drop_tile),
     .release_index (drop_slot),
@@ -427,7 +466,7 @@ module rxe_dispatcher (
   // Update valid and age bits
   // The evicted slot's entry is never the one being installed.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush_clear) begin
       valid_q <= '0;
       age_q   <= '0;
     end else begin
@@ -446,7 +485,7 @@ module rxe_dispatcher (
 
   // Keep the decision for the next lookup
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush_clear) begin
       decision_install_q <= 1'b0;
       decision_evict_q   <= 1'b0;
     end else begin

@@ -13,6 +13,8 @@ module rxe_lane_ingress (
   input  logic        switch_start,
   input  logic        bubble_req,
   input  logic        egress_stall,
+  input  logic        flush_hold,
+  input  logic        flush_clear,
   input  logic [4:0]  resident_slot,
   output logic        tile_valid,
   output logic [7:0]  tile_byte,
@@ -53,7 +55,7 @@ module rxe_lane_ingress (
 
   // Resident tag
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush_clear) begin
       accept_tag_q     <= '0;
       resident_valid_q <= 1'b0;
     end else if (switch_start) begin
@@ -63,10 +65,10 @@ module rxe_lane_ingress (
   end
 
   // Lane enable
-  // Low in the three cycles after a switch starts, after a bubble request
-  // and while the egress queue holds vectors.
+  // Low in the three cycles after a switch starts, after a bubble request,
+  // while the egress queue holds vectors and during a flush.
   assign lane_enable_next = resident_valid_q & ~switch_start & ~switch_stage_q[0] &
-                            ~switch_stage_q[1] & ~bubble_req & ~egress_stall;
+                            ~switch_stage_q[1] & ~bubble_req & ~egress_stall & ~flush_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -107,7 +109,7 @@ module rxe_lane_ingress (
   // No byte is accepted from n+1 to n+4, so the count restarts at n+2 and
   // the byte accepted at n is already in it.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || flush_clear)
       run_count_q <= '0;
     else if (switch_stage_q[0])
       run_count_q <= '0;

@@ -15,6 +15,7 @@ module rxe_slot_alloc (
   input  logic [1:0]  take_tile,
   input  logic [4:0]  take_slot,
   input  logic        advance,
+  input  logic        clear,
   input  logic        release_slot,
   input  logic [1:0]  release_tile,
   input  logic [4:0]  release_index,
@@ -46,7 +47,7 @@ module rxe_slot_alloc (
   // Free-slot maps
   // A slot that is freed and taken by the same lookup ends up taken.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       free_q <= '1;
     end else begin
       for (int t = 0; t < TILES; t++) begin
@@ -62,7 +63,7 @@ module rxe_slot_alloc (
 
   // Replacement pointers move past a slot taken by eviction
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       pointer_q <= '0;
     end else begin
       for (int t = 0; t < TILES; t++) begin

@@ -117,6 +117,10 @@ module rxe_top (
   logic [7:0]             probe_set;
   logic                   probe_done;
   logic [31:0]            probe_data;
+  logic                   flush_start;
+  logic                   flush_hold;
+  logic                   flush_clear;
+  logic                   flush_done;
   logic [LANES-1:0]       cfg_req;
   logic                   cfg_write;
   logic [9:0]             cfg_addr;
@@ -129,7 +133,7 @@ module rxe_top (
 
   // Resets
   // The core reset asserts at once and releases on clk. The APB side has its
-  // own, and sees the core in reset until two pclk edges after rst_n rises.
+  // own reset.
   rxe_reset_sync u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
@@ -142,10 +146,15 @@ module rxe_top (
     .rst_n_out (preset_n)
   );
 
-  rxe_reset_sync u_core_reset_seen (
-    .clk       (pclk),
-    .rst_n_in  (rst_n),
-    .rst_n_out (core_active)
+  // The APB flops read the core's state as data, so it reaches them through
+  // a plain synchronizer, which changes only on pclk edges either way. It
+  // has no reset of its own, so that the first access after presetn finds
+  // the core's true state.
+  rxe_sync2 u_core_reset_seen (
+    .clk      (pclk),
+    .rst_n    (1'b1),
+    .async_in (rst_n),
+    .sync_out (core_active)
   );
 
   // Gather the lane ports
@@ -198,6 +207,8 @@ module rxe_top (
     .switch_start   (switch_start[0]),
     .bubble_req     (bubble_req[0]),
     .egress_stall   (egress_stall[0]),
+    .flush_hold     (flush_hold),
+    .flush_clear    (flush_clear),
     .resident_slot  (slot[0]),
     .tile_valid     (tile_valid[0]),
     .tile_byte      (tile_byte[0]),
@@ -229,6 +240,8 @@ module rxe_top (
     .switch_start   (switch_start[1]),
     .bubble_req     (bubble_req[1]),
     .egress_stall   (egress_stall[1]),
+    .flush_hold     (flush_hold),
+    .flush_clear    (flush_clear),
     .resident_slot  (slot[1]),
     .tile_valid     (tile_valid[1]),
     .tile_byte      (tile_byte[1]),
@@ -260,6 +273,8 @@ module rxe_top (
     .switch_start   (switch_start[2]),
     .bubble_req     (bubble_req[2]),
     .egress_stall   (egress_stall[2]),
+    .flush_hold     (flush_hold),
+    .flush_clear    (flush_clear),
     .resident_slot  (slot[2]),
     .tile_valid     (tile_valid[2]),
     .tile_byte      (tile_byte[2]),
@@ -291,6 +306,8 @@ module rxe_top (
     .switch_start   (switch_start[3]),
     .bubble_req     (bubble_req[3]),
     .egress_stall   (egress_stall[3]),
+    .flush_hold     (flush_hold),
+    .flush_clear    (flush_clear),
     .resident_slot  (slot[3]),
     .tile_valid     (tile_valid[3]),
     .tile_byte      (tile_byte[3]),
@@ -324,7 +341,12 @@ module rxe_top (
     .probe_way     (probe_way),
     .probe_set     (probe_set),
     .probe_done    (probe_done),
-    .probe_data    (probe_data)
+    .probe_data    (probe_data),
+    .flush_start     (flush_start),
+    .lanes_switching (|in_switch),
+    .flush_hold      (flush_hold),
+    .flush_clear     (flush_clear),
+    .flush_done      (flush_done)
   );
 
   // Tiles, with scan chain k running through chain k of tiles 0 to 3
@@ -554,6 +576,8 @@ module rxe_top (
     .probe_set       (probe_set),
     .probe_done      (probe_done),
     .probe_data      (probe_data),
+    .flush_start     (flush_start),
+    .flush_done      (flush_done),
     .tile_req        (cfg_req),
     .tile_write      (cfg_write),
     .tile_addr       (cfg_addr),
