@@ -198,10 +198,9 @@ module rxe_cfg_router #(
   // already fallen when the access ends, the result is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q       <= IDLE;
-      launch_q      <= 1'b0;
-      acknowledge   <= 1'b0;
-      response_data <= '0;
+      state_q     <= IDLE;
+      launch_q    <= 1'b0;
+      acknowledge <= 1'b0;
     end else begin
       launch_q <= 1'b0;
       case (state_q)
@@ -214,9 +213,8 @@ module rxe_cfg_router #(
         BUSY: begin
           if (done) begin
             if (request_seen) begin
-              state_q       <= ACK;
-              acknowledge   <= 1'b1;
-              response_data <= result;
+              state_q     <= ACK;
+              acknowledge <= 1'b1;
             end else begin
               state_q <= IDLE;
             end
@@ -230,6 +228,15 @@ module rxe_cfg_router #(
         end
       endcase
     end
+  end
+
+  // Hold the read data until the next access ends
+  // A core reset may fall after the acknowledge has started across to pclk,
+  // and the APB side then still completes the access with these data, so
+  // they have no reset.
+  always_ff @(posedge clk) begin
+    if (state_q == BUSY && done && request_seen)
+      response_data <= result;
   end
 
 endmodule
