@@ -390,7 +390,7 @@ signoff: signoff-build
 	@! grep -q "^FAIL" $(SO_OUT)/summary.txt
 
 # The test that CI runs on every landing
-test: model-check bench-tile bench-top
+test: model-check bench-tile bench-top reset-view
 	$(MAKE) DESIGN=rxe_tile place check-floorplan check-floorplan-selftest
 	$(MAKE) DESIGN=rxe_tile equiv equiv-selftest
 	$(MAKE) early-tile
@@ -529,6 +529,18 @@ four-state-selftest: four-state
 	$(call run_sim,unknown in,four-state,$(FOUR_STATE_BENCH),$(SIM_FILES) $(SIM_NETLIST) scripts/four_state.sv,$(CHECK_B)/selftest/four_state_short.log,$(call sim_parameter,RESET_NS,$(FOUR_STATE_SHORT_NS)) $(call sim_parameter,CHECK_CYCLES,$(FOUR_STATE_CYCLES)),FAIL)
 	@echo "selftest: PASS, the four-state run refused both"
 
+# APB side's view of rst_n in the RTL, which may change only at pclk edges.
+# The check must also refuse a copy of a synchronizer that asserts at once.
+.PHONY: reset-view
+RESET_VIEW_FILES = $(call sim_file_list,$(SIM_CELLS)) $(wildcard macros/*.v) $(TOP_FILES) tb/rxe_reset_view_tb.sv
+
+reset-view: $(SIM_CELLS)
+	@mkdir -p $(CHECK_B)/selftest
+	$(call run_sim,^reset-view:,reset-view,rxe_reset_view_tb,$(RESET_VIEW_FILES),$(CHECK_B)/reset_view.log,,PASS)
+	@echo "selftest: reset view of a synchronizer that asserts at once"
+	$(call run_sim,^reset-view:,reset-view,rxe_reset_view_tb,$(RESET_VIEW_FILES),$(CHECK_B)/selftest/reset_view_async.log,$(call sim_parameter,ASYNC_COPY,1),FAIL)
+	@echo "selftest: PASS, the reset view check refused the copy"
+
 # SLVT share of the final layout
 SLVT_INPUT     ?= $(B)/6_final.def
 SLVT_LIMIT_PCT := 32
@@ -549,3 +561,25 @@ slvt-share-selftest: slvt-share
 
 # Flat timing across the hierarchy
 include flow/flat.mk
+
+# Proof that a full pending-update buffer always writes its oldest entry,
+# given one directory read at a time
+# The variant that allows two reads back to back must fail, which shows that
+# the proof can fail.
+PROOF_B := build/proof/pending_buffer
+
+.PHONY: buffer-proof
+buffer-proof:
+	@rm -rf $(PROOF_B) && mkdir -p $(PROOF_B)
+	@echo "buffer-proof: proving, log $(PROOF_B)/prove.log"
+	@cd formal/pending_buffer && sby -f -d $(abspath $(PROOF_B))/prove buffer_full.sby prove \
+	    > $(abspath $(PROOF_B))/prove.log 2>&1 || true
+	@grep -q "DONE (PASS" $(PROOF_B)/prove.log || { tail -5 $(PROOF_B)/prove.log; \
+	    echo "buffer-proof: FAIL, the proof did not pass"; exit 1; }
+	@echo "buffer-proof: the variant with reads back to back, log $(PROOF_B)/back_to_back.log"
+	@cd formal/pending_buffer && sby -f -d $(abspath $(PROOF_B))/back_to_back buffer_full.sby back_to_back \
+	    > $(abspath $(PROOF_B))/back_to_back.log 2>&1 || true
+	@grep -q "DONE (FAIL" $(PROOF_B)/back_to_back.log || { tail -5 $(PROOF_B)/back_to_back.log; \
+	    echo "buffer-proof: FAIL, the variant with reads back to back did not fail"; exit 1; }
+	@echo "buffer-proof: PASS, proved with one read at a time, refuted with two back to back"
+

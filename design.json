@@ -75,7 +75,8 @@
       "+test=reset",
       "+test=sweep",
       "+test=stall",
-      "+test=mix"
+      "+test=mix",
+      "+test=flush"
     ]
   },
   "spec": "doc/interface.rst",

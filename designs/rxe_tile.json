@@ -64,7 +64,8 @@
       "+test=reset",
       "+test=sweep",
       "+test=stall",
-      "+test=mix"
+      "+test=mix",
+      "+test=flush"
     ]
   },
   "spec": "doc/interface.rst",

@@ -18,15 +18,15 @@ groups of four, the lane timing (the four-cycle switch stall, the first flow
 after reset, the switch spacing and the pending-update buffer), the directory
 with its lookup order, age bits, slot choice and replacement pointer,
 directory and slot evictions, a flow seen on another lane, the descriptor log
-with its mask and drop counter, and the seven-cycle exit timing. For a case it
-predicts each accept edge, each exit vector and the contents of the
-descriptor queue.
+with its mask and drop counter, the seven-cycle exit timing, and a flush
+made while the block is idle. For a case it predicts each accept edge, each
+exit vector and the contents of the descriptor queue.
 
 ``python3 model/check_model.py`` checks the model against examples worked by
 hand from the specification and exits with an error on any mismatch. The
 model leaves out exit back-pressure, table access bubbles, APB accesses
-during traffic, resets during traffic and scan. The directed runs below cover
-these against the bench's own reference.
+during traffic, a flush during traffic, resets during traffic and scan. The
+directed runs below cover these against the bench's own reference.
 
 Case files
 ----------
@@ -84,14 +84,14 @@ the seed, so APB accesses meet ``clk`` at every phase.
    * - ``+loose``
      - Replays a case without checking its accept edges
 
-``make bench-top`` and ``make bench-tile`` run all eleven runs through the
+``make bench-top`` and ``make bench-tile`` run all twelve runs through the
 sign-off tool, with mutants, at the top and at the tile. To repeat one run,
 use the command file that the sign-off tool leaves beside its log.
 
 Runs
 ~~~~
 
-These are the eleven runs listed in ``design.json``. Each uses seed 1. The
+These are the twelve runs listed in ``design.json``. Each uses seed 1. The
 four model cases are cycle-exact. In them the bench compares every accept
 edge, exit vector and descriptor and both counters with the case.
 
@@ -144,17 +144,24 @@ edge, exit vector and descriptor and both counters with the case.
        invalidations in the exit vectors, with directory reads during the
        second walk, and a read-back of all 512 entries.
    * - ``+test=reset``
-     - Twelve resets of 20 ns from a random state, four each of ``rst_n``,
+     - Twelve resets of 40 ns from a random state, four each of ``rst_n``,
        ``presetn`` and both, each mid-packet with valid high and inside an
        open access. An access starts at the first ``pclk`` edge after each
        reset. After ``rst_n`` the first flows carry tag 0, 0xFFFF, a new tag
        and the old tag, and each must switch and start from zero.
    * - ``+test=sweep``
-     - ``rst_n``, ``presetn`` and both, started in every ``clk`` cycle of a
-       class table write to tile 3 and of a ``DESC_LO`` read, with lane 3 at
-       full rate. Each access must end with ``apb_slverr`` or complete as
-       :doc:`interface` allows, nothing may be performed twice, and a read
-       must never remove two descriptors.
+     - A class table write to tile 3 and a ``DESC_LO`` read, with lane 3 at
+       full rate. ``rst_n`` falls at 16 points in each ``pclk`` cycle of the
+       open access, one point a transfer: 8 spread over the cycle, and 1, 3,
+       10 and 30 ps before and after each rising edge. ``presetn`` and both resets fall in every
+       ``clk`` cycle of it. Each reset is held 40 ns. An access that
+       completes must show its effect after the reset (the written word, or
+       the head descriptor as its read data). If ``rst_n`` fell before or
+       within one ``clk`` period of the setup edge, the access must end with
+       ``apb_slverr`` and leave the word as it was. Later, a write that ends
+       with ``apb_slverr`` may leave the word unknown. Nothing may be
+       performed twice, a read must never remove two descriptors, and both
+       outcomes must occur in each ``rst_n`` sweep.
    * - ``+test=stall``
      - Lane 0 with flow 0x0010 resident. In every cycle the bench also
        presents the resident tag and its 16 one-bit neighbours with valid
@@ -166,6 +173,16 @@ edge, exit vector and descriptor and both counters with the case.
        lanes, tags crowded into one set, more flows than slots on lane 3,
        exit stalls, table rewrites, directory reads and descriptor reads
        while descriptors are written.
+   * - ``+test=flush``
+     - Unit 5 of tile 0 reprogrammed as :doc:`interface` describes, with
+       packets of 1 to 4 bytes on lanes 1 to 3. Flow F leaves lane 0 with
+       bit 10 of unit 5 set, unit 5 is disabled and given the window
+       x{11,20}, its class column moves from byte 0x61 to 0x62, ``CONTROL``
+       is written with 1 and unit 5 is enabled. F then returns with 22 bytes
+       of 0x62, and unit 5's exit bit must stay low for the first ten. Then
+       eight flushes during switches, alternately with the lanes held from
+       the stall and with every lane offering bytes through it, the last
+       with lanes 1 to 3 idle, and a write of 0 that must change nothing.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -199,13 +216,37 @@ or the bench cannot know it.
   bits that always read 0 are checked.
 * ``STATUS`` [7:4] and tile status bit 8 are checked only when the lanes are
   quiet.
+* During a flush, lane 0 runs one flow at full rate, and its first stall
+  marks F+1. The bench drops every context there and takes back a switch
+  that it saw start in cycle F, which the core holds. Each lane's tags lie
+  in sets of their own, so that lookup changed nothing that another lane
+  reads. ``nfaL_in_ready`` must then stay low on every lane. Lanes that
+  offer bytes through the stall switch together in cycle D+1, which the
+  bench takes from the first ``nfaL_in_ready`` that rises, four cycles
+  later, and D must be at most F+13. Held lanes stay held until the write
+  has ended. The write must complete without ``apb_slverr``, ``STATUS``
+  [3:0] must show only the lanes that switched again (none when they are
+  held), ``CONTROL`` must read 0 and the flushed flows' directory entries
+  must be invalid. The first switch of each lane after the flush must be a
+  miss with bits 63:41 and the old tag at 0.
 
 Results
 -------
 
 These figures come from the sign-off tool's bench, coverage and mutant
-checks on the RTL. All eleven runs pass there and in the four-state
-simulator.
+checks on the RTL. The coverage and mutant figures were taken before the
+flush and the reset-view change.
+
+On the RTL with the flush, ten of the twelve runs pass under Verilator.
+``+test=sweep`` fails, and ``+test=reset`` fails under Verilator only,
+because a read that the core acknowledged just before ``rst_n`` fell
+completes without ``apb_slverr`` and returns 0. The core clears its response
+register with the reset while the acknowledge is still crossing to
+``pclk``, and the ``pclk`` side learns of the reset only two or three edges
+later. In the ``rst_n`` sweep, 28 of the 48 ``DESC_LO`` reads that
+completed returned 0 in place of the head descriptor, for falls from one to
+two ``pclk`` periods after the setup edge. Every completed table write had
+landed.
 
 .. list-table::
    :header-rows: 1
@@ -220,9 +261,10 @@ simulator.
    * - ``bench_exit_latency_cycles`` (every run)
      - at most 7
      - 7
-   * - Simulation time of the eleven runs
+   * - Simulation time of the twelve runs
      - under 40 s
-     - 17 to 30 s, depending on load
+     - 31 to 34 s at a load of 6 to 9 (sweep 4.7 to 5.3 s, flush 2.5 to
+       2.8 s)
    * - Line coverage, all runs
      - 90%
      - 99.6% (700 of 703)
@@ -249,36 +291,177 @@ when a run fails or hangs.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-No run catches the mutants below, and no test for them has been found. Each
-stays listed here as a weakness of the bench.
+No run catches the five mutants below, and no test can, because none of them
+changes a value that :doc:`interface` defines at a port. Each was rebuilt by
+hand in a copy of the RTL and run through every run in the simulator, with a
+trace of the defined port values: ``nfaL_in_ready``, ``nfaL_exit_valid``,
+``nfaL_exit`` while ``nfaL_exit_valid`` is high, and ``apb_rdata`` and
+``apb_slverr`` while ``apb_ready`` is high. Every trace equals that of the
+RTL. The reasons follow, each with every path by which the changed value
+could reach a port. The mutants stay listed, because the mutant check counts
+them as survivors.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 36 54
+   :widths: 8 38 54
 
    * - Level
      - Mutant
-     - Why no run sees it
+     - Why no port can show it
    * - top
-     - One bit of tile 2's exit register hold path inverted
-     - It shows only on ``nfaL_exit`` while ``nfaL_exit_valid`` is low,
-       which the egress register never loads.
+     - Bit 1 of tile 2's exit register inverted on its hold path
+     - It changes the register only while the tile's exit valid is low.
    * - top
      - Write enable of the descriptor queue macro stuck at 1
-     - It only rewrites the word that is being read out and removed.
+     - It rewrites the word that a ``DESC_LO`` read removes, after the read.
    * - top
      - Way field of the pending-update buffer written every cycle
-     - It needs eight buffered installs and a directory read that makes a
-       buffer write slip. While the buffer binds, such live reads make the
-       switch timing unknowable to the bench.
+     - It changes an empty entry, or the oldest of eight, which is written to
+       its macro in that same cycle.
    * - tile
      - Write enable of context macro 1 stuck at 1
-     - It rewrites the slot being restored, which is always saved again
-       before it is next read.
+     - It rewrites the words of the flow being restored, and these are saved
+       again before they are next read.
    * - tile
-     - Reset term of a counter unit's clock gate enable stuck inactive
-     - The first switch after reset loads zeros before any byte reaches the
-       unit.
+     - Reset term of unit 1's clock gate enable stuck inactive
+     - The vector is not cleared by the reset, but the first switch after the
+       reset loads zeros before anything reads it.
+
+Exit register hold path
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A tile's exit register loads ``exit_next`` at an edge at which a byte's
+vector is valid, and holds at every other edge. The mutant inverts bit 1 of
+tile 2's register at each edge at which it holds, so the bit toggles while no
+byte leaves. The tile's exit valid flop is set at exactly the edges that
+load, and those loads are right. The register reaches the ports only in these
+ways:
+
+* The egress output register takes it only when the egress queue is empty,
+  and ``nfa2_exit_valid`` then follows the tile's exit valid. A toggled bit
+  therefore shows on ``nfa2_exit`` only while ``nfa2_exit_valid`` is low,
+  where the vector is undefined.
+* The egress queue stores it only at edges at which the tile's exit valid is
+  high.
+* The descriptor's exit flag (bit 41) takes the vector only while the tile's
+  exit valid is high.
+
+No register read returns the exit register, and the tile's scan outputs are
+tied low in the RTL. A core reset clears the register and holds the egress
+output at zero.
+
+Descriptor queue write enable
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The queue macro is enabled for a descriptor write or for a pop, never for
+both in one cycle, because a ``DESC_LO`` read pops only in a cycle in which no
+descriptor waits. With the mutant every pop also writes. It writes lane 0's
+descriptor register, which the write mux selects when no lane waits, into
+the word at the head, the same word that the pop reads. The changed word
+could reach a port in these ways:
+
+* The pop's own read data, returned in ``DESC_LO`` and kept for ``DESC_HI``.
+  The macro model returns the word as it was before the edge, so the read is
+  right.
+* A later read of the same word. The head moves past it at that edge, so it
+  is read again only after the tail has come round and a descriptor write
+  has replaced it. This also holds with the queue full, where head and tail
+  are equal and the next write goes to that word.
+* ``DESC_COUNT`` and ``DROP_COUNT``, which follow the pointers and are
+  unchanged.
+
+A pop cut off by ``rst_n`` leaves an empty queue. Note that the argument
+rests on the read-before-write of the macro models (see :doc:`specification`,
+Memories). A macro that returned the new word in a write cycle would show
+lane 0's descriptor register in ``DESC_LO``, and the mutant would be caught.
+
+Pending-update buffer way field
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The mutant writes the way of the buffer's tail entry in every cycle instead
+of at a push only. With fewer than eight entries the tail entry is empty.
+The search and the macro write take valid entries only, and a push sets the
+entry's way again, so the way of an empty entry is never used.
+
+With eight entries the tail entry is the oldest one, and a changed way would
+send it to the wrong macro and hide it from lookups. The buffer reaches
+eight entries only as follows. Every switch start takes a place, counted over
+the buffer's entries, the waiting lookups and the undecided ones, so the
+eighth install is pushed at the end of a cycle in which every place is taken
+and no lookup can be served. The buffer writes its oldest entry in such a
+cycle, unless a directory read to that entry's way takes the macro, and only
+then does it hold eight. In the next cycle again no lookup can be served,
+and no directory read is pending, because the configuration side runs one
+access at a time and issues the next directory read only after the last one
+has returned its data. The oldest entry is therefore written with its true
+way in the one cycle in which the buffer holds eight, and it leaves the
+buffer at the edge at which the mutant changes its way.
+
+A model check of the dispatcher proves that a full buffer always writes its
+oldest entry and that the tail entry is empty in every other state, for any
+lane traffic and any directory contents, given one directory read at a time.
+Without that condition it finds a trace in which two directory reads back to
+back leave a full buffer unwritten, which is the case the mutant needs.
+
+Context macro 1 write enable
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The four context macros are enabled together for the two save beats, which
+write, and for the two restore beats of a hit, which read. With the mutant,
+macro 1 (units 8 to 15) also writes in each restore beat. It writes units 8
+to 11, which at edges n+8 and n+9 still hold the leaving flow's vectors, into
+the word that the beat reads. The changed words could reach a port in these
+ways:
+
+* The restore itself. The macro model returns the word as it was before the
+  edge, so the restored vectors are right.
+* A later restore of the same words. They are the slot of the flow just
+  restored, which is now resident. Only a hit for that flow on the same lane
+  reads them again, and the flow must first leave the lane. Every switch away
+  from a resident flow saves both beats into its slot at n+6 and n+7, before
+  its own restore at n+8 and n+9, so the changed words are replaced first.
+* A slot freed while its flow is resident, by a directory eviction or by the
+  flow's tag on another lane. A tile's slots are taken only by lookups of its
+  own lane, and the next such lookup is the resident flow's departure, which
+  saves into the slot first. A flow that takes a slot on a miss starts from
+  zero and reads nothing.
+* A core reset or a flush, which drop the resident flow without a save. Both
+  clear every directory entry, so no slot is read before a save has written
+  it again.
+
+No register read returns a context word.
+
+Clock gate reset term
+^^^^^^^^^^^^^^^^^^^^^
+
+The vector flops of a counter unit are clocked through a clock gate whose
+enable includes ``~rst_n``, so that a core reset clears the vector. With the
+mutant, unit 1's gate opens during reset only when the unit's own controls
+ask for an update. The controls reset to hold at the first reset edge, so the
+vector is cleared only if a byte update or a load falls on that edge.
+Otherwise it keeps the old flow's value through the reset. The vector is read
+in these ways:
+
+* The unit's own update by a byte, and the exit vector of that byte. After a
+  core reset no lane has a resident flow, and a lane accepts bytes only after
+  a switch. Every switch loads units 8k to 8k+3 at n+9 and units 8k+4 to
+  8k+7 at n+10, with the restored vectors or with zeros, and its first byte
+  updates the units at n+10. The first switch after a reset is a miss,
+  because the directory is empty, so unit 1 loads zeros at n+9, before any
+  byte reaches it. The exit register loads only for a byte, after that byte's
+  update.
+* Unit 2 through the chain. Unit 2 takes bit 63 of unit 1 only when it
+  shifts for a byte, and units 1 and 2 load at the same edge.
+* The save beats. The first switch after a reset has no old flow and saves
+  nothing, and every later save writes vectors loaded since the reset.
+
+The point at which ``rst_n`` falls changes none of this. The switch
+sequencer, the byte pipeline and the unit's controls all reset with it, so a
+switch that is in its save or restore beats, or a byte that is being
+counted, is abandoned, and the first switch after the reset starts again
+from edge n. The unit's enable and chain bits clear with the reset, and the
+load at n+9 does not depend on them. No register read returns a vector, and
+the tile's scan outputs are tied low in the RTL.
 
 A mutant of the comparison between a directory read's way and a pending
 write's way survived until the directory walk was added to
@@ -303,6 +486,15 @@ Netlists and other runs
      - A pattern flushed through every chain in shift mode comes out after
        the chain's length, complemented where the chain inverts
      - Passed on an earlier layout of each level
+   * - Reset view (``make reset-view``)
+     - In the RTL, the ``pclk`` side's view of ``rst_n`` (``core_active``)
+       changes only at a rising ``pclk`` edge and follows ``rst_n`` by the
+       third edge, while ``rst_n`` falls and rises at 24 phases of ``pclk``
+       (16 spread over the cycle, and 1, 3, 10 and 30 ps either side of the
+       edge). The same target runs the bench on a copy of a synchronizer
+       that asserts at once, which must fail.
+     - Passes, and fails on the RTL before the plain synchronizer (48
+       changes between edges, the closest 1 ps before one)
    * - Four-state run after reset (``make four-state``)
      - From an unknown state and a 20 ns reset of both domains, no control
        output (``nfaL_in_ready``, ``nfaL_exit_valid``, ``apb_ready``,
