@@ -511,8 +511,8 @@ scan-shift-selftest: scan-shift
 	if [ "$$failing" != " chain 3" ]; then echo "selftest: FAIL, chains failing:$$failing, where chain 3 alone was due"; exit 1; fi
 	@echo "selftest: PASS, the scan shift refused chain 3 alone"
 
-# Four-state run from X with reset held for the specification's 20 ns
-FOUR_STATE_RESET_NS ?= 20
+# Four-state run from X with reset held for the specification's 40 ns of rst_n
+FOUR_STATE_RESET_NS ?= 40
 
 four-state: $(SIM_CELLS)
 	$(call need_files,four-state,$(SIM_NETLIST) $(SIM_BLOCK_NETLISTS))

@@ -41,3 +41,15 @@ on the result::
 The crossing of ``rst_n`` into the ``pclk`` side is now judged as a
 synchronizer, and passes. The rest of sign-off on this layout is in the
 closing run.
+
+Rebuilt at 5d1fbb8
+------------------
+
+The reset sweep then found that the core cleared its read data with the
+reset while an acknowledge was still crossing to ``pclk``, and 5d1fbb8 keeps
+them. The top rebuilt from that commit (5 min 55 s) read, in the same
+partial sign-off, setup +7.3 ps at SS and hold +3.9 ps at FF, and
+``make flat-timing`` passed at every corner and mode (SS func +6.1 ps, from
+``nfa3_flow[15]`` to the directory's way 0, FF hold +4.4 ps; the lane ready
+paths +32.6 ps counted from the mean arrival). The closing run rebuilt it
+again from a clean checkout.
