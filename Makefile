@@ -367,7 +367,9 @@ SIGNOFF_CHECKS := \
 	"SLVT share rxe_tile|$(MAKE) DESIGN=rxe_tile slvt-share" \
 	"SLVT share rxe_top|$(MAKE) DESIGN=rxe_top slvt-share" \
 	"floorplan rxe_tile|$(MAKE) DESIGN=rxe_tile check-floorplan" \
-	"floorplan rxe_top|$(MAKE) DESIGN=rxe_top check-floorplan"
+	"floorplan rxe_top|$(MAKE) DESIGN=rxe_top check-floorplan" \
+	"reset view|$(MAKE) reset-view" \
+	"pending-buffer proof|$(MAKE) buffer-proof"
 
 .PHONY: signoff signoff-build
 signoff-build:
