@@ -152,5 +152,25 @@ typical-only timing views and are estimates.
      - n/a
      - n/a
      - n/a
+   * - ``top-route-3``
+     - 64c6c57, 5d1fbb8
+     - top
+     - GDS, partial sign-off
+     - +12.5, +7.3
+     - 0
+     - +5.6, +3.9
+     - 0
+     - n/a
+     - n/a
+   * - ``flat-3``
+     - 64c6c57 (again at 5d1fbb8)
+     - both, flat
+     - flat timing PASS at every corner and mode
+     - +4.0 (+6.1)
+     - 0
+     - +5.6 (+4.4)
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are the ``.rst`` files beside this one.
