@@ -15,10 +15,10 @@ rxe_tile,timed_endpoints,14222
 rxe_tile,wire_length_um,160208
 rxe_top,bench_exit_latency_cycles,7
 rxe_top,bench_payload_bytes_per_kcycle,3764
-rxe_top,cell_area_um2,3650.32
+rxe_top,cell_area_um2,3756.46
 rxe_top,core_area_um2,85529.5
 rxe_top,die_area_um2,91124.1
-rxe_top,excepted_endpoints,389
+rxe_top,excepted_endpoints,385
 rxe_top,exceptions,15
 rxe_top,hold_slack_ns,0.00164
 rxe_top,max_delays_ns,0.8
@@ -27,4 +27,4 @@ rxe_top,power_mw,220.494
 rxe_top,setup_slack_ns,0.003913
 rxe_top,synth_cells,19807
 rxe_top,timed_endpoints,21119
-rxe_top,wire_length_um,208972
+rxe_top,wire_length_um,224349
