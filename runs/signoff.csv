@@ -11,6 +11,7 @@ rxe_tile,period_ns,0.8
 rxe_tile,power_mw,46.9653
 rxe_tile,setup_slack_ns,0.060589
 rxe_tile,synth_cells,19133
+rxe_tile,tile_aspect,1.28086
 rxe_tile,timed_endpoints,14222
 rxe_tile,wire_length_um,160208
 rxe_top,bench_exit_latency_cycles,7
