@@ -585,3 +585,190 @@ buffer-proof:
 	    echo "buffer-proof: FAIL, the variant with reads back to back did not fail"; exit 1; }
 	@echo "buffer-proof: PASS, proved with one read at a time, refuted with two back to back"
 
+# Late changes
+# Each revision's sources are the frozen RTL with its own patch and those of
+# the revisions before it applied, in build/REV/src. Each revision's layout
+# starts from the routed database of the one before.
+ECO_REVISIONS := eco1 eco2
+REV           ?= eco1
+ECO_CHAIN_eco1 := eco1
+ECO_CHAIN_eco2 := eco1 eco2
+ECO_START_eco1 := build/rxe_tile
+ECO_START_eco2 := build/eco1/rxe_tile
+ECO_CHAIN     := $(ECO_CHAIN_$(REV))
+ECO_START     := $(ECO_START_$(REV))
+ECO_PARTS     := rtl tb model doc
+ECO_PATCHES   := $(foreach revision,$(ECO_CHAIN),$(wildcard $(foreach part,$(ECO_PARTS),eco/$(revision)/$(part).patch)))
+ECO_COPIED    := rtl tb model doc tests
+ECO_B         := build/$(REV)
+ECO_SRC       := $(ECO_B)/src
+ECO_TILE      := $(ECO_B)/rxe_tile
+ECO_FILES     := $(addprefix $(ECO_SRC)/,$(TILE_FILES))
+
+ifneq ($(filter eco%,$(MAKECMDGOALS)),)
+ifeq ($(ECO_CHAIN),)
+$(error REV must be one of $(ECO_REVISIONS))
+endif
+endif
+
+.PHONY: eco-src eco-synth
+
+# Patched sources, bench, model and documents
+$(ECO_B)/stamps/src.sha: FORCE
+	$(call stamp,$(shell find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES),$(REV))
+
+$(ECO_SRC)/applied: $(ECO_B)/stamps/src.sha
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco: apply $$patch to $(ECO_SRC)"; \
+	    patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	@echo "eco: cases of $(REV) from its own model"
+	@python3 $(ECO_SRC)/model/gen_cases.py | grep -E "^case|error"
+	@cp $< $@
+
+eco-src: $(ECO_SRC)/applied
+
+# Synthesis of the patched RTL, with the base's script and settings
+eco-synth: $(ECO_TILE)/1_synth.v
+
+$(ECO_TILE)/stamps/1_synth.sha: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(ECO_FILES) tools/synth.tcl tools/tools.mk constraints/rxe_tile.sdc,UNITS=$(UNITS) $(ECO_FILES))
+
+$(ECO_TILE)/1_synth.v: export SYNTH_TOP      := rxe_tile
+$(ECO_TILE)/1_synth.v: export SYNTH_FILES    := $(ECO_FILES)
+$(ECO_TILE)/1_synth.v: export SYNTH_INCLUDE  := $(TILE_INCLUDE)
+$(ECO_TILE)/1_synth.v: export SYNTH_SDC      := constraints/rxe_tile.sdc
+$(ECO_TILE)/1_synth.v: export SYNTH_NETLIST  := $(ECO_TILE)/1_synth.v
+$(ECO_TILE)/1_synth.v: export SYNTH_REPORTS  := $(ECO_TILE)/reports
+$(ECO_TILE)/1_synth.v: export SYNTH_THREADS  := $(THREADS)
+$(ECO_TILE)/1_synth.v: export SYNTH_MACROS   := fakeram7_256x32 fakeram7_64x256
+$(ECO_TILE)/1_synth.v: export SYNTH_RESETS   := rst_n
+$(ECO_TILE)/1_synth.v: export SYNTH_BLOCKS   :=
+$(ECO_TILE)/1_synth.v: export SYNTH_DONT_USE :=
+$(ECO_TILE)/1_synth.v: export SYNTH_PARAMS   := $(if $(UNITS),UNITS=$(UNITS))
+$(ECO_TILE)/1_synth.v: export LIB_DIR        := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+$(ECO_TILE)/1_synth.v: $(ECO_TILE)/stamps/1_synth.sha
+	@mkdir -p $(ECO_TILE)/logs $(ECO_TILE)/reports
+	$(call run_synth,$(ECO_TILE)/logs/1_synth.log)
+
+# ECO layout: the changed cones copied into the start's routed database
+ECO_PHYSICAL := TAPCELL* DECAP* FILLER*
+ECO_LIBS      = $(EQUIV_LIBS)
+ECO_TWINS    := $(foreach size,1 2 3,DFFHQNx$(size)_ASAP7_75t_L=SDFHx$(size)_ASAP7_75t_L)
+ECO_REPORT   := $(ECO_TILE)/reports/eco_report.txt
+
+.PHONY: eco eco-report eco-report-selftest eco-equiv eco-equiv-selftest eco-views
+
+ifeq ($(REV),eco2)
+$(ECO_START)/6_final.odb: FORCE
+	@$(MAKE) --no-print-directory eco REV=eco1
+endif
+
+$(ECO_TILE)/stamps/patch.sha: $(ECO_TILE)/1_synth.v $(ECO_START)/6_final.odb FORCE
+	$(call need_files,eco,$(ECO_START)/6_final.odb $(ECO_START)/6_final.def $(ECO_START)/6_final.v)
+	$(call stamp,$(ECO_TILE)/1_synth.v $(ECO_START)/6_final.v $(ECO_START)/6_final.def scripts/eco_patch.py scripts/eco_netlist.py,$(ECO_TWINS))
+
+$(ECO_TILE)/eco/patch.tcl: $(ECO_TILE)/stamps/patch.sha
+	@mkdir -p $(dir $@)
+	@python3 scripts/eco_patch.py --old $(ECO_START)/6_final.v --old-def $(ECO_START)/6_final.def \
+	    --new $(ECO_TILE)/1_synth.v $(addprefix --lib ,$(ECO_LIBS)) --tag $(REV) $(addprefix --twin ,$(ECO_TWINS)) \
+	    --skip $(EQUIV_SCAN_OUT) --tcl $@ --summary $(@:.tcl=.json) | tee $(ECO_TILE)/logs/eco_patch.log
+
+$(ECO_TILE)/stamps/6_final.sha: $(ECO_TILE)/eco/patch.tcl FORCE
+	$(call stamp,$(ECO_TILE)/eco/patch.tcl $(ECO_START)/6_final.odb flow/eco.tcl $(FLOW_COMMON))
+
+$(ECO_TILE)/6_final.odb: $(ECO_TILE)/stamps/6_final.sha
+	@mkdir -p $(ECO_TILE)/logs $(ECO_TILE)/reports
+	$(call run_pnr,flow/eco.tcl,$(ECO_TILE)/logs/6_final.log,FLOW_BUILD=$(ECO_TILE) ECO_START=$(ECO_START)/6_final.odb ECO_PATCH=$(ECO_TILE)/eco/patch.tcl)
+	@grep "^eco:" $(ECO_TILE)/logs/6_final.log
+
+$(ECO_TILE)/6_final.gds: $(ECO_TILE)/6_final.odb flow/stream_gds.py
+	@echo "gds: $(ECO_TILE)/6_final.def -> $@"
+	@$(KLAYOUT) -zz -r flow/stream_gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	    -rd def_file=$(ECO_TILE)/6_final.def -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" \
+	    -rd "allowed_empty=$(GDS_EMPTY)" -rd pin_datatype=251 -rd out_file=$(@:.gds=.part.gds) \
+	    > $(ECO_TILE)/logs/6_final_gds.log 2>&1 || { tail -20 $(ECO_TILE)/logs/6_final_gds.log; exit 1; }
+	@grep "^gds:" $(ECO_TILE)/logs/6_final_gds.log
+	@mv $(@:.gds=.part.gds) $@
+
+# Cells added, removed, resized and moved, and nets rerouted, against the start
+$(ECO_REPORT): $(ECO_TILE)/6_final.odb scripts/eco_report.py
+	@python3 scripts/eco_report.py --start $(ECO_START)/6_final.def --final $(ECO_TILE)/6_final.def \
+	    $(addprefix --physical ,$(ECO_PHYSICAL)) --macro 'fakeram*' --max-added 300 --max-moved-pct 2 > $@.new \
+	    || { cat $@.new | grep -v "^[a-z]*: " ; grep "FAIL" $@.new; rm $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -v "^[a-z-]*: " $@; tail -1 $@
+
+eco-report: $(ECO_REPORT)
+
+# The report must refuse a copy of the final layout with one macro moved
+eco-report-selftest: $(ECO_REPORT)
+	@mkdir -p $(ECO_TILE)/selftest
+	@awk '!done && /fakeram7_64x256 \+ FIXED \( / { sub(/\( [0-9]+ /, "( 4320 "); done = 1 } { print }' \
+	    $(ECO_TILE)/6_final.def > $(ECO_TILE)/selftest/macro_moved.def
+	@! cmp -s $(ECO_TILE)/6_final.def $(ECO_TILE)/selftest/macro_moved.def
+	@echo "selftest: ECO report on a copy with one macro moved"
+	@if python3 scripts/eco_report.py --start $(ECO_START)/6_final.def --final $(ECO_TILE)/selftest/macro_moved.def \
+	    $(addprefix --physical ,$(ECO_PHYSICAL)) --macro 'fakeram*' --max-added 300 --max-moved-pct 2 \
+	    > $(ECO_TILE)/selftest/eco_report.txt; then echo "selftest: FAIL, the report passed a moved macro"; exit 1; fi
+	@grep "FAIL" $(ECO_TILE)/selftest/eco_report.txt
+	@echo "selftest: PASS, the report refused the moved macro"
+
+eco: $(ECO_TILE)/6_final.gds $(ECO_REPORT)
+
+# Equivalence of the revision's routed netlist with its patched RTL
+ECO_EQ     := $(ECO_TILE)/equiv
+ECO_EQ_DIR  = $(shell mkdir -p $(ECO_EQ) && realpath $(ECO_EQ))
+
+eco-equiv: $(ECO_TILE)/6_final.odb
+	@rm -rf $(ECO_EQ_DIR)/ref $(ECO_EQ_DIR)/net $(ECO_EQ_DIR)/out $(ECO_EQ_DIR)/*.yaml
+	@mkdir -p $(ECO_EQ_DIR)/ref $(ECO_EQ_DIR)/net $(ECO_EQ_DIR)/out
+	$(call equiv_reference,rxe_tile,$(ECO_FILES),$(EQUIV_MACROS),$(EQUIV_LIBS),$(EQUIV_SCAN_OUT),$(ECO_EQ_DIR)/ref/rxe_tile.v)
+	@python3 scripts/netlist_edit.py remove-outputs $(addprefix --port ,$(EQUIV_SCAN_OUT)) $(ECO_TILE)/6_final.v $(ECO_EQ_DIR)/net/rxe_tile.v
+	$(call equiv_job,$(ECO_EQ_DIR),equiv,net/rxe_tile.v)
+	$(call run_equiv,$(ECO_EQ_DIR),equiv,0)
+	@echo "equiv: PASS, $(ECO_TILE)/6_final.v equals the RTL of $(REV)"
+
+# The check must refuse the start layout's netlist, which lacks the change
+eco-equiv-selftest: eco-equiv
+	@echo "selftest: equivalence of the start layout's netlist with the RTL of $(REV)"
+	@python3 scripts/netlist_edit.py remove-outputs $(addprefix --port ,$(EQUIV_SCAN_OUT)) $(ECO_START)/6_final.v $(ECO_EQ_DIR)/net/start.v
+	$(call equiv_job,$(ECO_EQ_DIR),start,net/start.v)
+	$(call run_equiv,$(ECO_EQ_DIR),start,1)
+	@echo "selftest: PASS, the check refused the start layout's netlist"
+
+# Timing views and abstract of the revision's tile, for the top
+ECO_VIEWS := $(ECO_TILE)/views
+
+# $(call eco_view,CORNER)
+define eco_view
+$(ECO_VIEWS)/rxe_tile_$(1).lib: $(ECO_TILE)/6_final.odb flow/views.tcl
+	@mkdir -p $(ECO_VIEWS)/logs
+	$$(call run_pnr,flow/views.tcl,$(ECO_VIEWS)/logs/views_$(1).log,FLOW_DESIGN=rxe_tile FLOW_BUILD=$(ECO_TILE) FLOW_CORNER=$(1) VIEW_SOURCE=$(ECO_TILE)/6_final.odb)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_view,$(corner))))
+
+eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/rxe_tile_$(corner).lib)
+
+# Bench of each revision
+# The copy holds cases that the revision's own model wrote, because the first
+# change gives a high bound of 127 a new meaning in them, and the bench reads
+# them from there. The bench runs under the sign-off tool with the revision's
+# design file.
+ECO_BENCH_CONFIG ?= signoff/rxe_tile_$(REV).toml
+ECO_BENCH_OUT    ?= $(ECO_B)/signoff/bench
+
+.PHONY: eco-bench
+
+eco-bench: $(ECO_SRC)/applied
+	@echo "eco: model checks of $(REV)"
+	@python3 $(ECO_SRC)/model/check_model.py | grep -v "^  ok"
+	$(SIGNOFF) run $(ECO_BENCH_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out $(ECO_BENCH_OUT)
+
+# Scan shift through the revision's chains, one flop longer where a flop joined
+.PHONY: eco-scan-shift
+eco-scan-shift: $(ECO_TILE)/6_final.odb
+	@$(MAKE) --no-print-directory DESIGN=rxe_tile scan-shift SIM_NETLIST=$(ECO_TILE)/6_final.v CHECK_B=$(ECO_TILE)/scripts

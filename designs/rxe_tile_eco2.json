@@ -1,0 +1,92 @@
+{
+  "top": "rxe_tile",
+  "files": [
+    "build/eco2/src/rtl/common/rxe_clock_gate.sv",
+    "build/eco2/src/rtl/common/rxe_ram_256x32.sv",
+    "build/eco2/src/rtl/common/rxe_ram_64x256.sv",
+    "build/eco2/src/rtl/tile/rxe_counter_unit.sv",
+    "build/eco2/src/rtl/tile/rxe_counter_array.sv",
+    "build/eco2/src/rtl/tile/rxe_unit_regs.sv",
+    "build/eco2/src/rtl/tile/rxe_unit_ctrl.sv",
+    "build/eco2/src/rtl/tile/rxe_class_table.sv",
+    "build/eco2/src/rtl/tile/rxe_context_store.sv",
+    "build/eco2/src/rtl/tile/rxe_exit_reg.sv",
+    "build/eco2/src/rtl/tile/rxe_tile_cfg.sv",
+    "build/eco2/src/rtl/tile/rxe_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rxe_top_tb",
+    "files": [
+      "build/eco2/src/rtl/common/rxe_sync2.sv",
+      "build/eco2/src/rtl/common/rxe_reset_sync.sv",
+      "build/eco2/src/rtl/common/rxe_ram_256x64.sv",
+      "build/eco2/src/rtl/common/rxe_ram_128x64.sv",
+      "build/eco2/src/rtl/top/rxe_lane_ingress.sv",
+      "build/eco2/src/rtl/top/rxe_egress.sv",
+      "build/eco2/src/rtl/top/rxe_pending_buffer.sv",
+      "build/eco2/src/rtl/top/rxe_slot_alloc.sv",
+      "build/eco2/src/rtl/top/rxe_flow_directory.sv",
+      "build/eco2/src/rtl/top/rxe_dispatcher.sv",
+      "build/eco2/src/rtl/top/rxe_desc_queue.sv",
+      "build/eco2/src/rtl/top/rxe_apb_slave.sv",
+      "build/eco2/src/rtl/top/rxe_cfg_router.sv",
+      "build/eco2/src/rtl/top/rxe_top.sv",
+      "build/eco2/src/tb/rxe_ref.sv",
+      "build/eco2/src/tb/rxe_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco2/src/tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload +cases=build/eco2/src/tests/cases",
+      "+test=random +cases=build/eco2/src/tests/cases",
+      "+test=switch +cases=build/eco2/src/tests/cases",
+      "+test=review +cases=build/eco2/src/tests/cases +eco",
+      "+test=table",
+      "+test=backpressure +cases=build/eco2/src/tests/cases",
+      "+test=regmap",
+      "+test=reset",
+      "+test=sweep",
+      "+test=stall",
+      "+test=mix",
+      "+test=flush"
+    ]
+  },
+  "spec": "build/eco2/src/doc/interface.rst",
+  "model": "build/eco2/src/model/rxe_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rxe_tile.cfg.tcl",
+    "sdc": [
+      "constraints/rxe_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,116 @@
+Late changes
+============
+
+The two late changes of the counter tile are applied as ECOs to routed
+databases, and the frozen RTL in ``rtl/`` stays as it is. Each revision
+keeps its patches in a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Revision
+     - Starts from
+     - Change
+   * - ``eco1``
+     - ``build/rxe_tile/6_final.odb``
+     - Unbounded repetition: a unit whose high bound is 127 holds bit 63
+       while bytes keep matching.
+   * - ``eco2``
+     - ``build/eco1/rxe_tile/6_final.odb``
+     - Overrun flag: bit 9 of the tile status word, set when a live bit
+       leaves a bounded unit at the end of its chain, and cleared by reset
+       or by writing a one to that bit.
+
+Each folder holds ``rtl.patch`` and the matching patches of the testbench,
+model and documents. A revision's sources are the frozen tree with the
+patches of every revision up to it applied, in ``build/REV/src``.
+
+Building a revision
+-------------------
+
+Run these from the repository root, with ``REV=eco1`` or ``REV=eco2``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Target
+     - Result
+   * - ``make eco-src REV=eco1``
+     - Patched sources, testbench, model and documents
+   * - ``make eco-synth REV=eco1``
+     - The patched RTL synthesized with the base's script and settings
+   * - ``make eco REV=eco1``
+     - Routed layout, GDS and the ECO report in ``build/eco1/rxe_tile``
+   * - ``make eco-equiv REV=eco1``
+     - Equivalence of the routed netlist with the patched RTL
+   * - ``make eco-views REV=eco1``
+     - Timing views and abstract of the revision's tile
+   * - ``make eco-scan-shift REV=eco1``
+     - Scan shift through the revision's chains
+
+``make eco REV=eco2`` builds ``eco1`` first. Content stamps keep each step
+from running again while its inputs are unchanged.
+
+How the ECO is made
+-------------------
+
+The patched RTL is synthesized in full, but only its changed logic enters
+the layout. ``scripts/eco_patch.py`` simulates the start layout's netlist
+and the new netlist with the same random values on registers, ports and
+macro outputs, and takes each register, macro pin or port whose input
+differs as changed. It copies the cone of each changed input from the new
+netlist, and reuses a net of the layout wherever one carries the same
+function. Every reused net and every endpoint found unchanged is proved with
+an SMT solver, because random values can miss a difference behind a wide
+decode. The gates that fed only the old inputs are swept.
+
+``flow/eco.tcl`` takes the fillers out, locks every placed cell, applies the
+patch, and legalizes the new cells beside their fan-in and fan-out. It then
+destroys the wires of the touched nets, routes them incrementally, repairs
+timing by sizing and buffering only, and fills the rows again. A new
+register takes the clock leaf and scan enable of the nearest register on the
+same clock, and is stitched into that register's chain just ahead of it.
+
+``scripts/eco_report.py`` compares the start and final DEFs. It fails on a
+moved macro, more than 300 cells added or more than 2% of the start's
+instances moved.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``eco1``
+     - ``eco2``
+   * - Cells added (limit 300)
+     - 202
+     - 115
+   * - Cells removed
+     - 38
+     - 17
+   * - Cells resized
+     - 0
+     - 0
+   * - Cells moved (limit 2%)
+     - 0 of 20416
+     - 0 of 20580
+   * - Nets rerouted
+     - 736
+     - 509
+   * - Setup slack at sign-off
+     - 63.0 ps
+     - 58.4 ps
+   * - Hold slack at sign-off
+     - 10.4 ps
+     - 10.4 ps
+
+The overrun flag register (``u_cfg.overrun_flag``) is clocked from the leaf
+net ``clknet_leaf_27_clk`` of buffer ``clkbuf_leaf_27_clk``. It joins scan
+chain 4 at place 205, between ``u_unit_regs.g_unit[25].high_q[1]`` and
+``u_unit_regs.g_unit[30].low_q[4]``, so that chain grows from 369 to 370
+flops and no longer inverts.
