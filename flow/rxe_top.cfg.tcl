@@ -11,6 +11,10 @@ set flow(blocks)         {rxe_tile}
 # that they come from the placed tile, with ideal clocks and estimated
 # wires, and every figure of the top is an estimate.
 set flow(block_views)    build/rxe_tile/views
+# A late revision's top reads its own tile's views
+if {[info exists ::env(FLOW_BLOCK_VIEWS)]} {
+    set flow(block_views) $::env(FLOW_BLOCK_VIEWS)
+}
 set flow(site)           asap7sc7p5t
 set flow(tap_cell)       TAPCELL_ASAP7_75t_L
 set flow(dont_use)       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN*}
