@@ -131,8 +131,10 @@ Scan
 The block has nine chains. Chains 0 to 7 run on ``clk`` and pass the same
 chain of tiles 0 to 3 and then the top's flops. Chain 8 runs on ``pclk``.
 Shift at 100 MHz on both clocks with ``scan_en`` high, and hold ``scan_en``
-low in functional mode. The reset synchronizers are not on any chain, so hold
-``rst_n`` and ``presetn`` high during scan test to keep them released.
+low in functional mode. The two reset synchronizers are not on any chain,
+so hold ``rst_n`` and ``presetn`` high during scan test to keep them
+released. The two plain flops through which the ``pclk`` side reads
+``rst_n`` are on chain 8.
 
 Each scan flop inverts, so a chain with an odd number of inversions returns
 its pattern complemented. Compare a flush against the parity below.
@@ -159,7 +161,7 @@ its pattern complemented. Compare a flush against the parity below.
    * - 8
      - ``pclk``
      - top
-     - 86
+     - 88
      - true
 
 The figures come from the scan shift simulation of the routed top
@@ -182,9 +184,25 @@ all (27 mW a tile and 11 mW at the top).
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels of the base revision under
-``build/handoff/base/``, in one folder a level. The revision with both ECOs
-is not built yet.
+``make handoff`` builds the views of both levels of every revision under
+``build/handoff/REVISION/``, one folder a level. The three revisions are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Revision
+     - Contents
+   * - ``base``
+     - The block as specified in :doc:`specification` and :doc:`interface`,
+       with high bounds of 64 to 127 acting as 63.
+   * - ``eco1``
+     - The base with ECO 1: a unit whose high bound is 127 holds bit 63
+       while bytes keep matching, which gives x{n,}. Only the tile changes.
+   * - ``eco2``
+     - ``eco1`` with ECO 2: bit 9 of the tile status word is a sticky
+       overrun flag, cleared by ``rst_n`` or by writing 1 to that bit. Only
+       the tile changes.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +220,7 @@ is not built yet.
    * - Netlist
      - The final Verilog netlist with scan
    * - SPEF
-     - Parasitics extracted from the final layout
+     - Parasitics extracted from the final layout, one file a corner
    * - SDC
      - One file a mode (``func``, ``shift``) for the top, with the port
        budgets' reference registers resolved on the routed tree
@@ -211,6 +229,44 @@ The Liberty views are written from constraints without the port driving
 cell, so the timing of your own driver is added at the chip. The tile's
 views are the ones that the top is built with, and you need them only for
 flat timing across the hierarchy.
+
+The top's own layout, netlist, pins and power grid are the same in all three
+revisions, so its LEF and netlist do not change. Its GDS differs in the
+tiles, and its Liberty, SPEF and SDC views are written again with the tile
+views of the revision. The
+resets, their minimum lengths (``rst_n`` 40 ns, ``presetn`` 20 ns), the pin
+sides and the power grid with its connection points are as described above
+in every revision.
+
+.. list-table:: Scan chains that differ between revisions
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Revision
+     - Chains
+   * - ``base``, ``eco1``
+     - As in the table of chains above.
+   * - ``eco2``
+     - Each tile's overrun flag (``u_cfg.overrun_flag``) joins chain 4 of its
+       tile at place 205, between ``u_unit_regs.g_unit[25].high_q[1]`` and
+       ``u_unit_regs.g_unit[30].low_q[4]``, so tile chain 4 has 370 flops
+       and top chain 4 has 4 x 370 + 602 = 2,082. Every other chain is
+       unchanged. The flag is clocked from the existing leaf net
+       ``clknet_leaf_27_clk`` of the tile's tree.
+
+Known limits and estimates, in every revision:
+
+* The SRAM macros have typical timing views only, so every figure through
+  them (the directory ways, the descriptor queue, the class table and the
+  context store) is an estimate.
+* The ``ID`` register reads revision 2 in all three revisions, because
+  neither late change touches the top. Firmware cannot tell from it whether
+  a high bound of 127 means unbounded or whether the overrun flag exists.
+* In ``eco1`` and ``eco2`` a high bound of 127 on a unit whose chain bit is
+  set keeps feeding ones into the unit above while bytes match, so set 127
+  only on the last unit of a chain.
+* Power figures rest on the top's workload run at TT and on the macros'
+  estimated power.
 
 Status
 ------
