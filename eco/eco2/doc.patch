@@ -78,7 +78,7 @@
     :header-rows: 1
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -218,6 +218,18 @@
+@@ -218,6 +218,25 @@
         until the first byte outside its class. On tile 2, x{5,} must keep
         its exit through a switch to another flow and back. Besides the
         reference, the bench checks these exit bits byte by byte.
@@ -93,11 +93,18 @@
 +       that sets the flag. One that ends before edge E5 of that byte must
 +       return 0 and one that starts after E5 must return 1. A clearing write
 +       among 300 overrunning bytes must leave the flag set. An APB reset
-+       must keep it, and a core reset must clear it.
++       must keep it, and a core reset must clear it. Every unit of tile 3
++       then holds x{1,64} and gets its instance one byte after the unit
++       below it, so that the instances leave the units one at a time. Each
++       must set the flag alone, and the flag is read, cleared and read
++       again after each. With each group of tile 3 chained into x{1,256},
++       the flag must stay clear while the instances cross bit 63 of the
++       three lower units, and rise at byte 257, when they leave the top
++       units.
  
  Checks in every run
  ~~~~~~~~~~~~~~~~~~~
-@@ -249,6 +261,10 @@
+@@ -249,6 +268,10 @@
  * A directory read during traffic is compared in full only when its set has
    not changed since a few cycles before the access began. Otherwise only the
    bits that always read 0 are checked.
@@ -108,7 +115,7 @@
  * ``STATUS`` [7:4] and tile status bit 8 are checked only when the lanes are
    quiet.
  * During a flush, lane 0 runs one flow at full rate, and its first stall
-@@ -536,11 +552,12 @@
+@@ -536,11 +559,18 @@
         ``apb_slverr``, ``scan_out``) is unknown in the 400 ``clk`` cycles
         that follow
       - Passed on an earlier layout of each level
@@ -121,8 +128,14 @@
 +     - The runs of ``design_eco2.json`` on the revision's copy, with the
 +       ``eco1`` and ``eco2`` checks after ``+test=review`` (see ECO
 +       revisions)
-+     - Passes, with 35 s of simulation in all. ``+test=eco2`` fails on
-+       the base RTL and on the RTL of eco1.
++     - Passes, with 31 to 36 s of simulation in all. ``+test=eco2``
++       fails on the base RTL and on the RTL of eco1.
++   * - ECO mutants (sign-off tool, ``rxe_tile_eco2.toml``)
++     - The mutant check of the tile on the revision's RTL, with the runs of
++       the ECO bench
++     - 28 of 30 caught over all modules and 20 of 20 in control logic. The
++       survivors are the write enable of context macro 1 and the reset
++       term of unit 1's clock gate enable (see Surviving mutants).
  
  The first failure of the gate-level runs comes from the bench, which judged
  the exit port during core reset, where a netlist started from a random state

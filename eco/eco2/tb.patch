@@ -72,15 +72,17 @@
    endtask
  
    // ---------------------------------------------------------------------
-@@ -3085,6 +3086,7 @@
+@@ -3085,6 +3086,9 @@
    // Run the checks of this revision, alone or after another run
    task automatic revision_checks();
      unbounded_units();
 +    overrun_flag();
++    overrun_every_unit();
++    overrun_in_chains();
    endtask
  
    task automatic test_eco1();
-@@ -3094,6 +3096,178 @@
+@@ -3094,6 +3098,225 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -247,6 +249,53 @@
 +    expect_overrun(1, 0, "after a core reset");
 +  endtask
 +
++  localparam logic [15:0] UNIT_FLOW = 16'h0D03;
++
++  // Check tile 3, which must be idle and hold no flow. Every unit is a
++  // bounded x{1,64} that gets its instance one byte after the unit below
++  // it, so the instances leave the units one at a time.
++  task automatic overrun_every_unit();
++    note("an overrun from each unit of tile 3");
++    reg_write(class_address(3, MATCH_BYTE), 32'hFFFF_FFFF);
++    for (int u = 0; u < 32; u++)
++      unit_window(3, u, 0, 63, 0);
++
++    // Stagger the instances, then bring the one of unit 0 to bit 63
++    for (int u = 0; u < 32; u++)
++      send_run(3, UNIT_FLOW, MATCH_BYTE, 32'h1 << u, 1);
++    send_run(3, UNIT_FLOW, MATCH_BYTE, 32'h0, 32);
++    wait_quiet(12, "eco2");
++    expect_overrun(3, 0, "instances at bits 32 to 63");
++
++    for (int u = 0; u < 32; u++) begin
++      send_run(3, UNIT_FLOW, MATCH_BYTE, 32'h0, 1);
++      wait_quiet(12, "eco2");
++      expect_overrun(3, 1, $sformatf("instance leaving unit %0d", u));
++      clear_overrun(3);
++      expect_overrun(3, 0, $sformatf("cleared after unit %0d", u));
++    end
++  endtask
++
++  // Chain each group of tile 3 into one x{1,256}. Each instance passes
++  // bit 63 of the three lower units before it leaves the top unit, and
++  // only then may the flag rise.
++  task automatic overrun_in_chains();
++    note("instances moving up the chains of tile 3");
++    for (int u = 0; u < 32; u++)
++      if (u % 4 != 3)
++        unit_window(3, u, 0, 63, 1);
++
++    send_run(3, UNIT_FLOW, MATCH_BYTE, 32'h1111_1111, 256);
++    wait_quiet(12, "eco2");
++    expect_overrun(3, 0, "instances at bit 63 of the top units");
++
++    send_run(3, UNIT_FLOW, MATCH_BYTE, 32'h0, 1);
++    wait_quiet(12, "eco2");
++    expect_overrun(3, 1, "instances leaving the top units");
++    clear_overrun(3);
++    expect_overrun(3, 0, "cleared after the chains");
++  endtask
++
 +  task automatic test_eco2();
 +    power_up_resets();
 +    for (int tile = 0; tile < LANES; tile++)
@@ -259,7 +308,7 @@
    // Run control
  
    task automatic finish_run();
-@@ -3210,6 +3384,7 @@
+@@ -3210,6 +3433,7 @@
          end
        end
        "eco1": test_eco1();
