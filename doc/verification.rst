@@ -143,6 +143,10 @@ edge, exit vector and descriptor and both counters with the case.
        directory sets that shows age bits, victims, the slot map and
        invalidations in the exit vectors, with directory reads during the
        second walk, and a read-back of all 512 entries.
+       Before the queue test, lane 1 puts two tags into one set and one into
+       another while lane 0 has no flow, and a third tag of the first set must
+       evict the first by that set's own age bit, so the first tag returns as
+       an eviction from zero vectors.
    * - ``+test=reset``
      - Twelve resets of 40 ns from a random state, four each of ``rst_n``,
        ``presetn`` and both, each mid-packet with valid high and inside an

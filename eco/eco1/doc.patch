@@ -98,7 +98,7 @@
  
  ``make bench-top`` and ``make bench-tile`` run all twelve runs through the
  sign-off tool, with mutants, at the top and at the tile. To repeat one run,
-@@ -184,6 +189,36 @@
+@@ -188,6 +193,36 @@
         the stall and with every lane offering bytes through it, the last
         with lanes 1 to 3 idle, and a write of 0 that must change nothing.
  
@@ -135,7 +135,7 @@
  Checks in every run
  ~~~~~~~~~~~~~~~~~~~
  
-@@ -501,11 +536,11 @@
+@@ -505,11 +540,11 @@
         ``apb_slverr``, ``scan_out``) is unknown in the 400 ``clk`` cycles
         that follow
       - Passed on an earlier layout of each level

@@ -31,7 +31,7 @@
  
      read_words({folder, "config.hex"}, words);
      case_config_length = 0;
-@@ -2938,6 +2941,159 @@
+@@ -2992,6 +2995,159 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -191,7 +191,7 @@
    // Run control
  
    task automatic finish_run();
-@@ -3045,7 +3201,15 @@
+@@ -3099,7 +3255,15 @@
                     pclk_period, pclk_phase, loose ? ", loose" : ""));
  
      case (test_name)

@@ -78,7 +78,7 @@
     :header-rows: 1
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -218,6 +218,25 @@
+@@ -222,6 +222,25 @@
         until the first byte outside its class. On tile 2, x{5,} must keep
         its exit through a switch to another flow and back. Besides the
         reference, the bench checks these exit bits byte by byte.
@@ -104,7 +104,7 @@
  
  Checks in every run
  ~~~~~~~~~~~~~~~~~~~
-@@ -249,6 +268,10 @@
+@@ -253,6 +272,10 @@
  * A directory read during traffic is compared in full only when its set has
    not changed since a few cycles before the access began. Otherwise only the
    bits that always read 0 are checked.
@@ -115,7 +115,7 @@
  * ``STATUS`` [7:4] and tile status bit 8 are checked only when the lanes are
    quiet.
  * During a flush, lane 0 runs one flow at full rate, and its first stall
-@@ -536,11 +559,18 @@
+@@ -540,11 +563,18 @@
         ``apb_slverr``, ``scan_out``) is unknown in the 400 ``clk`` cycles
         that follow
       - Passed on an earlier layout of each level

@@ -72,7 +72,7 @@
    endtask
  
    // ---------------------------------------------------------------------
-@@ -3085,6 +3086,9 @@
+@@ -3139,6 +3140,9 @@
    // Run the checks of this revision, alone or after another run
    task automatic revision_checks();
      unbounded_units();
@@ -82,7 +82,7 @@
    endtask
  
    task automatic test_eco1();
-@@ -3094,6 +3098,225 @@
+@@ -3148,6 +3152,225 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -308,7 +308,7 @@
    // Run control
  
    task automatic finish_run();
-@@ -3210,6 +3433,7 @@
+@@ -3264,6 +3487,7 @@
          end
        end
        "eco1": test_eco1();
