@@ -238,19 +238,15 @@ Results
 -------
 
 These figures come from the sign-off tool's bench, coverage and mutant
-checks on the RTL. The coverage and mutant figures were taken before the
-flush and the reset-view change.
+checks in the closing run ``signoff-4``. All twelve runs pass on the RTL.
 
-On the RTL with the flush, ten of the twelve runs pass under Verilator.
-``+test=sweep`` fails, and ``+test=reset`` fails under Verilator only,
-because a read that the core acknowledged just before ``rst_n`` fell
-completes without ``apb_slverr`` and returns 0. The core clears its response
-register with the reset while the acknowledge is still crossing to
-``pclk``, and the ``pclk`` side learns of the reset only two or three edges
-later. In the ``rst_n`` sweep, 28 of the 48 ``DESC_LO`` reads that
-completed returned 0 in place of the head descriptor, for falls from one to
-two ``pclk`` periods after the setup edge. Every completed table write had
-landed.
+The reset sweep with ``rst_n`` falling across each ``pclk`` period found one
+fault on its first run. A read that the core acknowledged just before
+``rst_n`` fell completed without ``apb_slverr`` but returned 0, because the
+core cleared its read data with the reset while the acknowledge was still
+crossing to ``pclk``. In the sweep, 28 of the 48 ``DESC_LO`` reads that
+completed returned 0 in place of the head descriptor. The core now keeps its
+read data through the reset (5d1fbb8), and the sweep passes.
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +470,9 @@ write's way survived until the directory walk was added to
 Netlists and other runs
 -----------------------
 
+Each result names its run in ``runs/``. ``signoff-4`` is the closing run of
+the base revision, one ``make signoff`` from a clean checkout.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 50 24
@@ -481,15 +480,16 @@ Netlists and other runs
    * - Run
      - Checks
      - Result
-   * - Gate-level runs
-     - The eleven runs on the synthesized and on the final netlist, each
+   * - Gate-level runs (the sign-off tool's ``gatesim``)
+     - The twelve runs on the synthesized and on the final netlist, each
        from three random start states and from all ones, with the cells'
        functional models and no delays
-     - Not passing yet
+     - Pass at both levels, 24 of 24 items (``signoff-4``)
    * - Scan shift simulation (``make scan-shift``)
      - A pattern flushed through every chain in shift mode comes out after
        the chain's length, complemented where the chain inverts
-     - Passed on an earlier layout of each level
+     - Pass: 8 tile chains (2,953 flops) and 9 top chains (16,720 flops)
+       (``signoff-4``)
    * - Reset view (``make reset-view``)
      - In the RTL, the ``pclk`` side's view of ``rst_n`` (``core_active``)
        changes only at a rising ``pclk`` edge and follows ``rst_n`` by the
@@ -497,25 +497,27 @@ Netlists and other runs
        (16 spread over the cycle, and 1, 3, 10 and 30 ps either side of the
        edge). The same target runs the bench on a copy of a synchronizer
        that asserts at once, which must fail.
-     - Passes, and fails on the RTL before the plain synchronizer (48
-       changes between edges, the closest 1 ps before one)
+     - Pass, 96 changes, and the copy fails with 48 changes between edges
+       (``signoff-4``). It also failed on the RTL before the plain
+       synchronizer.
    * - Four-state run after reset (``make four-state``)
-     - From an unknown state and a 20 ns reset of both domains, no control
+     - From an unknown state and a 40 ns reset of both domains, no control
        output (``nfaL_in_ready``, ``nfaL_exit_valid``, ``apb_ready``,
        ``apb_slverr``, ``scan_out``) is unknown in the 400 ``clk`` cycles
-       that follow
-     - Passed on an earlier layout of each level
+       that follow. The tile's own run checks its four control outputs for
+       64 cycles.
+     - Pass at both levels (``signoff-4``)
+   * - Pending-buffer proof (``make buffer-proof``)
+     - A model check of the dispatcher with free lane inputs and free
+       directory data: a full pending-update buffer always writes its
+       oldest entry and its tail entry is empty otherwise, given one
+       directory read at a time. The variant that allows two reads back to
+       back must fail.
+     - Proved, and the variant refuted (``signoff-4``)
    * - ECO benches
-     - The bench on the patched RTL of each ECO, with x{2,64}, a four-unit
-       x{10,256} and an unbounded unit for the first, and an instance
-       shifted out of a bounded unit for the second
-     - Not written
+     - The bench on the patched RTL of each late revision (see the ECO
+       report)
+     - Pass in both revisions (``release-1``)
 
-The first failure of the gate-level runs comes from the bench, which judged
-the exit port during core reset, where a netlist started from a random state
-may show any value. A bench that judges the exit port only outside core
-reset is being tested.
-
-``make signoff`` repeats the scan shift and four-state runs on the final
-netlists of both levels. The tile's own four-state run checks its four
-control outputs for 64 cycles.
+``make signoff`` runs the scan shift, four-state, reset-view and proof checks
+with the sign-off of both levels.

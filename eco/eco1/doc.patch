@@ -135,20 +135,3 @@
  Checks in every run
  ~~~~~~~~~~~~~~~~~~~
  
-@@ -505,11 +540,11 @@
-        ``apb_slverr``, ``scan_out``) is unknown in the 400 ``clk`` cycles
-        that follow
-      - Passed on an earlier layout of each level
--   * - ECO benches
--     - The bench on the patched RTL of each ECO, with x{2,64}, a four-unit
--       x{10,256} and an unbounded unit for the first, and an instance
--       shifted out of a bounded unit for the second
--     - Not written
-+   * - ECO bench (``make eco-bench REV=eco1``)
-+     - The runs of ``design_eco1.json`` on the revision's copy, with the
-+       ``eco1`` checks after ``+test=review`` (see ECO revisions)
-+     - Passes, with 37 s of simulation in all. ``+test=eco1`` fails on
-+       the base RTL.
- 
- The first failure of the gate-level runs comes from the bench, which judged
- the exit port during core reset, where a netlist started from a random state

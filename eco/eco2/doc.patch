@@ -115,27 +115,3 @@
  * ``STATUS`` [7:4] and tile status bit 8 are checked only when the lanes are
    quiet.
  * During a flush, lane 0 runs one flow at full rate, and its first stall
-@@ -540,11 +563,18 @@
-        ``apb_slverr``, ``scan_out``) is unknown in the 400 ``clk`` cycles
-        that follow
-      - Passed on an earlier layout of each level
--   * - ECO bench (``make eco-bench REV=eco1``)
--     - The runs of ``design_eco1.json`` on the revision's copy, with the
--       ``eco1`` checks after ``+test=review`` (see ECO revisions)
--     - Passes, with 37 s of simulation in all. ``+test=eco1`` fails on
--       the base RTL.
-+   * - ECO bench (``make eco-bench REV=eco2``)
-+     - The runs of ``design_eco2.json`` on the revision's copy, with the
-+       ``eco1`` and ``eco2`` checks after ``+test=review`` (see ECO
-+       revisions)
-+     - Passes, with 31 to 36 s of simulation in all. ``+test=eco2``
-+       fails on the base RTL and on the RTL of eco1.
-+   * - ECO mutants (sign-off tool, ``rxe_tile_eco2.toml``)
-+     - The mutant check of the tile on the revision's RTL, with the runs of
-+       the ECO bench
-+     - 28 of 30 caught over all modules and 20 of 20 in control logic. The
-+       survivors are the write enable of context macro 1 and the reset
-+       term of unit 1's clock gate enable (see Surviving mutants).
- 
- The first failure of the gate-level runs comes from the bench, which judged
- the exit port during core reset, where a netlist started from a random state
