@@ -263,20 +263,20 @@ read data through the reset (5d1fbb8), and the sweep passes.
      - 7
    * - Simulation time of the twelve runs
      - under 40 s
-     - 31 to 34 s at a load of 6 to 9 (sweep 4.7 to 5.3 s, flush 2.5 to
-       2.8 s)
+     - 33.6 s at the top, 31.3 s at the tile (sweep about 5 s, flush about
+       2.7 s)
    * - Line coverage, all runs
      - 90%
-     - 99.6% (700 of 703)
+     - 99.6% (714 of 717)
    * - Branch coverage, all runs
      - 90%
-     - 99.3% (294 of 296)
+     - 99.3% (303 of 305)
    * - Mutants caught at the top, all modules
      - 26 of 30
      - 28 of 30
    * - Mutants caught at the top, control logic
      - 14 of 20
-     - 19 of 20
+     - 18 of 20
    * - Mutants caught at the tile, all modules
      - 26 of 30
      - 28 of 30
@@ -286,7 +286,19 @@ read data through the reset (5d1fbb8), and the sweep passes.
 
 The workload's bound is 4 x 64/68 x 1,000 bytes a kcycle. At the tile the
 mutants are drawn over the tile's modules only. A mutant counts as caught
-when a run fails or hangs.
+when a run fails or hangs. The three lines left uncovered at the top are the
+router's drop of a result whose request has already fallen (only a
+``presetn`` pulse that drops the request before a long core access ends
+reaches it) and the descriptor
+queue's default kind, which no lookup gives.
+
+The draw of the RTL after the freeze brought one survivor that no earlier
+draw had: the condition of the dispatcher's age-bit update inverted. It
+changes a set's age only when another set has had an install with a
+different way since the set's own last install. ``+test=regmap`` now builds
+exactly that case on lane 1 (d89685a), and it fails with the mutant and
+passes on the RTL. The closing run's control figure of 18 of 20 predates
+that test. The other control survivor is the way-field mutant argued below.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
