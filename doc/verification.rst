@@ -524,8 +524,8 @@ the base revision, one ``make signoff`` from a clean checkout.
        directory data: a full pending-update buffer always writes its
        oldest entry and its tail entry is empty otherwise, given one
        directory read at a time. The variant that allows two reads back to
-       back must fail.
-     - Proved, and the variant refuted (``signoff-4``)
+       back must fail, which a bounded check shows at step 11.
+     - Proved, and the variant refuted (``release-1``)
    * - ECO benches
      - The bench on the patched RTL of each late revision (see the ECO
        report)
