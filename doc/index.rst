@@ -14,3 +14,4 @@ the ASAP7 PDK.
    integration
    verification
    design_review
+   eco_report

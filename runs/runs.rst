@@ -172,5 +172,25 @@ typical-only timing views and are estimates.
      - n/a
      - n/a
      - n/a
+   * - ``signoff-3``
+     - e84b98d
+     - both
+     - make signoff: record FAIL at both levels (new figures), every other check PASS
+     - +60.6 / +7.3
+     - 0
+     - +10.4 / +3.9
+     - 0
+     - 0
+     - 2,805 / 3,756
+   * - ``signoff-4``
+     - 99a0be3
+     - both
+     - make signoff: both levels PASS, every project check PASS
+     - +60.6 / +7.3
+     - 0
+     - +10.4 / +3.9
+     - 0
+     - 0
+     - 2,805 / 3,756
 
 The records of these runs are the ``.rst`` files beside this one.
