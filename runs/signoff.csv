@@ -14,6 +14,36 @@ rxe_tile,synth_cells,19133
 rxe_tile,tile_aspect,1.28086
 rxe_tile,timed_endpoints,14222
 rxe_tile,wire_length_um,160208
+rxe_tile_eco1,bench_exit_latency_cycles,7
+rxe_tile_eco1,bench_payload_bytes_per_kcycle,3764
+rxe_tile_eco1,cell_area_um2,2819.12
+rxe_tile_eco1,core_area_um2,5093.09
+rxe_tile_eco1,die_area_um2,12852.2
+rxe_tile_eco1,excepted_endpoints,0
+rxe_tile_eco1,exceptions,2
+rxe_tile_eco1,hold_slack_ns,0.010435
+rxe_tile_eco1,period_ns,0.8
+rxe_tile_eco1,power_mw,46.9685
+rxe_tile_eco1,setup_slack_ns,0.062976
+rxe_tile_eco1,synth_cells,19107
+rxe_tile_eco1,tile_aspect,1.28086
+rxe_tile_eco1,timed_endpoints,14222
+rxe_tile_eco1,wire_length_um,162194
+rxe_tile_eco2,bench_exit_latency_cycles,7
+rxe_tile_eco2,bench_payload_bytes_per_kcycle,3764
+rxe_tile_eco2,cell_area_um2,2827.57
+rxe_tile_eco2,core_area_um2,5093.09
+rxe_tile_eco2,die_area_um2,12852.2
+rxe_tile_eco2,excepted_endpoints,0
+rxe_tile_eco2,exceptions,2
+rxe_tile_eco2,hold_slack_ns,0.010379
+rxe_tile_eco2,period_ns,0.8
+rxe_tile_eco2,power_mw,46.9724
+rxe_tile_eco2,setup_slack_ns,0.058403
+rxe_tile_eco2,synth_cells,20408
+rxe_tile_eco2,tile_aspect,1.28086
+rxe_tile_eco2,timed_endpoints,14226
+rxe_tile_eco2,wire_length_um,164112
 rxe_top,bench_exit_latency_cycles,7
 rxe_top,bench_payload_bytes_per_kcycle,3764
 rxe_top,cell_area_um2,3756.46
@@ -29,3 +59,33 @@ rxe_top,setup_slack_ns,0.003913
 rxe_top,synth_cells,19807
 rxe_top,timed_endpoints,21119
 rxe_top,wire_length_um,224349
+rxe_top_eco1,bench_exit_latency_cycles,7
+rxe_top_eco1,bench_payload_bytes_per_kcycle,3764
+rxe_top_eco1,cell_area_um2,3756.46
+rxe_top_eco1,core_area_um2,85529.5
+rxe_top_eco1,die_area_um2,91124.1
+rxe_top_eco1,excepted_endpoints,385
+rxe_top_eco1,exceptions,15
+rxe_top_eco1,hold_slack_ns,0.003878
+rxe_top_eco1,max_delays_ns,0.8
+rxe_top_eco1,period_ns,0.8
+rxe_top_eco1,power_mw,220.834
+rxe_top_eco1,setup_slack_ns,0.007308
+rxe_top_eco1,synth_cells,20168
+rxe_top_eco1,timed_endpoints,21133
+rxe_top_eco1,wire_length_um,224349
+rxe_top_eco2,bench_exit_latency_cycles,7
+rxe_top_eco2,bench_payload_bytes_per_kcycle,3764
+rxe_top_eco2,cell_area_um2,3756.46
+rxe_top_eco2,core_area_um2,85529.5
+rxe_top_eco2,die_area_um2,91124.1
+rxe_top_eco2,excepted_endpoints,385
+rxe_top_eco2,exceptions,15
+rxe_top_eco2,hold_slack_ns,0.003878
+rxe_top_eco2,max_delays_ns,0.8
+rxe_top_eco2,period_ns,0.8
+rxe_top_eco2,power_mw,220.849
+rxe_top_eco2,setup_slack_ns,0.007308
+rxe_top_eco2,synth_cells,20168
+rxe_top_eco2,timed_endpoints,21133
+rxe_top_eco2,wire_length_um,224349

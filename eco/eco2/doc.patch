@@ -78,7 +78,7 @@
     :header-rows: 1
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -222,6 +222,25 @@
+@@ -222,6 +222,29 @@
         until the first byte outside its class. On tile 2, x{5,} must keep
         its exit through a switch to another flow and back. Besides the
         reference, the bench checks these exit bits byte by byte.
@@ -93,18 +93,22 @@
 +       that sets the flag. One that ends before edge E5 of that byte must
 +       return 0 and one that starts after E5 must return 1. A clearing write
 +       among 300 overrunning bytes must leave the flag set. An APB reset
-+       must keep it, and a core reset must clear it. Every unit of tile 3
-+       then holds x{1,64} and gets its instance one byte after the unit
-+       below it, so that the instances leave the units one at a time. Each
-+       must set the flag alone, and the flag is read, cleared and read
-+       again after each. With each group of tile 3 chained into x{1,256},
-+       the flag must stay clear while the instances cross bit 63 of the
-+       three lower units, and rise at byte 257, when they leave the top
-+       units.
++       must keep it, and a core reset must clear it. Every unit of every
++       tile then holds x{1,64}. Each tile in turn loses one instance (from
++       unit 0, 9, 18 or 27), which must set its own flag and leave the
++       flags of the other tiles as they were, and the flags are then
++       cleared one tile at a time. Next, all four lanes give every unit its
++       instance one byte after the unit below it, so that the instances
++       leave the units of each tile one at a time. Each must set the flag
++       of its tile, which is then cleared, and every flag must read clear
++       after the last unit. With each group of every tile chained into
++       x{1,256}, the flags must stay clear while the instances cross bit 63
++       of the three lower units, and rise at byte 257, when they leave the
++       top units.
  
  Checks in every run
  ~~~~~~~~~~~~~~~~~~~
-@@ -253,6 +272,10 @@
+@@ -253,6 +276,10 @@
  * A directory read during traffic is compared in full only when its set has
    not changed since a few cycles before the access began. Otherwise only the
    bits that always read 0 are checked.

@@ -72,17 +72,18 @@
    endtask
  
    // ---------------------------------------------------------------------
-@@ -3139,6 +3140,9 @@
+@@ -3139,6 +3140,10 @@
    // Run the checks of this revision, alone or after another run
    task automatic revision_checks();
      unbounded_units();
 +    overrun_flag();
++    overrun_each_tile();
 +    overrun_every_unit();
 +    overrun_in_chains();
    endtask
  
    task automatic test_eco1();
-@@ -3148,6 +3152,225 @@
+@@ -3148,6 +3153,273 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -249,51 +250,99 @@
 +    expect_overrun(1, 0, "after a core reset");
 +  endtask
 +
-+  localparam logic [15:0] UNIT_FLOW = 16'h0D03;
++  localparam logic [15:0] UNIT_FLOW = 16'h0D00;
 +
-+  // Check tile 3, which must be idle and hold no flow. Every unit is a
-+  // bounded x{1,64} that gets its instance one byte after the unit below
-+  // it, so the instances leave the units one at a time.
-+  task automatic overrun_every_unit();
-+    note("an overrun from each unit of tile 3");
-+    reg_write(class_address(3, MATCH_BYTE), 32'hFFFF_FFFF);
-+    for (int u = 0; u < 32; u++)
-+      unit_window(3, u, 0, 63, 0);
++  // Offer the same bytes to every lane at once, each lane in a flow of its own
++  task automatic send_every_lane(input logic [31:0] entry, input int count);
++    fork
++      send_run(0, UNIT_FLOW | 16'd0, MATCH_BYTE, entry, count);
++      send_run(1, UNIT_FLOW | 16'd1, MATCH_BYTE, entry, count);
++      send_run(2, UNIT_FLOW | 16'd2, MATCH_BYTE, entry, count);
++      send_run(3, UNIT_FLOW | 16'd3, MATCH_BYTE, entry, count);
++    join
++  endtask
 +
-+    // Stagger the instances, then bring the one of unit 0 to bit 63
-+    for (int u = 0; u < 32; u++)
-+      send_run(3, UNIT_FLOW, MATCH_BYTE, 32'h1 << u, 1);
-+    send_run(3, UNIT_FLOW, MATCH_BYTE, 32'h0, 32);
-+    wait_quiet(12, "eco2");
-+    expect_overrun(3, 0, "instances at bits 32 to 63");
++  task automatic expect_every_overrun(input bit flag, input string what);
++    for (int tile = 0; tile < LANES; tile++)
++      expect_overrun(tile, flag, what);
++  endtask
 +
-+    for (int u = 0; u < 32; u++) begin
-+      send_run(3, UNIT_FLOW, MATCH_BYTE, 32'h0, 1);
++  // Check every tile, which must be idle and hold no flow. Every unit of
++  // every tile becomes a bounded x{1,64}, which the checks after this one
++  // keep. Each tile in turn loses one instance while the flags of the tiles
++  // before it stay set, and the flags are then cleared one at a time.
++  task automatic overrun_each_tile();
++    int unit;
++
++    note("an overrun in each tile on its own");
++    for (int tile = 0; tile < LANES; tile++) begin
++      reg_write(class_address(tile, MATCH_BYTE), 32'hFFFF_FFFF);
++      for (int u = 0; u < 32; u++)
++        unit_window(tile, u, 0, 63, 0);
++    end
++
++    for (int tile = 0; tile < LANES; tile++) begin
++      unit = 9 * tile;
++      send_run(tile, UNIT_FLOW | 16'(tile), MATCH_BYTE, 32'h1 << unit, 64);
 +      wait_quiet(12, "eco2");
-+      expect_overrun(3, 1, $sformatf("instance leaving unit %0d", u));
-+      clear_overrun(3);
-+      expect_overrun(3, 0, $sformatf("cleared after unit %0d", u));
++      for (int other = 0; other < LANES; other++)
++        expect_overrun(other, other < tile, $sformatf("tile %0d unit %0d at bit 63", tile, unit));
++
++      send_run(tile, UNIT_FLOW | 16'(tile), MATCH_BYTE, 32'h0, 1);
++      wait_quiet(12, "eco2");
++      for (int other = 0; other < LANES; other++)
++        expect_overrun(other, other <= tile, $sformatf("instance leaving tile %0d", tile));
++    end
++
++    for (int tile = 0; tile < LANES; tile++) begin
++      clear_overrun(tile);
++      for (int other = 0; other < LANES; other++)
++        expect_overrun(other, other > tile, $sformatf("flag of tile %0d cleared", tile));
 +    end
 +  endtask
 +
-+  // Chain each group of tile 3 into one x{1,256}. Each instance passes
-+  // bit 63 of the three lower units before it leaves the top unit, and
-+  // only then may the flag rise.
-+  task automatic overrun_in_chains();
-+    note("instances moving up the chains of tile 3");
++  // Give every unit its instance one byte after the unit below it, so that
++  // the instances leave the units of each tile one at a time
++  task automatic overrun_every_unit();
++    note("an overrun from each unit of every tile");
 +    for (int u = 0; u < 32; u++)
-+      if (u % 4 != 3)
-+        unit_window(3, u, 0, 63, 1);
-+
-+    send_run(3, UNIT_FLOW, MATCH_BYTE, 32'h1111_1111, 256);
++      send_every_lane(32'h1 << u, 1);
++    send_every_lane(32'h0, 32);
 +    wait_quiet(12, "eco2");
-+    expect_overrun(3, 0, "instances at bit 63 of the top units");
++    expect_every_overrun(0, "instances at bits 32 to 63");
 +
-+    send_run(3, UNIT_FLOW, MATCH_BYTE, 32'h0, 1);
++    // Read the cleared flags only once at the end, to keep the run short
++    for (int u = 0; u < 32; u++) begin
++      send_every_lane(32'h0, 1);
++      wait_quiet(12, "eco2");
++      for (int tile = 0; tile < LANES; tile++) begin
++        expect_overrun(tile, 1, $sformatf("instance leaving unit %0d", u));
++        clear_overrun(tile);
++      end
++    end
++    expect_every_overrun(0, "cleared after the last units");
++  endtask
++
++  // Chain each group of every tile into one x{1,256}. Each instance passes
++  // bit 63 of the three lower units before it leaves the top unit, and only
++  // then may the flag rise.
++  task automatic overrun_in_chains();
++    note("instances moving up the chains of every tile");
++    for (int tile = 0; tile < LANES; tile++)
++      for (int u = 0; u < 32; u++)
++        if (u % 4 != 3)
++          unit_window(tile, u, 0, 63, 1);
++
++    send_every_lane(32'h1111_1111, 256);
 +    wait_quiet(12, "eco2");
-+    expect_overrun(3, 1, "instances leaving the top units");
-+    clear_overrun(3);
-+    expect_overrun(3, 0, "cleared after the chains");
++    expect_every_overrun(0, "instances at bit 63 of the top units");
++
++    send_every_lane(32'h0, 1);
++    wait_quiet(12, "eco2");
++    expect_every_overrun(1, "instances leaving the top units");
++    for (int tile = 0; tile < LANES; tile++)
++      clear_overrun(tile);
++    expect_every_overrun(0, "cleared after the chains");
 +  endtask
 +
 +  task automatic test_eco2();
@@ -308,7 +357,7 @@
    // Run control
  
    task automatic finish_run();
-@@ -3264,6 +3487,7 @@
+@@ -3264,6 +3536,7 @@
          end
        end
        "eco1": test_eco1();
