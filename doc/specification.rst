@@ -533,13 +533,24 @@ levels add, so the budget is shared as 0.5% inside a tile and 2.5% at the top
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit 3b87fc2. That RTL has been
-through synthesis, layout and sign-off at both levels, reaches 99.6% of
-lines and 99.3% of branches in the bench at the top, and meets the mutant
-bars. A later change to ``rtl/`` or ``macros/`` needs a reason from a
-sign-off report, a review finding or a failing test, and is named in the
-run record that follows it. The two late changes below are applied as ECOs
-to the routed databases, and leave the frozen RTL as it is.
+The RTL of both levels was frozen at commit 3b87fc2, once it had been
+through synthesis, layout and sign-off at both levels and met the coverage
+and mutant bars. A later change to ``rtl/`` or ``macros/`` needs a reason
+from a sign-off report, a review finding or a failing test, and is named in
+the run record that follows it. The tile's RTL has not changed since. The
+top's changed twice, and was rebuilt and signed off again (``top-route-3``,
+``signoff-4``):
+
+* 64c6c57: each lane keeps room in the pending-update buffer for the lanes
+  below it, because the flat timing report (``flat-2``) showed a lane's
+  switch start waiting on another lane's port tag. The APB side reads
+  ``rst_n`` through a plain synchronizer, after the second review of the
+  plan (case 2). ``CONTROL`` starts a context flush (case 3).
+* 5d1fbb8: the core keeps its read data through a core reset, because the
+  reset sweep across ``pclk`` phases failed without it.
+
+The two late changes below are applied as ECOs to the routed databases, and
+leave this RTL as it is.
 
 Late changes
 ------------

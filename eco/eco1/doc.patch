@@ -74,7 +74,7 @@
  
  Each tile serves many flows in turn. At a packet boundary the tag changes, and
  the tile saves the old flow's 2,048 vector bits and restores the new flow's in
-@@ -564,6 +565,9 @@
+@@ -575,6 +576,9 @@
  separate nets. The status word's spare bits read zero. The tile keeps free
  space near the units' top bits and near the status logic.
  

@@ -65,7 +65,7 @@
     * - ``rst_n`` falls during an APB access
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -565,8 +565,8 @@
+@@ -576,8 +576,8 @@
  separate nets. The status word's spare bits read zero. The tile keeps free
  space near the units' top bits and near the status logic.
  
