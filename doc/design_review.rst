@@ -33,8 +33,9 @@ and the layout runs and reports that check the rest.
      - The high bound is 7 bits in the base revision, 64 to 127 act as 63,
        and after the ECO only 127 means unbounded.
      - +test=review (high bounds of 63 and of 64 to 127 in the base
-       revision). The ECO 1 bench (x{2,64}, a four-unit x{10,256} and an
-       unbounded unit) is not written yet.
+       revision), and in the ``eco1`` revision its ECO checks (x{2,64} with
+       high bounds 63, 64 and 126, a four-unit x{10,256}, unbounded units
+       held through 300 matching bytes), which fail on the base RTL
    * - 2
      - Units restored on the same edge as the unit below them (units 4 to 7
        all load in beat 1 at n+10) shift in bit 63 of that unit's flop, which
