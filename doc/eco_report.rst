@@ -53,8 +53,9 @@ Tile
 
 Figures from the ECO report script (``make eco-report``), which compares the
 start and final DEFs, and from ``signoff run`` on each revision's
-configuration, whose ``[frozen]`` table and goals measure the same counts.
-Runs are named in ``runs/``.
+configuration, whose ``[frozen]`` table and goals measure the same counts,
+in run ``eco-1``. The release run ``release-1`` rebuilt the same layouts from
+a clean clone and passed every check of both revisions again.
 
 .. list-table::
    :header-rows: 1

@@ -192,5 +192,25 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - 2,805 / 3,756
+   * - ``eco-1``
+     - 6b396d3 to 88178b0
+     - eco1, eco2
+     - ECO layouts, sign-off --record of the four late configurations: PASS
+     - +63.0, +58.4 / +7.3
+     - 0
+     - +10.4 / +3.9
+     - 0
+     - 0
+     - 2,819, 2,828 / 3,756
+   * - ``release-1``
+     - 88178b0
+     - all
+     - make signoff --release: six configurations PASS, 39 of 39 entries PASS
+     - as signoff-4, eco-1
+     - 0
+     - as signoff-4, eco-1
+     - 0
+     - 0
+     - as signoff-4, eco-1
 
 The records of these runs are the ``.rst`` files beside this one.
