@@ -392,8 +392,8 @@ If ``presetn`` falls during the write, the write ends without a response and
 the flush has run once or not at all. If ``rst_n`` falls, the reset discards
 at least as much, and the write ends with ``apb_slverr``. A ``STATUS`` read
 after the flush can already show resident flows again, because each lane
-switches on its next byte. The ``ID`` revision 2 tells firmware that
-``CONTROL`` exists.
+switches on its next byte. An ``ID`` revision of 2 or more tells firmware
+that ``CONTROL`` exists.
 
 Reprogramming a counter unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -480,6 +480,31 @@ tile status, every bit outside the fields listed reads as 0.
    * - 0x4000 + 0x1000 t
      - RW
      - Tile t's space, t = 0 to 3, word address a = addr[11:2]
+
+``ID`` [7:0] gives the revision of the block. Each revision keeps everything
+that the revisions below it have, so test the field against the lowest
+revision that has what your firmware uses.
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - ``ID`` [7:0]
+     - Revision
+     - Adds
+   * - 2
+     - base
+     - Context flush through ``CONTROL`` bit 0
+   * - 3
+     - ``eco1``
+     - Unbounded repetition, in which a high bound of 127 gives x{n,}
+   * - 4
+     - ``eco2``
+     - Overrun flag in tile status bit 9
+
+With a revision of 3 or more, a high bound of 127 gives x{n,}, and below 3 it
+acts as 63. With a revision of 4 or more, tile status bit 9 is the overrun
+flag, and below 4 it is a spare bit that reads 0.
 
 Directory entries read as [15:0] tag, [17:16] tile, [22:18] slot and [31]
 valid. An invalid entry reads as 0, and 0x1800 to 0x1FFC read as 0.

@@ -47,7 +47,16 @@
  Lane handshake
  --------------
  
-@@ -501,8 +515,8 @@
+@@ -444,7 +458,7 @@
+      - Register
+    * - 0x0000
+      - RO
+-     - ``ID``: [31:16] 0x5258, [15:8] ``UNITS``, [7:0] revision 2
++     - ``ID``: [31:16] 0x5258, [15:8] ``UNITS``, [7:0] revision 3
+    * - 0x0004
+      - RW
+      - ``LOG_MASK``: [0] log hits, [1] log misses, [2] log evictions,
+@@ -526,8 +540,8 @@
         class. Unknown after power-up. Load every word before use.
     * - 0x100 to 0x11F
       - RW
@@ -74,12 +83,19 @@
  
  Each tile serves many flows in turn. At a packet boundary the tag changes, and
  the tile saves the old flow's 2,048 vector bits and restores the new flow's in
-@@ -575,6 +576,9 @@
+@@ -575,6 +576,16 @@
  separate nets. The status word's spare bits read zero. The tile keeps free
  space near the units' top bits and near the status logic.
  
 +This revision carries the first change. The unit register and the exit
 +timing of an unbounded unit are given in :doc:`interface`.
++
++``ID`` [7:0] reads 3 in this revision. The revision field comes from eight
++tie cells, one for each bit, and each bit has a tie cell of the other value
++placed beside it and left unconnected as a spare. A later stepping can
++therefore change the field by metal alone, rewiring a bit to its spare, with
++no cell added, removed or moved. The second change uses them to go from 3
++to 4.
 +
  .. list-table:: ECO limits
     :header-rows: 1
@@ -98,7 +114,7 @@
  
  ``make bench-top`` and ``make bench-tile`` run all twelve runs through the
  sign-off tool, with mutants, at the top and at the tile. To repeat one run,
-@@ -188,6 +193,36 @@
+@@ -188,6 +193,41 @@
         the stall and with every lane offering bytes through it, the last
         with lanes 1 to 3 idle, and a write of 0 that must change nothing.
  
@@ -114,6 +130,11 @@
 +``design.json``, with ``+eco`` added to ``+test=review``, so that the count
 +stays within the sign-off tool's twelve. The checks of a revision also run
 +alone, as ``+test=eco1`` or ``+test=eco2``, from a fresh reset.
++
++In every revision ``+test=regmap`` checks that ``ID`` reads the revision's
++own value, as listed under Configuration registers in :doc:`interface`, and
++the bench's reference expects that value wherever another run reads the
++register.
 +
 +.. list-table::
 +   :header-rows: 1

@@ -33,6 +33,15 @@
          self.vectors = new
          return self.exit_vector()
  
+@@ -499,7 +509,7 @@
+     def apb_read(self, addr):
+         addr &= 0xFFFC
+         if addr == REG_ID:
+-            return 0x5258 << 16 | self.units << 8 | 2
++            return 0x5258 << 16 | self.units << 8 | 3
+         if addr == REG_LOG_MASK:
+             return self.log.mask
+         if addr == REG_DESC_COUNT:
 --- a/model/check_model.py
 +++ b/model/check_model.py
 @@ -102,10 +102,11 @@
@@ -92,6 +101,15 @@
  # lane timing and a restore
  
  def check_restore():
+@@ -330,7 +367,7 @@
+           [(2, rxe.MISS), (1, rxe.MISS)])
+ 
+     # registers
+-    check("ID", model.apb_read(rxe.REG_ID), 0x52582002)
++    check("ID", model.apb_read(rxe.REG_ID), 0x52582003)
+     check("tile status", model.apb_read(rxe.tile_address(3, rxe.TILE_STATUS_WORD)), 32)
+     check("unmapped reads zero", model.apb_read(0x0020), 0)
+ 
 @@ -386,6 +423,7 @@
  def main():
      check_windows()

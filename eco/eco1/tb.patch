@@ -1,5 +1,14 @@
 --- a/tb/rxe_ref.sv
 +++ b/tb/rxe_ref.sv
+@@ -154,7 +154,7 @@
+     expect_read = 1;
+     if (address[15:12] == 4'h0) begin
+       case (address[11:2])
+-        10'h000: value = {16'h5258, 8'(UNITS), 8'h02};
++        10'h000: value = {16'h5258, 8'(UNITS), 8'h03};
+         10'h001: value = log_mask;
+         10'h002, 10'h003, 10'h004, 10'h005, 10'h006: expect_read = 0;
+         default: value = '0;
 @@ -224,9 +224,13 @@
          bit_in = old[u - 1][63];
        else
@@ -18,6 +27,15 @@
      accept_byte = exit_of(lane);
 --- a/tb/rxe_top_tb.sv
 +++ b/tb/rxe_top_tb.sv
+@@ -18,7 +18,7 @@
+   localparam logic [15:0] DESC_HI_ADDR = 16'h0014;
+   localparam logic [15:0] STATUS_ADDR = 16'h0018;
+   localparam logic [15:0] CONTROL_ADDR = 16'h001C;
+-  localparam logic [31:0] ID_VALUE = 32'h5258_2002;
++  localparam logic [31:0] ID_VALUE = 32'h5258_2003;
+   localparam logic [31:0] LOG_ALL = 32'h0000_0F07;
+   localparam logic [31:0] UNIT_FIELDS = 32'h0101_7F3F;
+ 
 @@ -1266,8 +1266,11 @@
    task automatic load_case(input string name);
      string folder;

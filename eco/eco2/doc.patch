@@ -37,7 +37,16 @@
  Lane handshake
  --------------
  
-@@ -518,8 +548,10 @@
+@@ -458,7 +488,7 @@
+      - Register
+    * - 0x0000
+      - RO
+-     - ``ID``: [31:16] 0x5258, [15:8] ``UNITS``, [7:0] revision 3
++     - ``ID``: [31:16] 0x5258, [15:8] ``UNITS``, [7:0] revision 4
+    * - 0x0004
+      - RW
+      - ``LOG_MASK``: [0] log hits, [1] log misses, [2] log evictions,
+@@ -543,8 +573,10 @@
       - Unit register of unit a - 0x100: [5:0] lo, [14:8] hi (127 for an
         unbounded unit), [16] chain, [24] enable. Reset 0.
     * - 0x120
@@ -50,7 +59,7 @@
  
  Clock crossing and APB timing
  -----------------------------
-@@ -553,9 +585,9 @@
+@@ -578,9 +610,9 @@
     * - ``rst_n`` low
       - Every ``nfaL_in_ready`` goes low at once. Exit vectors in flight are
         lost, ``nfaL_exit_valid`` falls at the next edge, the descriptor queue
@@ -65,7 +74,7 @@
     * - ``rst_n`` falls during an APB access
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -576,8 +576,8 @@
+@@ -576,15 +576,16 @@
  separate nets. The status word's spare bits read zero. The tile keeps free
  space near the units' top bits and near the status logic.
  
@@ -74,11 +83,22 @@
 +This revision carries both changes. The unit register, the exit timing of
 +an unbounded unit and the overrun flag are given in :doc:`interface`.
  
+-``ID`` [7:0] reads 3 in this revision. The revision field comes from eight
++``ID`` [7:0] reads 4 in this revision. The revision field comes from eight
+ tie cells, one for each bit, and each bit has a tie cell of the other value
+ placed beside it and left unconnected as a spare. A later stepping can
+ therefore change the field by metal alone, rewiring a bit to its spare, with
+-no cell added, removed or moved. The second change uses them to go from 3
+-to 4.
++no cell added, removed or moved. The second change was made that way, and
++took the field from 3 to 4 by rewiring bits 0 and 1 to their low spares and
++bit 2 to its high spare.
+ 
  .. list-table:: ECO limits
     :header-rows: 1
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -222,6 +222,29 @@
+@@ -227,6 +227,29 @@
         until the first byte outside its class. On tile 2, x{5,} must keep
         its exit through a switch to another flow and back. Besides the
         reference, the bench checks these exit bits byte by byte.
@@ -108,7 +128,7 @@
  
  Checks in every run
  ~~~~~~~~~~~~~~~~~~~
-@@ -253,6 +276,10 @@
+@@ -258,6 +281,10 @@
  * A directory read during traffic is compared in full only when its set has
    not changed since a few cycles before the access began. Otherwise only the
    bits that always read 0 are checked.

@@ -45,6 +45,15 @@
              # an unbounded unit keeps bit 63 while it matches
              if unit.unbounded:
                  vector |= old[u] & 1 << TOP_BIT
+@@ -509,7 +517,7 @@
+     def apb_read(self, addr):
+         addr &= 0xFFFC
+         if addr == REG_ID:
+-            return 0x5258 << 16 | self.units << 8 | 3
++            return 0x5258 << 16 | self.units << 8 | 4
+         if addr == REG_LOG_MASK:
+             return self.log.mask
+         if addr == REG_DESC_COUNT:
 --- a/model/check_model.py
 +++ b/model/check_model.py
 @@ -174,6 +174,43 @@
@@ -91,6 +100,15 @@
  # lane timing and a restore
  
  def check_restore():
+@@ -367,7 +404,7 @@
+           [(2, rxe.MISS), (1, rxe.MISS)])
+ 
+     # registers
+-    check("ID", model.apb_read(rxe.REG_ID), 0x52582003)
++    check("ID", model.apb_read(rxe.REG_ID), 0x52582004)
+     check("tile status", model.apb_read(rxe.tile_address(3, rxe.TILE_STATUS_WORD)), 32)
+     check("unmapped reads zero", model.apb_read(0x0020), 0)
+ 
 @@ -424,6 +461,7 @@
      check_windows()
      check_chains()

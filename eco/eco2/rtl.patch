@@ -1,4 +1,3 @@
-diff -ruN b/rtl/tile/rxe_counter_array.sv c/rtl/tile/rxe_counter_array.sv
 --- a/rtl/tile/rxe_counter_array.sv
 +++ b/rtl/tile/rxe_counter_array.sv
 @@ -14,12 +14,14 @@
@@ -29,7 +28,6 @@ diff -ruN b/rtl/tile/rxe_counter_array.sv c/rtl/tile/rxe_counter_array.sv
 +  assign overrun = |lost;
 +
  endmodule
-diff -ruN b/rtl/tile/rxe_tile.sv c/rtl/tile/rxe_tile.sv
 --- a/rtl/tile/rxe_tile.sv
 +++ b/rtl/tile/rxe_tile.sv
 @@ -55,6 +55,7 @@
@@ -58,7 +56,6 @@ diff -ruN b/rtl/tile/rxe_tile.sv c/rtl/tile/rxe_tile.sv
    );
  
    rxe_context_store #(.UNITS(UNITS)) u_context (
-diff -ruN b/rtl/tile/rxe_tile_cfg.sv c/rtl/tile/rxe_tile_cfg.sv
 --- a/rtl/tile/rxe_tile_cfg.sv
 +++ b/rtl/tile/rxe_tile_cfg.sv
 @@ -16,6 +16,7 @@
@@ -103,3 +100,14 @@ diff -ruN b/rtl/tile/rxe_tile_cfg.sv c/rtl/tile/rxe_tile_cfg.sv
    end
  
    assign register_word = is_unit ? unit_word : (is_status ? status_word : '0);
+--- a/rtl/top/rxe_cfg_router.sv
++++ b/rtl/top/rxe_cfg_router.sv
+@@ -39,7 +39,7 @@
+ 
+   localparam int TILES = 4;
+ 
+-  localparam logic [7:0] REVISION = 8'h03;
++  localparam logic [7:0] REVISION = 8'h04;
+ 
+   // Register word addresses
+   localparam logic [9:0] REG_ID         = 10'h000;
