@@ -1,4 +1,4 @@
-# Functional ECO on a routed tile
+# Functional ECO on a routed level
 
 set flow_multi_corner 1
 source flow/load.tcl
@@ -15,9 +15,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set patch $::env(ECO_PATCH)
 
+# A metal-only patch rewires pins and leaves every cell, fill too, in place
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)}]
+set cells_before [llength [$block getInsts]]
+
 # Take the fillers out, so that the new cells find room
 set fillers 0
 foreach inst [$block getInsts] {
+    if {$metal_only} {
+        break
+    }
     foreach pattern {DECAP* FILLER*} {
         if {[string match $pattern [[$inst getMaster] getName]]} {
             odb::dbInst_destroy $inst
@@ -79,6 +86,14 @@ proc eco_pin {name pin net} {
     dict set ::touched $net 1
 }
 
+proc eco_unhook {name pin} {
+    set iterm [[$::block findInst $name] findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        dict set ::touched [[$iterm getNet] getName] 1
+    }
+    $iterm disconnect
+}
+
 proc eco_remove {name} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
@@ -111,7 +126,13 @@ foreach name [dict keys $touched] {
 puts "eco: $dropped nets dropped"
 
 # Legalize the new cells among the locked ones
-detailed_placement
+if {$metal_only} {
+    if {[llength $added] || [llength [$block getInsts]] != $cells_before} {
+        error "eco: a metal-only patch changed the cells"
+    }
+} else {
+    detailed_placement
+}
 check_placement -verbose
 foreach name $locked {
     set inst [$block findInst $name]
@@ -146,13 +167,17 @@ puts $out [join [lsort [dict keys $touched]] \n]
 close $out
 
 # Repair what the extracted wires show, by sizing and buffering
-flow_hook routed
+if {!$metal_only} {
+    flow_hook routed
+}
 flow_save 7_2_route
 
 # Refill the rows and check the fill against the routes
-filler_placement $fill(cells)
-global_connect
-check_placement -verbose
+if {!$metal_only} {
+    filler_placement $fill(cells)
+    global_connect
+    check_placement -verbose
+}
 flow_check_supplies eco_fill
 set drc $build/reports/eco_fill_drc.rpt
 drt::check_drc -output_file $drc

@@ -229,7 +229,7 @@ class Netlist:
 
     def kind(self, instance):
         cell = self.cells.get(instance.master)
-        if cell is None or cell.buses:
+        if cell is None or cell.buses or instance.name in getattr(self, "own", ()):
             return "macro"
         if cell.clock_gate:
             return "clock_gate"
@@ -254,12 +254,17 @@ def named_value(*key):
     return (first & ~(HIGH | LOW)) | ((first | second | third) & HIGH) | ((first & second & third) & LOW)
 
 
-def simulate(netlist):
+def simulate(netlist, fixed=None, sources=None):
     """A value of WIDTH bits on every net. Registers, macros, clock gates and
-    ports are free inputs named so that both netlists draw the same values."""
+    ports are free inputs named so that both netlists draw the same values,
+    the nets of fixed hold the values given, and sources gives the values of
+    free inputs by their names, such as ("state", register)."""
+    sources = sources or {}
     values = {"1'b0": 0, "1'b1": MASK}
     for port in netlist.inputs:
-        values[port] = named_value("port", port)
+        value = sources.get(("port", port))
+        values[port] = named_value("port", port) if value is None else value
+    values.update(fixed or {})
 
     def source(net):
         driver = netlist.driver.get(net)
@@ -269,10 +274,13 @@ def simulate(netlist):
         instance = netlist.instances[name]
         kind = netlist.kind(instance)
         if kind == "flop":
-            state = named_value("state", name)
+            state = sources.get(("state", name))
+            if state is None:
+                state = named_value("state", name)
             return state if pin == "Q" else ~state & MASK
         if kind in ("macro", "clock_gate"):
-            return named_value(kind, name, pin)
+            value = sources.get((kind, name, pin))
+            return named_value(kind, name, pin) if value is None else value
         return None
 
     for net in list(netlist.driver) + list(netlist.loads):

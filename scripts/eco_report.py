@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--macro", action="append", default=[], help="masters that must not move")
     parser.add_argument("--max-added", type=int, required=True)
     parser.add_argument("--max-moved-pct", type=float, required=True)
+    parser.add_argument("--max-removed", type=int)
+    parser.add_argument("--max-resized", type=int)
     options = parser.parse_args()
 
     print(f"eco-report: {options.start} -> {options.final}")
@@ -94,6 +96,10 @@ def main():
         failures.append(f"macros moved or changed: {' '.join(macros_changed)}")
     if len(added) > options.max_added:
         failures.append(f"{len(added)} cells added, over the limit of {options.max_added}")
+    if options.max_removed is not None and len(removed) > options.max_removed:
+        failures.append(f"{len(removed)} cells removed, over the limit of {options.max_removed}")
+    if options.max_resized is not None and len(resized) > options.max_resized:
+        failures.append(f"{len(resized)} cells resized, over the limit of {options.max_resized}")
     if len(moved) > moved_limit:
         failures.append(f"{len(moved)} cells moved, over {options.max_moved_pct}% of {len(old_cells)} ({moved_limit:.0f})")
     for failure in failures:

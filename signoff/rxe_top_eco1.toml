@@ -1,10 +1,11 @@
 # Top-level sign-off configuration, revision eco1
-# The base top's routed layout with the eco1 tile's views and GDS
+# The base top's routed layout with the revision field set from tie cells,
+# and the eco1 tile's views and GDS
 include = ["signoff/rxe_top.limits.toml", "signoff/rxe_top.power.toml"]
 design = "design_eco1.json"
 
 [files]
-synth = "build/rxe_top/1_synth.v"
+synth = "build/eco1/rxe_top/1_synth.v"
 def = "build/eco1/rxe_top/6_final.def"
 gds = "build/eco1/rxe_top/6_final.gds"
 
@@ -106,21 +107,20 @@ to = ["u_ingress*.tile_valid"]
 modes = ["func"]
 reason = "the raw reset gates each lane's ready; when it falls the synchronized reset asserts at once and clears the lane register at the next edge, and when it rises the lane enable is still held low by the synchronized reset, so the register never takes the edge"
 
-# Neither change touches a top port or the read-back width, so the top keeps
-# its own cells, connections and tree, and only the tile inside it changes.
-# The start is the base top's netlist, because its DEF is the same file as
-# this revision's, which make checks byte for byte.
+# The revision field is a cone of its own between the read data registers
+# and their old next state, so no start cell moves, changes or goes.
 [frozen]
-start = "build/rxe_top/6_final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the revision changes the tile only"
+start = "build/rxe_top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the revision's top adds the revision field's tie cells, one gate a bit and their shared select, and leaves every start cell in place"
 
+# Project limits of the top's change
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 40
 
 [[goal]]
-figure = "cells_removed"
+figure = "cells_moved"
 max = 0
 
 [[goal]]

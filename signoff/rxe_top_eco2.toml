@@ -1,10 +1,11 @@
 # Top-level sign-off configuration, revision eco2
-# The base top's routed layout with the eco2 tile's views and GDS
+# The eco1 top's routed layout with two bits of the revision field moved to
+# their spare tie cells by metal alone, and the eco2 tile's views and GDS
 include = ["signoff/rxe_top.limits.toml", "signoff/rxe_top.power.toml"]
 design = "design_eco2.json"
 
 [files]
-synth = "build/rxe_top/1_synth.v"
+synth = "build/eco2/rxe_top/1_synth.v"
 def = "build/eco2/rxe_top/6_final.def"
 gds = "build/eco2/rxe_top/6_final.gds"
 
@@ -106,15 +107,14 @@ to = ["u_ingress*.tile_valid"]
 modes = ["func"]
 reason = "the raw reset gates each lane's ready; when it falls the synchronized reset asserts at once and clears the lane register at the next edge, and when it rises the lane enable is still held low by the synchronized reset, so the register never takes the edge"
 
-# Neither change touches a top port or the read-back width, so the top keeps
-# its own cells, connections and tree, and only the tile inside it changes.
-# The start is the base top's netlist, because its DEF is the same file as
-# this revision's, which make checks byte for byte.
+# The field moves to its spare tie cells by metal alone, so every cell,
+# fill too, stays as it stood in the eco1 top.
 [frozen]
-start = "build/rxe_top/6_final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the revision changes the tile only"
+start = "build/eco1/rxe_top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+reason = "the revision's top changes the revision field by rewiring bits to their spare tie cells, with no cell added, removed, resized or moved"
 
+# Project limits of the top's change
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -125,4 +125,8 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
 max = 0
