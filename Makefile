@@ -375,24 +375,58 @@ SIGNOFF_CHECKS_base = \
 	"SLVT share rxe_top|$(MAKE) DESIGN=rxe_top slvt-share" \
 	"floorplan rxe_tile|$(MAKE) DESIGN=rxe_tile check-floorplan" \
 	"floorplan rxe_top|$(MAKE) DESIGN=rxe_top check-floorplan" \
+	"clock figures rxe_tile|$(MAKE) DESIGN=rxe_tile clock-figures clock-figures-selftest" \
+	"clock figures rxe_top|$(MAKE) DESIGN=rxe_top clock-figures clock-figures-selftest" \
+	"base layouts as release 1.0|$(MAKE) base-layouts base-layouts-selftest" \
 	"reset view|$(MAKE) reset-view" \
 	"pending-buffer proof|$(MAKE) buffer-proof"
+
+# Checksums of the final layouts
+# Release 1.0 wrote time stamps into its GDS files, so its base layouts are
+# compared by their DEFs. From release 1.1 on the GDS files carry none.
+LAYOUT_FILES := $(foreach revision,base eco1 eco2,$(foreach level,rxe_tile rxe_top,$(foreach kind,def gds,\
+                $(if $(filter base,$(revision)),build,build/$(revision))/$(level)/6_final.$(kind))))
+BASE_SUMS    := runs/release-1.sha256
+
+.PHONY: layout-sums base-layouts base-layouts-selftest
+layout-sums:
+	$(call need_files,layout-sums,$(LAYOUT_FILES))
+	@sha256sum $(LAYOUT_FILES) | tee $(SO_OUT)/layouts.sha256
+
+base-layouts:
+	$(call need_files,base-layouts,$(BASE_SUMS) build/rxe_tile/6_final.def build/rxe_top/6_final.def)
+	@echo "check: base layouts against $(BASE_SUMS)"
+	@sha256sum -c $(BASE_SUMS)
+
+# The check must refuse a base DEF with one byte changed
+base-layouts-selftest: base-layouts
+	@mkdir -p build/selftest/build/rxe_tile build/selftest/build/rxe_top
+	@cp build/rxe_top/6_final.def build/selftest/build/rxe_top/6_final.def
+	@sed '1s/^/#/' build/rxe_tile/6_final.def > build/selftest/build/rxe_tile/6_final.def
+	@echo "selftest: base layouts with one byte added to the tile's DEF"
+	@if (cd build/selftest && sha256sum -c $(abspath $(BASE_SUMS))); then \
+	    echo "selftest: FAIL, the check passed a changed DEF"; exit 1; fi
+	@echo "selftest: PASS, the check refused the changed DEF"
 
 # $(call eco_checks,REV)
 eco_checks = \
 	"sign-off rxe_tile $(1)|$(SIGNOFF_RUN) signoff/rxe_tile_$(1).toml --out $(SO_OUT)/rxe_tile_$(1)" \
 	"sign-off rxe_top $(1)|$(SIGNOFF_RUN) signoff/rxe_top_$(1).toml --out $(SO_OUT)/rxe_top_$(1)" \
-	"top layout unchanged $(1)|cmp build/rxe_top/6_final.def build/$(1)/rxe_top/6_final.def" \
 	"ECO report rxe_tile $(1)|$(MAKE) eco-report eco-report-selftest REV=$(1)" \
+	"ECO report rxe_top $(1)|$(MAKE) eco-top-report eco-top-report-selftest REV=$(1)" \
 	"equivalence rxe_tile $(1)|$(MAKE) eco-equiv eco-equiv-selftest REV=$(1)" \
-	"flat timing $(1)|$(MAKE) flat-timing FLAT_B=build/$(1)/flat FLAT_TILE_NETLIST=build/$(1)/rxe_tile/6_final.v FLAT_TILE_SPEF=build/$(1)/rxe_tile/6_final.spef" \
+	"equivalence rxe_top $(1)|$(MAKE) eco-top-equiv eco-top-equiv-selftest REV=$(1)" \
+	"flat timing $(1)|$(MAKE) flat-timing FLAT_B=build/$(1)/flat FLAT_TILE_NETLIST=build/$(1)/rxe_tile/6_final.v FLAT_TILE_SPEF=build/$(1)/rxe_tile/6_final.spef FLAT_TOP_NETLIST=build/$(1)/rxe_top/6_final.v FLAT_TOP_SPEF=build/$(1)/rxe_top/6_final.spef" \
 	"scan shift rxe_tile $(1)|$(MAKE) eco-scan-shift REV=$(1)" \
 	"scan shift rxe_top $(1)|$(MAKE) DESIGN=rxe_top scan-shift SIM_NETLIST=build/$(1)/rxe_top/6_final.v SIM_TILE_NETLIST=build/$(1)/rxe_tile/6_final.v CHECK_B=build/$(1)/rxe_top/scripts" \
 	"four-state rxe_tile $(1)|$(MAKE) DESIGN=rxe_tile four-state SIM_NETLIST=build/$(1)/rxe_tile/6_final.v CHECK_B=build/$(1)/rxe_tile/scripts" \
 	"four-state rxe_top $(1)|$(MAKE) DESIGN=rxe_top four-state SIM_NETLIST=build/$(1)/rxe_top/6_final.v SIM_TILE_NETLIST=build/$(1)/rxe_tile/6_final.v CHECK_B=build/$(1)/rxe_top/scripts" \
 	"SLVT share rxe_tile $(1)|$(MAKE) DESIGN=rxe_tile slvt-share SLVT_INPUT=build/$(1)/rxe_tile/6_final.def CHECK_B=build/$(1)/rxe_tile/scripts" \
 	"SLVT share rxe_top $(1)|$(MAKE) DESIGN=rxe_top slvt-share SLVT_INPUT=build/$(1)/rxe_top/6_final.def CHECK_B=build/$(1)/rxe_top/scripts" \
-	"floorplan rxe_tile $(1)|$(MAKE) eco-check-floorplan REV=$(1)"
+	"floorplan rxe_tile $(1)|$(MAKE) eco-check-floorplan REV=$(1)" \
+	"floorplan rxe_top $(1)|$(MAKE) eco-top-check-floorplan REV=$(1)" \
+	"clock figures rxe_tile $(1)|$(MAKE) DESIGN=rxe_tile clock-figures CLOCK_LAYOUT=build/$(1)/rxe_tile/6_final.odb CHECK_B=build/$(1)/rxe_tile/scripts" \
+	"clock figures rxe_top $(1)|$(MAKE) DESIGN=rxe_top clock-figures CLOCK_LAYOUT=build/$(1)/rxe_top/6_final.odb CLOCK_BLOCK_VIEWS=build/$(1)/rxe_tile/views CHECK_B=build/$(1)/rxe_top/scripts"
 
 SIGNOFF_CHECKS_eco1 = $(call eco_checks,eco1)
 SIGNOFF_CHECKS_eco2 = $(call eco_checks,eco2)
@@ -431,6 +465,8 @@ signoff: signoff-build
 	@echo "signoff: summary"
 	@cat $(SO_OUT)/summary.txt
 	@grep -h "^SIGNOFF " $(SO_OUT)/log_*.txt || true
+	@echo "signoff: checksums of the final layouts"
+	@$(MAKE) --no-print-directory layout-sums || true
 	@expected=$$(printf '%s\n' $(SIGNOFF_CHECKS_base) $(SIGNOFF_CHECKS_eco1) $(SIGNOFF_CHECKS_eco2) | wc -l); \
 	    test $$(wc -l < $(SO_OUT)/summary.txt) -eq $$expected || { echo "signoff: FAIL, the summary misses checks"; exit 1; }
 	@! grep -q "^FAIL" $(SO_OUT)/summary.txt
@@ -604,6 +640,56 @@ slvt-share-selftest: slvt-share
 	@cat $(CHECK_B)/selftest/slvt_share.log
 	@grep -qE "^slvt-share: FAIL, ([0-9]+) of \1 cells SLVT" $(CHECK_B)/selftest/slvt_share.log
 	@echo "selftest: PASS, the share check refused a copy with every cell SLVT"
+
+# Clock figures of the final layout
+# One session for each corner and mode, all run before the verdict. A
+# session writes its report only once it has every figure, so a missing
+# report marks a failed session.
+.PHONY: clock-figures clock-figures-selftest
+
+CLOCK_LAYOUT      ?= $(B)/6_final.odb
+CLOCK_BLOCK_VIEWS ?=
+CLOCK_CORNERS     := SS FF
+CLOCK_MODES       := func shift
+CLOCK_SESSIONS    := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(corner)_$(mode)))
+CLOCK_B            = $(CHECK_B)/clock
+CLOCK_TABLE        = $(CHECK_B)/clock_figures.txt
+CLOCK_SETTINGS     = $(if $(CLOCK_BLOCK_VIEWS),FLOW_BLOCK_VIEWS=$(CLOCK_BLOCK_VIEWS))
+
+# $(call clock_session,CORNER,MODE,LAYOUT,REPORT)
+define clock_session
+-$(call run_check,scripts/clock_figures.tcl,$(basename $(4)).log,$(CLOCK_SETTINGS) FLOW_CORNER=$(1) CLOCK_MODE=$(2) \
+    CLOCK_LAYOUT=$(3) CLOCK_REPORT=$(4) CLOCK_SPEF=$(dir $(4))$(DESIGN)_$(1).spef)
+
+endef
+
+clock-figures:
+	@mkdir -p $(CLOCK_B)
+	@rm -f $(foreach session,$(CLOCK_SESSIONS),$(CLOCK_B)/$(session).txt)
+	$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(call clock_session,$(corner),$(mode),$(CLOCK_LAYOUT),$(CLOCK_B)/$(corner)_$(mode).txt)))
+	@missing=""; for session in $(CLOCK_SESSIONS); do test -f $(CLOCK_B)/$$session.txt || missing="$$missing $$session"; done; \
+	if [ -n "$$missing" ]; then echo "clock-figures: FAIL at$$missing, see the logs in $(CLOCK_B)"; exit 1; fi
+	@{ echo "# clock-figure LEVEL CORNER MODE CLOCK NAME PS, from $(CLOCK_LAYOUT)"; \
+	    cat $(foreach session,$(CLOCK_SESSIONS),$(CLOCK_B)/$(session).txt); } > $(CLOCK_TABLE)
+	@grep -v "^#" $(CLOCK_TABLE) | column -t
+	@echo "clock-figures: PASS, $$(grep -c "^clock-figure " $(CLOCK_TABLE)) figures in $(CLOCK_TABLE)"
+
+# The figures must be refused for a copy of the layout with clk cut off its
+# port, which leaves the tree without a source
+CLOCK_CUT_COPY = $(CLOCK_B)/selftest/clk_cut.odb
+
+clock-figures-selftest:
+	@mkdir -p $(CLOCK_B)/selftest
+	$(call run_check,scripts/cut_clock_port.tcl,$(CLOCK_B)/selftest/cut.log,CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_CUT_PORT=clk CLOCK_CUT_COPY=$(CLOCK_CUT_COPY))
+	@echo "selftest: clock figures at SS func of a copy with clk cut off its port"
+	@if env $(CLOCK_SETTINGS) FLOW_CORNER=SS CLOCK_MODE=func CLOCK_LAYOUT=$(CLOCK_CUT_COPY) \
+	    CLOCK_REPORT=$(CLOCK_B)/selftest/SS_func.txt CLOCK_SPEF=$(CLOCK_B)/selftest/$(DESIGN)_SS.spef \
+	    $(PNR) -exit -no_splash -threads $(THREADS) scripts/clock_figures.tcl > $(CLOCK_B)/selftest/SS_func.log 2>&1; then \
+	    echo "selftest: FAIL, the figures were given for a layout with clk cut off its port"; exit 1; fi
+	@grep -E "^FAIL clock-figures: .*clock clk has no register sinks" $(CLOCK_B)/selftest/SS_func.log \
+	    || { tail -5 $(CLOCK_B)/selftest/SS_func.log; echo "selftest: FAIL, the cut layout failed for another reason"; exit 1; }
+	@rm -f $(CLOCK_CUT_COPY)
+	@echo "selftest: PASS, the figures were refused for the copy with clk cut off its port"
 
 # Flat timing across the hierarchy
 include flow/flat.mk
@@ -817,9 +903,11 @@ eco-bench: $(ECO_SRC)/applied
 eco-scan-shift: $(ECO_TILE)/6_final.odb
 	@$(MAKE) --no-print-directory DESIGN=rxe_tile scan-shift SIM_NETLIST=$(ECO_TILE)/6_final.v CHECK_B=$(ECO_TILE)/scripts
 
-# The top of each revision: the base top's routed layout, unchanged, with the
-# revision's tile. Only its GDS is merged again, and its views are written
-# with the revision's tile views.
+# The top of each revision
+# eco1 sets the ID register's revision field from tie cells of its own,
+# each with a spare of the other value beside it, and eco2 changes the field
+# by moving bits to their spares. The top starts from the previous
+# revision's routed top and takes the revision's tile views and GDS.
 ECO_TOP        := $(ECO_B)/rxe_top
 ECO_TOP_VIEWS  := $(ECO_TOP)/views
 ECO_TOP_MACROS := fakeram_256x64 fakeram7_128x64
@@ -828,13 +916,71 @@ ECO_TOP_LEFS    = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                   $(foreach macro,$(ECO_TOP_MACROS),$(PLATFORM)/lef/$(macro).lef) $(abspath $(ECO_VIEWS)/rxe_tile.lef)
 ECO_TOP_CELLS   = $(foreach vt,L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(ECO_TILE)/6_final.gds)
 ECO_TOP_EMPTY  := $(ECO_TOP_MACROS) fakeram7_64x256 fakeram7_256x32
+ECO_TOP_START_eco1 := build/rxe_top
+ECO_TOP_START_eco2 := build/eco1/rxe_top
+ECO_TOP_START  := $(ECO_TOP_START_$(REV))
+ECO_TOP_METAL_eco1 := 0
+ECO_TOP_METAL_eco2 := 1
+ECO_TOP_METAL  := $(ECO_TOP_METAL_$(REV))
+ECO_TOP_FILES   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design_$(REV).json)
+ECO_TOP_LIBS    = $(EQUIV_LIBS) $(foreach macro,$(ECO_TOP_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib) $(ECO_VIEWS)/rxe_tile_SS.lib
+ECO_FIELD      := u_cfg.u_revision.*
+ECO_TOP_REPORT := $(ECO_TOP)/reports/eco_report.txt
+ECO_TOP_LIMITS_eco1 := --max-added 40 --max-moved-pct 0 --max-resized 0
+ECO_TOP_LIMITS_eco2 := --max-added 0 --max-removed 0 --max-moved-pct 0 --max-resized 0
+ECO_TOP_LIMITS := $(ECO_TOP_LIMITS_$(REV))
 
-.PHONY: eco-top eco-top-views eco-check-floorplan
+.PHONY: eco-top eco-top-synth eco-top-report eco-top-report-selftest eco-top-equiv eco-top-equiv-selftest eco-top-views eco-check-floorplan
 
-$(ECO_TOP)/6_final.odb: build/rxe_top/6_final.odb
-	@mkdir -p $(ECO_TOP)/logs
-	@for file in 6_final.odb 6_final.def 6_final.v 7_2_route.spef; do cp build/rxe_top/$$file $(ECO_TOP)/$$file; done
-	@echo "eco: the top of $(REV) is the base top's routed layout"
+ifeq ($(REV),eco2)
+$(ECO_TOP_START)/6_final.odb: FORCE
+	@$(MAKE) --no-print-directory eco-top REV=eco1
+endif
+
+# Synthesis of the patched top, with the base's script and the revision's tile view
+eco-top-synth: $(ECO_TOP)/1_synth.v
+
+$(ECO_TOP)/stamps/1_synth.sha: $(ECO_SRC)/applied $(ECO_VIEWS)/rxe_tile_SS.lib FORCE
+	$(call stamp,$(ECO_TOP_FILES) tools/synth.tcl tools/tools.mk constraints/rxe_top.sdc $(ECO_VIEWS)/rxe_tile_SS.lib,UNITS=$(UNITS) $(ECO_TOP_FILES))
+
+$(ECO_TOP)/1_synth.v: export SYNTH_TOP      := rxe_top
+$(ECO_TOP)/1_synth.v: export SYNTH_FILES     = $(ECO_TOP_FILES)
+$(ECO_TOP)/1_synth.v: export SYNTH_INCLUDE  :=
+$(ECO_TOP)/1_synth.v: export SYNTH_SDC      := constraints/rxe_top.sdc
+$(ECO_TOP)/1_synth.v: export SYNTH_NETLIST  := $(ECO_TOP)/1_synth.v
+$(ECO_TOP)/1_synth.v: export SYNTH_REPORTS  := $(ECO_TOP)/reports
+$(ECO_TOP)/1_synth.v: export SYNTH_THREADS  := $(THREADS)
+$(ECO_TOP)/1_synth.v: export SYNTH_MACROS   := $(ECO_TOP_MACROS)
+$(ECO_TOP)/1_synth.v: export SYNTH_RESETS   := rst_n presetn
+$(ECO_TOP)/1_synth.v: export SYNTH_BLOCKS   := rxe_tile $(ECO_VIEWS)/rxe_tile_SS.lib
+$(ECO_TOP)/1_synth.v: export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*
+$(ECO_TOP)/1_synth.v: export SYNTH_PARAMS   := $(if $(UNITS),UNITS=$(UNITS))
+$(ECO_TOP)/1_synth.v: export LIB_DIR        := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+$(ECO_TOP)/1_synth.v: $(ECO_TOP)/stamps/1_synth.sha
+	@mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports
+	$(call run_synth,$(ECO_TOP)/logs/1_synth.log)
+
+# Patch of the revision field against the start's routed netlist
+$(ECO_TOP)/stamps/patch.sha: $(ECO_TOP)/1_synth.v $(ECO_TOP_START)/6_final.odb FORCE
+	$(call need_files,eco,$(ECO_TOP_START)/6_final.odb $(ECO_TOP_START)/6_final.def $(ECO_TOP_START)/6_final.v)
+	$(call stamp,$(ECO_TOP)/1_synth.v $(ECO_TOP_START)/6_final.v $(ECO_TOP_START)/6_final.def scripts/eco_field.py scripts/eco_netlist.py,$(ECO_FIELD))
+
+$(ECO_TOP)/eco/patch.tcl: $(ECO_TOP)/stamps/patch.sha
+	@mkdir -p $(dir $@) $(ECO_TOP)/logs
+	@python3 scripts/eco_field.py --old $(ECO_TOP_START)/6_final.v --old-def $(ECO_TOP_START)/6_final.def \
+	    --new $(ECO_TOP)/1_synth.v $(addprefix --lib ,$(ECO_TOP_LIBS)) --tag $(REV) --own '$(ECO_FIELD)' \
+	    --skip $(EQUIV_SCAN_OUT) --tcl $@ --summary $(@:.tcl=.json) | tee $(ECO_TOP)/logs/eco_field.log
+
+# ECO layout of the top, in the tile's manner, or by metal alone in eco2
+$(ECO_TOP)/stamps/6_final.sha: $(ECO_TOP)/eco/patch.tcl $(ECO_VIEWS)/rxe_tile_SS.lib $(ECO_VIEWS)/rxe_tile_FF.lib FORCE
+	$(call stamp,$(ECO_TOP)/eco/patch.tcl $(ECO_TOP_START)/6_final.odb $(ECO_VIEWS)/rxe_tile_SS.lib $(ECO_VIEWS)/rxe_tile_FF.lib \
+	    flow/eco.tcl flow/load.tcl flow/rxe_top.cfg.tcl constraints/rxe_top.sdc tools/tools.mk $(wildcard tools/hooks/*.tcl),ECO_METAL_ONLY=$(ECO_TOP_METAL))
+
+$(ECO_TOP)/6_final.odb: $(ECO_TOP)/stamps/6_final.sha
+	@mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports
+	$(call run_pnr,flow/eco.tcl,$(ECO_TOP)/logs/6_final.log,FLOW_DESIGN=rxe_top FLOW_BUILD=$(ECO_TOP) FLOW_BLOCK_VIEWS=$(ECO_VIEWS) \
+	    ECO_START=$(ECO_TOP_START)/6_final.odb ECO_PATCH=$(ECO_TOP)/eco/patch.tcl ECO_METAL_ONLY=$(ECO_TOP_METAL))
+	@grep "^eco:" $(ECO_TOP)/logs/6_final.log
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_TILE)/6_final.gds $(ECO_VIEWS)/rxe_tile_SS.lib flow/stream_gds.py
 	@echo "gds: $(ECO_TOP)/6_final.def with the tile of $(REV) -> $@"
@@ -845,7 +991,61 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_TILE)/6_final.gds $(ECO_VIE
 	@grep "^gds:" $(ECO_TOP)/logs/6_final_gds.log
 	@mv $(@:.gds=.part.gds) $@
 
-eco-top: $(ECO_TOP)/6_final.gds
+# Cells added, removed, resized and moved at the top, against its start
+$(ECO_TOP_REPORT): $(ECO_TOP)/6_final.odb scripts/eco_report.py
+	@python3 scripts/eco_report.py --start $(ECO_TOP_START)/6_final.def --final $(ECO_TOP)/6_final.def \
+	    $(addprefix --physical ,$(ECO_PHYSICAL)) --macro 'fakeram*' --macro 'rxe_tile' $(ECO_TOP_LIMITS) > $@.new \
+	    || { cat $@.new | grep -v "^[a-z]*: " ; grep "FAIL" $@.new; rm $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -v "^[a-z-]*: " $@; tail -1 $@
+
+eco-top-report: $(ECO_TOP_REPORT)
+
+# The report must refuse a copy of the final top with one tile moved
+eco-top-report-selftest: $(ECO_TOP_REPORT)
+	@mkdir -p $(ECO_TOP)/selftest
+	@awk '!done && / rxe_tile \+ FIXED \( / { sub(/\( [0-9]+ /, "( 4320 "); done = 1 } { print }' \
+	    $(ECO_TOP)/6_final.def > $(ECO_TOP)/selftest/tile_moved.def
+	@! cmp -s $(ECO_TOP)/6_final.def $(ECO_TOP)/selftest/tile_moved.def
+	@echo "selftest: ECO report on a copy of the top with one tile moved"
+	@if python3 scripts/eco_report.py --start $(ECO_TOP_START)/6_final.def --final $(ECO_TOP)/selftest/tile_moved.def \
+	    $(addprefix --physical ,$(ECO_PHYSICAL)) --macro 'fakeram*' --macro 'rxe_tile' $(ECO_TOP_LIMITS) \
+	    > $(ECO_TOP)/selftest/eco_report.txt; then echo "selftest: FAIL, the report passed a moved tile"; exit 1; fi
+	@grep "FAIL" $(ECO_TOP)/selftest/eco_report.txt
+	@echo "selftest: PASS, the report refused the moved tile"
+
+# Equivalence of the revision's routed top with its patched RTL, the tiles
+# compared at their pins
+ECO_TOP_EQ     := $(ECO_TOP)/equiv
+ECO_TOP_EQ_DIR  = $(shell mkdir -p $(ECO_TOP_EQ) && realpath $(ECO_TOP_EQ))
+ECO_TOP_EQ_MACROS := rxe_tile $(ECO_TOP_MACROS)
+
+# $(call eco_top_equiv_job,NAME,CANDIDATE)
+define eco_top_equiv_job
+	@python3 tools/eqcheck_job.py --design design_$(REV).json --folder $(ECO_TOP_EQ_DIR) --name $(1) \
+	    --golden ref/rxe_top.v --candidate $(2) $(addprefix --lib ,$(ECO_TOP_LIBS)) \
+	    $(addprefix --constant ,$(EQUIV_CONSTANTS)) --hints stages --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL)
+endef
+
+eco-top-equiv: $(ECO_TOP)/6_final.odb
+	@rm -rf $(ECO_TOP_EQ_DIR)/ref $(ECO_TOP_EQ_DIR)/net $(ECO_TOP_EQ_DIR)/out $(ECO_TOP_EQ_DIR)/*.yaml
+	@mkdir -p $(ECO_TOP_EQ_DIR)/ref $(ECO_TOP_EQ_DIR)/net $(ECO_TOP_EQ_DIR)/out
+	$(call equiv_reference,rxe_top,$(ECO_TOP_FILES),$(ECO_TOP_EQ_MACROS),$(EQUIV_LIBS) $(foreach macro,$(ECO_TOP_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib) $(ECO_VIEWS)/rxe_tile_SS.lib,$(EQUIV_SCAN_OUT),$(ECO_TOP_EQ_DIR)/ref/rxe_top.v)
+	@python3 scripts/netlist_edit.py remove-outputs $(addprefix --port ,$(EQUIV_SCAN_OUT)) $(ECO_TOP)/6_final.v $(ECO_TOP_EQ_DIR)/net/rxe_top.v
+	@rm -rf $(ECO_TOP_EQ_DIR)/stages && cp -r $(ECO_TOP)/1_synth_stages $(ECO_TOP_EQ_DIR)/stages
+	$(call eco_top_equiv_job,equiv,net/rxe_top.v)
+	$(call run_equiv,$(ECO_TOP_EQ_DIR),equiv,0)
+	@echo "equiv: PASS, $(ECO_TOP)/6_final.v equals the top RTL of $(REV)"
+
+# The check must refuse the start top's netlist, whose field differs
+eco-top-equiv-selftest: eco-top-equiv
+	@echo "selftest: equivalence of the start top's netlist with the top RTL of $(REV)"
+	@python3 scripts/netlist_edit.py remove-outputs $(addprefix --port ,$(EQUIV_SCAN_OUT)) $(ECO_TOP_START)/6_final.v $(ECO_TOP_EQ_DIR)/net/start.v
+	$(call eco_top_equiv_job,start,net/start.v)
+	$(call run_equiv,$(ECO_TOP_EQ_DIR),start,1)
+	@echo "selftest: PASS, the check refused the start top's netlist"
+
+eco-top: $(ECO_TOP)/6_final.gds $(ECO_TOP_REPORT)
 
 # $(call eco_top_view,CORNER)
 define eco_top_view
@@ -869,6 +1069,12 @@ eco-top-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP_VIEWS)/rxe_top_$(corne
 eco-check-floorplan: $(ECO_TILE)/6_final.odb
 	@echo "check: $(REV) routed tile"
 	$(call run_check,scripts/check_floorplan.tcl,$(ECO_TILE)/logs/check_placed.log,FLOW_DESIGN=rxe_tile CHECK_STAGE=placed CHECK_DEF=$(ECO_TILE)/6_final.def)
+
+# Floorplan check of the revision's routed top
+.PHONY: eco-top-check-floorplan
+eco-top-check-floorplan: $(ECO_TOP)/6_final.odb
+	@echo "check: $(REV) routed top"
+	$(call run_check,scripts/check_floorplan.tcl,$(ECO_TOP)/logs/check_placed.log,FLOW_DESIGN=rxe_top FLOW_BLOCK_VIEWS=$(ECO_VIEWS) CHECK_STAGE=placed CHECK_DEF=$(ECO_TOP)/6_final.def)
 
 # Hand-off views of a revision, in a folder of its own
 .PHONY: eco-handoff

@@ -18,9 +18,9 @@ Clocks and resets
      - What to provide
    * - ``clk``
      - 1.25 GHz in functional mode, 100 MHz during scan shift. The port
-       budgets count from the mean clock arrival at the block's port
-       registers, which the Liberty view gives as the clock insertion delay.
-       Balance the chip's tree to that point.
+       budgets count from the mean clock arrival at the block's registers,
+       which `Clock figures`_ gives for each corner. Balance the chip's tree
+       to that point.
    * - ``pclk``
      - 100 MHz, with no phase relation to ``clk``.
    * - ``rst_n``
@@ -37,6 +37,205 @@ class table keeps whatever it held, which is unknown after power-up. Before
 you start traffic, write all 256 class words of each tile, then the unit
 registers and ``LOG_MASK``. The first byte on each lane after ``rst_n`` starts
 a flow switch whatever its tag.
+
+Clock figures
+-------------
+
+Each clock has one tree at the top. The ``clk`` tree feeds the top's own
+registers, the three SRAMs of the top and the ``clk`` pin of each tile, and
+inside each tile a tree of its own feeds the tile's registers and its five
+SRAMs. The ``pclk`` tree feeds only registers of the top. The tables give the
+insertion delay from the clock port to the clock pins of the level's own
+registers, as the minimum, mean and maximum over those registers. Skew is
+the maximum less the minimum of these arrivals over every register of one
+clock at one corner. It is the spread of the tree, not the skew between the
+two ends of a path, and it holds no clock uncertainty.
+
+The figures were timed with propagated clocks on the parasitics extracted
+from each final layout, one corner to a session, and with an ideal edge at
+the clock port, because the Liberty views are written without the port
+driving cell. Add the delay of your own driver to them. Each arrival is
+taken midway between the early and the late arrival under the 5% derate.
+The two modes give the same figures, because they differ only in the period
+of ``clk`` and in the value held on ``scan_en``, and neither changes a delay
+in the tree.
+
+An SRAM's offset is the arrival at its clock pin less the mean insertion of
+the registers on its clock. A negative offset means that the SRAM is clocked
+before those registers. The offsets rest on the macros' typical-only views,
+so they are estimates.
+
+.. list-table:: rxe_tile, clk from the tile's clk port
+   :header-rows: 1
+   :widths: 10 10 12 12 12 12 18 14
+
+   * - Corner
+     - Mode
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+     - ``fakeram7_64x256`` offset, 4 macros (ps)
+     - ``fakeram7_256x32`` offset (ps)
+   * - SS
+     - ``func``
+     - 163.7
+     - 172.3
+     - 181.0
+     - 17.3
+     - -63.7 to -42.7
+     - -40.9
+   * - SS
+     - ``shift``
+     - 163.7
+     - 172.3
+     - 181.0
+     - 17.3
+     - -63.7 to -42.7
+     - -40.9
+   * - FF
+     - ``func``
+     - 95.0
+     - 101.5
+     - 109.5
+     - 14.5
+     - -38.6 to -25.3
+     - -24.4
+   * - FF
+     - ``shift``
+     - 95.0
+     - 101.5
+     - 109.5
+     - 14.5
+     - -38.6 to -25.3
+     - -24.4
+
+At the top, the registers are those of the top alone. The tiles are hard
+blocks there, so their registers are counted in the tile's table, and the
+top gives the arrival at the ``clk`` pins of the four tiles instead. Add the
+tile's insertion to that arrival to find the clock at a tile's registers.
+At SS this gives 208.2 + 172.3 = 380.5 ps for the mean tile, against 389.7 ps
+at the top's registers. The sum is an estimate, because the tile's figures
+are timed with an ideal edge at its port, whereas the top's tree delivers a
+slewed one.
+
+.. list-table:: rxe_top, registers of the top
+   :header-rows: 1
+   :widths: 12 12 14 14 14 14 14
+
+   * - Clock
+     - Corner
+     - Mode
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+   * - ``clk``
+     - SS
+     - ``func``
+     - 381.8
+     - 389.7
+     - 396.8
+     - 15.0
+   * - ``clk``
+     - SS
+     - ``shift``
+     - 381.8
+     - 389.7
+     - 396.8
+     - 15.0
+   * - ``clk``
+     - FF
+     - ``func``
+     - 230.4
+     - 241.1
+     - 248.4
+     - 18.0
+   * - ``clk``
+     - FF
+     - ``shift``
+     - 230.4
+     - 241.1
+     - 248.4
+     - 18.0
+   * - ``pclk``
+     - SS
+     - ``func``
+     - 94.9
+     - 95.7
+     - 101.7
+     - 6.8
+   * - ``pclk``
+     - SS
+     - ``shift``
+     - 94.9
+     - 95.7
+     - 101.7
+     - 6.8
+   * - ``pclk``
+     - FF
+     - ``func``
+     - 56.9
+     - 58.1
+     - 63.2
+     - 6.2
+   * - ``pclk``
+     - FF
+     - ``shift``
+     - 56.9
+     - 58.1
+     - 63.2
+     - 6.2
+
+.. list-table:: rxe_top, tile clock pins and SRAMs on clk
+   :header-rows: 1
+   :widths: 10 10 14 14 14 19 19
+
+   * - Corner
+     - Mode
+     - Tile ``clk`` pin min (ps)
+     - Tile ``clk`` pin mean (ps)
+     - Tile ``clk`` pin max (ps)
+     - ``fakeram_256x64`` offset, 2 macros (ps)
+     - ``fakeram7_128x64`` offset (ps)
+   * - SS
+     - ``func``
+     - 201.6
+     - 208.2
+     - 215.1
+     - 49.6 to 50.1
+     - -32.4
+   * - SS
+     - ``shift``
+     - 201.6
+     - 208.2
+     - 215.1
+     - 49.6 to 50.1
+     - -32.4
+   * - FF
+     - ``func``
+     - 130.3
+     - 136.6
+     - 143.4
+     - 30.1 to 32.0
+     - -15.6
+   * - FF
+     - ``shift``
+     - 130.3
+     - 136.6
+     - 143.4
+     - 30.1 to 32.0
+     - -15.6
+
+The directory SRAMs (``fakeram_256x64``) are clocked after the top's
+registers on purpose, to give their address path from the lanes more time,
+and hold repair pads the short paths into them.
+
+Every figure in these tables was measured by ``make clock-figures`` on the
+base revision's final layouts (working build of commit 47ead30), once with
+``DESIGN=rxe_tile`` and once with ``DESIGN=rxe_top``. The late revisions keep
+the base's tree, and ``make signoff`` measures their own layouts in the same
+way.
 
 Lane handshake
 --------------

@@ -60,5 +60,8 @@ for index in layout.layer_indexes():
         top.shapes(drawn).insert(shapes)
 print(f"gds: {copied} pin shapes copied to datatype 0")
 
-layout.write(out_file)
+# Write no time stamps, so that the same layout gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 print(f"gds: wrote {out_file}, {sum(1 for _ in layout.each_cell())} cells")
