@@ -937,11 +937,12 @@ $(ECO_TOP_START)/6_final.odb: FORCE
 	@$(MAKE) --no-print-directory eco-top REV=eco1
 endif
 
-# Synthesis of the patched top, with the base's script and the revision's tile view
+# Synthesis of the patched top, with the base's script and settings, the
+# base tile's view included, so that only the patch differs from the base's
 eco-top-synth: $(ECO_TOP)/1_synth.v
 
-$(ECO_TOP)/stamps/1_synth.sha: $(ECO_SRC)/applied $(ECO_VIEWS)/rxe_tile_SS.lib FORCE
-	$(call stamp,$(ECO_TOP_FILES) tools/synth.tcl tools/tools.mk constraints/rxe_top.sdc $(ECO_VIEWS)/rxe_tile_SS.lib,UNITS=$(UNITS) $(ECO_TOP_FILES))
+$(ECO_TOP)/stamps/1_synth.sha: $(ECO_SRC)/applied $(TILE_VIEWS)/rxe_tile_SS.lib FORCE
+	$(call stamp,$(ECO_TOP_FILES) tools/synth.tcl tools/tools.mk constraints/rxe_top.sdc $(TILE_VIEWS)/rxe_tile_SS.lib,UNITS=$(UNITS) $(ECO_TOP_FILES))
 
 $(ECO_TOP)/1_synth.v: export SYNTH_TOP      := rxe_top
 $(ECO_TOP)/1_synth.v: export SYNTH_FILES     = $(ECO_TOP_FILES)
@@ -952,7 +953,7 @@ $(ECO_TOP)/1_synth.v: export SYNTH_REPORTS  := $(ECO_TOP)/reports
 $(ECO_TOP)/1_synth.v: export SYNTH_THREADS  := $(THREADS)
 $(ECO_TOP)/1_synth.v: export SYNTH_MACROS   := $(ECO_TOP_MACROS)
 $(ECO_TOP)/1_synth.v: export SYNTH_RESETS   := rst_n presetn
-$(ECO_TOP)/1_synth.v: export SYNTH_BLOCKS   := rxe_tile $(ECO_VIEWS)/rxe_tile_SS.lib
+$(ECO_TOP)/1_synth.v: export SYNTH_BLOCKS   := rxe_tile $(TILE_VIEWS)/rxe_tile_SS.lib
 $(ECO_TOP)/1_synth.v: export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*
 $(ECO_TOP)/1_synth.v: export SYNTH_PARAMS   := $(if $(UNITS),UNITS=$(UNITS))
 $(ECO_TOP)/1_synth.v: export LIB_DIR        := $(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -4,8 +4,9 @@ ECO report
 The two late changes are applied to the routed tile as ECOs, one on top of
 the other. Each starts from the previous revision's ``6_final.odb`` as
 ``make`` rebuilds it, and keeps its floorplan, pins, macros and clock tree.
-The top is not changed by either: each revision's top is the base top's
-routed layout with that revision's tile.
+The top changes only in its ``ID`` register, whose revision field reads 3 in
+``eco1`` and 4 in ``eco2``. That change is an ECO on the previous revision's
+routed top, in the same manner.
 
 .. list-table::
    :header-rows: 1
@@ -122,9 +123,101 @@ copy with one macro moved. Both do.
 Top
 ---
 
-Neither change touches a top port, the read-back width or the top's logic,
-so each revision's top keeps the base top's routed DEF byte for byte (``make
-signoff`` compares them). Its GDS is merged again with the revision's tile,
-and its timing uses the revision's tile views. Its ``[frozen]`` table keeps
-the top's ports, netlist, logic and clock tree against the base netlist, and
-its goals are that no cell is added, removed or resized.
+The top's change sets ``ID`` [7:0] from tie cells, so that firmware can
+tell the revisions apart. In ``eco1`` each of the eight bits comes from a
+tie cell of its own, with a tie cell of the other value placed beside it
+as a spare, with a net of its own and no load. ``eco2`` then changes the field from 3 to
+4 by metal alone: bits 0 and 1 move from their high tie cells to their low
+spares, bit 2 from its low tie cell to its high spare, and no cell is
+added, removed, resized or moved.
+
+``make eco-top REV=eco1`` synthesizes the patched top with the base's
+script and hands it with the start's routed netlist to
+``scripts/eco_field.py``. The field's tie cells are free inputs to its
+simulation and proofs. Only the eight read data registers
+``u_cfg.response_data[7:0]`` change, each reading one tie cell. For each,
+the solver finds the inputs under which the tie cell reaches the register,
+here one cube of 19 register outputs (the access state, the launch and
+request bits, a read and address 0). The script builds that select from
+four existing nets with one ``AND4x1`` and an inverter, and puts one gate
+between the register and its old next state: ``AO21x1`` (tie cell AND
+select, OR old next state) for a bit that read 0 in the base, ``OA21x2``
+for the bit that read 1. Either gate gives the right value for both values
+of its tie cell, which is what makes the later change metal-only. Each
+spare drives a net of its own with no load, so that it stays a cell of the
+netlist. Every patched input is proved equal to the new netlist before the
+patch is written. ``flow/eco.tcl`` then places the cells beside the registers with
+every other cell locked, routes the changed nets incrementally, repairs by
+sizing and buffering (which changed nothing), and fills. In ``eco2`` the
+script finds each changed bit's new tie cell among the spares and moves the
+bit's gate input to the spare's net. The old cell keeps its net, now without
+a load, as the bit's next spare. ``flow/eco.tcl`` routes those nets alone,
+with fillers, placement and repair left untouched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - ``eco1``
+     - ``eco2``
+   * - Cells in the start database
+     -
+     - 25,749
+     - 25,775
+   * - Cells added
+     - at most 40, and 0 in ``eco2``
+     - 26
+     - 0
+   * - Cells removed
+     - 0 in ``eco2``
+     - 0
+     - 0
+   * - Cells resized
+     - 0
+     - 0
+     - 0
+   * - Cells moved
+     - 0
+     - 0
+     - 0
+   * - Nets rerouted
+     -
+     - 30
+     - 8
+   * - Pins rewired
+     -
+     - 8
+     - 3
+   * - Setup at SS, before and after
+     - at least 0
+     - +7.3, +7.3 ps
+     - +7.3, SETUP2 ps
+   * - Hold at FF, before and after
+     - at least 0
+     - +3.9, +3.9 ps
+     - +3.9, HOLD2 ps
+   * - Equivalence with the patched top RTL (``make eco-top-equiv``)
+     - proved
+     - equivalent
+     - equivalent
+
+The 26 cells of ``eco1`` are the 16 tie cells, seven ``AO21x1``, one
+``OA21x2``, the ``AND4x1`` select and its inverter. The counts come from
+``make eco-top-report``, which compares the start and final DEFs and fails
+on a moved tile or macro, and from the ``[frozen]`` tables and goals of
+``signoff/rxe_top_eco1.toml`` and ``signoff/rxe_top_eco2.toml``, which keep
+ports, pins, pin order, outline, placement and clock tree (and in ``eco2``
+the base layers, fill included) with nothing under ``except``. The
+equivalence target must refuse the start top's netlist against the patched
+RTL, and does. Figures are from run ``RUN``.
+
+The spare tie cells sit in the top's east strip beside the read data
+registers (x from about 182.7 to 193 um, y from about 226 to 231 um), each
+about a micron from the tie cell that its bit uses, under the names
+``u_cfg.u_revision.g_bit[B].u_high`` and ``u_cfg.u_revision.g_bit[B].u_low``.
+A later stepping changes a bit by the same metal-only step: move the bit's
+gate input (pin ``A1`` of its ``AO21x1`` or ``OA21x2``) to the spare's net.
+Because either gate is right for both values of its tie cell, every value of
+the field from 0 to 255 can be reached that way.

@@ -394,14 +394,15 @@ Hand-off views
      - Contents
    * - ``base``
      - The block as specified in :doc:`specification` and :doc:`interface`,
-       with high bounds of 64 to 127 acting as 63.
+       with high bounds of 64 to 127 acting as 63. ``ID`` [7:0] reads 2.
    * - ``eco1``
      - The base with ECO 1: a unit whose high bound is 127 holds bit 63
-       while bytes keep matching, which gives x{n,}. Only the tile changes.
+       while bytes keep matching, which gives x{n,}. ``ID`` [7:0] reads 3,
+       from tie cells that have spares beside them.
    * - ``eco2``
      - ``eco1`` with ECO 2: bit 9 of the tile status word is a sticky
-       overrun flag, cleared by ``rst_n`` or by writing 1 to that bit. Only
-       the tile changes.
+       overrun flag, cleared by ``rst_n`` or by writing 1 to that bit.
+       ``ID`` [7:0] reads 4, changed from 3 by metal alone.
 
 .. list-table::
    :header-rows: 1
@@ -429,10 +430,10 @@ cell, so the timing of your own driver is added at the chip. The tile's
 views are the ones that the top is built with, and you need them only for
 flat timing across the hierarchy.
 
-The top's own layout, netlist, pins and power grid are the same in all three
-revisions, so its LEF and netlist do not change. Its GDS differs in the
-tiles, and its Liberty, SPEF and SDC views are written again with the tile
-views of the revision. The
+The top's pins, outline, macros, clock tree and power grid are the same in
+all three revisions, so its LEF does not change. Its netlist and GDS differ
+in the revision field and in the tiles, and its Liberty, SPEF and SDC views
+are written again with the tile views of the revision. The
 resets, their minimum lengths (``rst_n`` 40 ns, ``presetn`` 20 ns), the pin
 sides and the power grid with its connection points are as described above
 in every revision.
@@ -453,14 +454,21 @@ in every revision.
        unchanged. The flag is clocked from the existing leaf net
        ``clknet_leaf_27_clk`` of the tile's tree.
 
+The revision field ``ID`` [7:0] comes from eight tie cells of the top,
+``u_cfg.u_revision.g_bit[B].u_high`` or ``.u_low`` for bit B, and the cell of
+the other value stands beside each as a spare that drives a net of its own
+with no load. They lie in the east strip next to the read data registers,
+between about x = 182.7 and 193 um and y = 226 and 231 um. A later stepping
+changes a bit by metal alone: move the bit's gate input (the ``A1`` pin of
+its ``AO21x1`` or ``OA21x2``) to the spare's net. ``eco2`` did that for bits
+0, 1 and 2, so in ``eco2`` the spares of those bits are the cells that
+``eco1`` used.
+
 Known limits and estimates, in every revision:
 
 * The SRAM macros have typical timing views only, so every figure through
   them (the directory ways, the descriptor queue, the class table and the
   context store) is an estimate.
-* The ``ID`` register reads revision 2 in all three revisions, because
-  neither late change touches the top. Firmware cannot tell from it whether
-  a high bound of 127 means unbounded or whether the overrun flag exists.
 * In ``eco1`` and ``eco2`` a high bound of 127 on a unit whose chain bit is
   set keeps feeding ones into the unit above while bytes match, so set 127
   only on the last unit of a chain.

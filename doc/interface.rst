@@ -481,9 +481,10 @@ tile status, every bit outside the fields listed reads as 0.
      - RW
      - Tile t's space, t = 0 to 3, word address a = addr[11:2]
 
-``ID`` [7:0] gives the revision of the block. Each revision keeps everything
-that the revisions below it have, so test the field against the lowest
-revision that has what your firmware uses.
+``ID`` [7:0] gives the revision of the block. Each revision keeps what the
+revisions below it add, so test the field against the lowest revision that
+has what your firmware uses. A read that ends with ``apb_slverr`` returns 0
+and carries no revision, so repeat it.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -503,8 +504,10 @@ revision that has what your firmware uses.
      - Overrun flag in tile status bit 9
 
 With a revision of 3 or more, a high bound of 127 gives x{n,}, and below 3 it
-acts as 63. With a revision of 4 or more, tile status bit 9 is the overrun
-flag, and below 4 it is a spare bit that reads 0.
+acts as 63. Firmware that wants a window that ends at bit 63 must therefore
+write a high bound of 63, never 64 to 127, in every revision. With a revision
+of 4 or more, tile status bit 9 is the overrun flag, and below 4 it is a
+spare bit that reads 0.
 
 Directory entries read as [15:0] tag, [17:16] tile, [22:18] slot and [31]
 valid. An invalid entry reads as 0, and 0x1800 to 0x1FFC read as 0.

@@ -2,8 +2,9 @@ Late changes
 ============
 
 The two late changes of the counter tile are applied as ECOs to routed
-databases, and the frozen RTL in ``rtl/`` stays as it is. Each revision
-keeps its patches in a folder of its own:
+databases, and the frozen RTL in ``rtl/`` stays as it is. The top changes
+only in the revision field of its ``ID`` register, also as an ECO on its
+routed database. Each revision keeps its patches in a folder of its own:
 
 .. list-table::
    :header-rows: 1
@@ -13,14 +14,16 @@ keeps its patches in a folder of its own:
      - Starts from
      - Change
    * - ``eco1``
-     - ``build/rxe_tile/6_final.odb``
+     - ``build/rxe_tile/6_final.odb``, ``build/rxe_top/6_final.odb``
      - Unbounded repetition: a unit whose high bound is 127 holds bit 63
-       while bytes keep matching.
+       while bytes keep matching. ``ID`` [7:0] reads 3, from tie cells
+       with spares beside them.
    * - ``eco2``
-     - ``build/eco1/rxe_tile/6_final.odb``
+     - ``build/eco1/rxe_tile/6_final.odb``, ``build/eco1/rxe_top/6_final.odb``
      - Overrun flag: bit 9 of the tile status word, set when a live bit
        leaves a bounded unit at the end of its chain, and cleared by reset
-       or by writing a one to that bit.
+       or by writing a one to that bit. ``ID`` [7:0] reads 4, by metal
+       alone.
 
 Each folder holds ``rtl.patch`` and the matching patches of the testbench,
 model and documents. A revision's sources are the frozen tree with the
@@ -49,6 +52,12 @@ Run these from the repository root, with ``REV=eco1`` or ``REV=eco2``:
      - Timing views and abstract of the revision's tile
    * - ``make eco-scan-shift REV=eco1``
      - Scan shift through the revision's chains
+   * - ``make eco-top REV=eco1``
+     - The revision's top: synthesis of the patched top, the field patch,
+       the routed layout, GDS with the revision's tile and the ECO report,
+       in ``build/eco1/rxe_top``
+   * - ``make eco-top-equiv REV=eco1``
+     - Equivalence of the routed top with the patched top RTL
 
 ``make eco REV=eco2`` builds ``eco1`` first. Content stamps keep each step
 from running again while its inputs are unchanged.
@@ -72,6 +81,16 @@ destroys the wires of the touched nets, routes them incrementally, repairs
 timing by sizing and buffering only, and fills the rows again. A new
 register takes the clock leaf and scan enable of the nearest register on the
 same clock, and is stitched into that register's chain just ahead of it.
+
+The top's change is made by ``scripts/eco_field.py``. It treats the field's
+tie cells as free inputs, finds with the solver the select under which each
+tie cell reaches its register, builds the select from existing nets, and
+puts one gate a bit between the register and its old next state, so that
+either value of the tie cell is right. In ``eco2`` it moves each changed bit
+to its spare, and ``flow/eco.tcl`` (with ``ECO_METAL_ONLY=1``) routes only
+the rewired nets and keeps every cell and filler in place. The top's report
+allows at most 40 added cells and no moved or resized cell in ``eco1``, and
+no cell added, removed, resized or moved in ``eco2``.
 
 ``scripts/eco_report.py`` compares the start and final DEFs. It fails on a
 moved macro, more than 300 cells added or more than 2% of the start's

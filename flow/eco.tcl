@@ -86,14 +86,6 @@ proc eco_pin {name pin net} {
     dict set ::touched $net 1
 }
 
-proc eco_unhook {name pin} {
-    set iterm [[$::block findInst $name] findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
-        dict set ::touched [[$iterm getNet] getName] 1
-    }
-    $iterm disconnect
-}
-
 proc eco_remove {name} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {

@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import json
 import math
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -50,7 +51,6 @@ def smt_free(name):
 def select_cube(netlist, net, tie):
     """The inputs, with their values, under which the tie cell on net tie
     reaches net, when they form a cube; else the script stops."""
-    import subprocess
     name, pin = netlist.driver[tie]
     tie_term = f"|macro {name} {pin}|"
     texts = []
@@ -302,7 +302,9 @@ def main():
                 add(fresh("select_n"), INVERTER, {"A": select_net, "Y": inverse_net}, centre)
 
             # One gate a bit between the start's next state and the register,
-            # fed by the bit's own tie cell, with its spare beside it
+            # fed by the bit's own tie cell, with its spare beside it. The
+            # spare drives a net of its own with no load, so that it counts
+            # as a cell of the netlist and a later change only rewires.
             for key, tie, value in members:
                 name = key[0]
                 where = place(name) or centre
@@ -314,7 +316,8 @@ def main():
                 spares = [other for other in new.own if parent(other) == parent(tie_cell) and other != tie_cell]
                 if len(spares) != 1:
                     fail(f"{tie_cell} has {len(spares)} spares beside it, not one")
-                add(spares[0], new.instances[spares[0]].master, {}, where)
+                spare_master = new.instances[spares[0]].master
+                add(spares[0], spare_master, {next(iter(cells[spare_master].outputs)): fresh("net")}, where)
                 start_net = end_net(old, key)
                 output = fresh("net")
                 if value == 0:
@@ -323,8 +326,9 @@ def main():
                     add(fresh("clear"), CLEAR_GATE, {"A1": tie_net, "A2": inverse_net, "B": start_net, "Y": output}, where)
                 rewired.append((name, key[1], output))
     else:
-        # Metal only: move each changed bit to the tie cell that the new
-        # netlist names, which stands in the layout as a spare
+        # Metal only: move each changed bit's load to the tie cell that the
+        # new netlist names, which stands in the layout as a spare on a net
+        # of its own, and leave the old cell on its net as the next spare
         for key in changed:
             old_ties = own_inputs(old, end_net(old, key))
             new_ties = own_inputs(new, end_net(new, key))
@@ -337,19 +341,13 @@ def main():
             new_pin = [pin for pin in cells[new.instances[new_tie].master].outputs]
             old_net = old.instances[old_tie].pins[old_pin[0]]
             net = old.instances[new_tie].pins.get(new_pin[0])
-            if net and old.loads.get(net):
-                fail(f"the spare {new_tie} drives loads already")
-            if not net:
-                net = fresh("net")
-                new_nets.append(net)
-                rewired.append((new_tie, new_pin[0], net))
-                patched.rewire(new_tie, new_pin[0], net)
+            if not net or old.loads.get(net):
+                fail(f"the spare {new_tie} has no net of its own, or drives loads already")
             for load, pin in old.loads[old_net]:
                 if load == "port":
                     fail(f"{old_tie} drives a port")
                 rewired.append((load, pin, net))
                 patched.rewire(load, pin, net)
-            rewired.append((old_tie, old_pin[0], None))
             bits.append({"register": key[0], "pin": key[1], "from": old_tie, "to": new_tie})
             print(f"eco-field: {key[0]}/{key[1]} moves from {old_tie} to its spare {new_tie}")
 
@@ -378,10 +376,7 @@ def main():
             connections = " ".join(f"{pin} {{{spell(net)}}}" for pin, net in sorted(pins.items()))
             out.write(f"eco_cell {{{spell(name)}}} {master} {x:.3f} {y:.3f} {{{connections}}}\n")
         for name, pin, net in rewired:
-            if net is None:
-                out.write(f"eco_unhook {{{spell(name)}}} {pin}\n")
-            else:
-                out.write(f"eco_pin {{{spell(name)}}} {pin} {{{spell(net)}}}\n")
+            out.write(f"eco_pin {{{spell(name)}}} {pin} {{{spell(net)}}}\n")
 
     summary = {
         "tag": options.tag,

@@ -1,5 +1,5 @@
 # Top-level sign-off configuration, revision eco2
-# The eco1 top's routed layout with two bits of the revision field moved to
+# The eco1 top's routed layout with three bits of the revision field moved to
 # their spare tie cells by metal alone, and the eco2 tile's views and GDS
 include = ["signoff/rxe_top.limits.toml", "signoff/rxe_top.power.toml"]
 design = "design_eco2.json"

@@ -56,7 +56,7 @@
     * - 0x0004
       - RW
       - ``LOG_MASK``: [0] log hits, [1] log misses, [2] log evictions,
-@@ -526,8 +540,8 @@
+@@ -529,8 +543,8 @@
         class. Unknown after power-up. Load every word before use.
     * - 0x100 to 0x11F
       - RW
@@ -92,14 +92,25 @@
 +
 +``ID`` [7:0] reads 3 in this revision. The revision field comes from eight
 +tie cells, one for each bit, and each bit has a tie cell of the other value
-+placed beside it and left unconnected as a spare. A later stepping can
-+therefore change the field by metal alone, rewiring a bit to its spare, with
-+no cell added, removed or moved. The second change uses them to go from 3
++placed beside it as a spare, which drives a net of its own with no load. A
++later stepping can therefore change the field by metal alone, rewiring a bit
++to its spare, with no cell added, removed or moved. The second change uses them to go from 3
 +to 4.
 +
  .. list-table:: ECO limits
     :header-rows: 1
     :widths: 50 50
+@@ -589,6 +600,10 @@
+      - frozen
+    * - New flops
+      - join existing clock leaves and scan chains
++   * - Cells added at the top (revision field, ``eco1``)
++     - at most 40, none moved or resized
++   * - Cells added, removed, resized or moved at the top (``eco2``)
++     - none
+ 
+ Sizes and margins
+ -----------------
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
 @@ -83,6 +83,11 @@

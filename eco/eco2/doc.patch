@@ -46,7 +46,7 @@
     * - 0x0004
       - RW
       - ``LOG_MASK``: [0] log hits, [1] log misses, [2] log evictions,
-@@ -543,8 +573,10 @@
+@@ -546,8 +576,10 @@
       - Unit register of unit a - 0x100: [5:0] lo, [14:8] hi (127 for an
         unbounded unit), [16] chain, [24] enable. Reset 0.
     * - 0x120
@@ -59,7 +59,7 @@
  
  Clock crossing and APB timing
  -----------------------------
-@@ -578,9 +610,9 @@
+@@ -581,9 +613,9 @@
     * - ``rst_n`` low
       - Every ``nfaL_in_ready`` goes low at once. Exit vectors in flight are
         lost, ``nfaL_exit_valid`` falls at the next edge, the descriptor queue
@@ -86,11 +86,11 @@
 -``ID`` [7:0] reads 3 in this revision. The revision field comes from eight
 +``ID`` [7:0] reads 4 in this revision. The revision field comes from eight
  tie cells, one for each bit, and each bit has a tie cell of the other value
- placed beside it and left unconnected as a spare. A later stepping can
- therefore change the field by metal alone, rewiring a bit to its spare, with
--no cell added, removed or moved. The second change uses them to go from 3
+ placed beside it as a spare, which drives a net of its own with no load. A
+ later stepping can therefore change the field by metal alone, rewiring a bit
+-to its spare, with no cell added, removed or moved. The second change uses them to go from 3
 -to 4.
-+no cell added, removed or moved. The second change was made that way, and
++to its spare, with no cell added, removed or moved. The second change was made that way, and
 +took the field from 3 to 4 by rewiring bits 0 and 1 to their low spares and
 +bit 2 to its high spare.
  
