@@ -330,3 +330,69 @@ sound are left out.
        write ends without error.
      - The ``ID`` revision is 2.
      - +test=regmap
+
+Review of the revision field
+----------------------------
+
+The revision field of ``ID`` and its ECO at the top were reviewed after the
+RTL and both late tops were built, from the requirements, the specification
+text of each revision, the patches and the routed netlists. The review
+proved with its own solver runs that each bit of both netlists takes its tie
+cell exactly on an ``ID`` read and its old next state otherwise, for either
+value of the tie cell, so every value of the field can be set by metal
+alone. It found that an ``ID`` read cannot return a mix of old and new bits,
+because all 32 read data bits load at one edge and are held while the
+acknowledge crosses. The findings below were faults of the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 26 26
+
+   * - #
+     - Case
+     - Fix
+     - Covered by
+   * - R1
+     - The interface said that each revision keeps everything of the ones
+       below it. Firmware written for the base that sets a high bound of
+       127 for x{2,64} reads revision 3 as new enough, and then gets x{2,}.
+     - The interface tells firmware to write a high bound of 63, never 64
+       to 127, in every revision.
+     - interface text; the ``eco1`` checks of x{2,64} with bounds 63, 64
+       and 126
+   * - R2
+     - The README said that the top keeps its routed layout in all three
+       revisions and that ``ID`` cannot tell them apart.
+     - The README describes the top's change.
+     - README
+   * - R3
+     - Release 1.0's ``eco1`` and ``eco2`` read revision 2, which the
+       revision table does not allow for.
+     - The README says so under its open items.
+     - README
+   * - R4
+     - The new tops of ``eco1`` and ``eco2`` had not yet passed a whole
+       sign-off run.
+     - The release run of release 1.1 signs off all six configurations.
+     - run ``release-2``
+   * - R5
+     - The sign-off configuration of ``eco2`` said that two bits move. Three
+       do.
+     - The comment says three.
+     - none needed
+   * - R6
+     - The box given for the spare tie cells left out the cells of bit 0.
+     - The box is from the final DEF.
+     - none needed
+   * - R7
+     - An ``ID`` read that ends with ``apb_slverr`` returns 0, which
+       firmware could take for revision 0 and so turn off the flush,
+       x{n,} and the overrun flag.
+     - The interface says that such a read carries no revision and must
+       be repeated.
+     - +test=sweep (reads that end with ``apb_slverr``)
+   * - R8
+     - The top's limit of 40 added cells stood only in the configuration
+       and the Makefile, not in the specification's ECO limits.
+     - The specification's table lists the top's limits of both revisions.
+     - none needed

@@ -184,7 +184,7 @@ with fillers, placement and repair left untouched.
      - 0
    * - Nets rerouted
      -
-     - 30
+     - 38
      - 8
    * - Pins rewired
      -
@@ -193,11 +193,11 @@ with fillers, placement and repair left untouched.
    * - Setup at SS, before and after
      - at least 0
      - +7.3, +7.3 ps
-     - +7.3, SETUP2 ps
+     - +7.3, +7.3 ps
    * - Hold at FF, before and after
      - at least 0
      - +3.9, +3.9 ps
-     - +3.9, HOLD2 ps
+     - +3.9, +3.9 ps
    * - Equivalence with the patched top RTL (``make eco-top-equiv``)
      - proved
      - equivalent
@@ -211,7 +211,8 @@ on a moved tile or macro, and from the ``[frozen]`` tables and goals of
 ports, pins, pin order, outline, placement and clock tree (and in ``eco2``
 the base layers, fill included) with nothing under ``except``. The
 equivalence target must refuse the start top's netlist against the patched
-RTL, and does. Figures are from run ``RUN``.
+RTL, and does. Figures are from run ``eco-2``, and the release run
+``release-2`` judged both tops in full.
 
 The spare tie cells sit in the top's east strip beside the read data
 registers (x from about 182.7 to 193 um, y from about 226 to 231 um), each

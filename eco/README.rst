@@ -103,7 +103,7 @@ Results
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure
+   * - Tile figure
      - ``eco1``
      - ``eco2``
    * - Cells added (limit 300)
@@ -127,6 +127,29 @@ Results
    * - Hold slack at sign-off
      - 10.4 ps
      - 10.4 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top figure
+     - ``eco1``
+     - ``eco2``
+   * - Cells added (limit 40 in ``eco1``, 0 in ``eco2``)
+     - 26
+     - 0
+   * - Cells removed, resized and moved (limit 0)
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Nets rerouted
+     - 38
+     - 8
+   * - Setup and hold slack at sign-off
+     - 7.3 ps, 3.9 ps
+     - 7.3 ps, 3.9 ps
+
+The tile figures are from runs ``eco-1`` and ``release-1``, the top figures
+from run ``eco-2``, and ``doc/eco_report.rst`` gives each with its run.
 
 The overrun flag register (``u_cfg.overrun_flag``) is clocked from the leaf
 net ``clknet_leaf_27_clk`` of buffer ``clkbuf_leaf_27_clk``. It joins scan

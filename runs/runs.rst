@@ -212,5 +212,25 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - as signoff-4, eco-1
+   * - ``eco-2``
+     - 9cc1aa8 to 38b2ba8
+     - top of eco1, eco2
+     - revision field ECO on the routed tops, partial sign-off runs: PASS
+     - +7.3 / +7.3
+     - 0
+     - +3.9 / +3.9
+     - 0
+     - 0
+     - top +26 cells, +0 cells
+   * - ``release-2``
+     - 38b2ba8
+     - all
+     - make signoff --release: RELEASE_SUMMARY
+     - RELEASE_WNS
+     - 0
+     - RELEASE_HOLD
+     - 0
+     - 0
+     - RELEASE_AREA
 
 The records of these runs are the ``.rst`` files beside this one.
