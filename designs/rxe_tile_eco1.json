@@ -42,6 +42,7 @@
       "build/eco1/src/rtl/top/rxe_dispatcher.sv",
       "build/eco1/src/rtl/top/rxe_desc_queue.sv",
       "build/eco1/src/rtl/top/rxe_apb_slave.sv",
+      "build/eco1/src/rtl/top/rxe_revision.sv",
       "build/eco1/src/rtl/top/rxe_cfg_router.sv",
       "build/eco1/src/rtl/top/rxe_top.sv",
       "build/eco1/src/tb/rxe_ref.sv",
