@@ -75,6 +75,23 @@ moved::
    eco-field: 0 cells added, 0 removed, 3 pins rewired
    eco-report: PASS, 0 added (limit 0), 0 moved (limit 0), no macro moved
 
+Names of the new cells
+----------------------
+
+The first release attempt of release 1.1 (below in ``release-2``) failed
+``parasitics`` on both late tops::
+
+   fail SS: 8 of 26486 loaded nets have no or partial parasitics (unrouted or open?): eco1_net13, eco1_net17, eco1_net21, eco1_net25, eco1_net29 and 3 more
+
+The eight nets are those from the tie cells to their gates, and they were
+routed and extracted. The timer warned ``net u_cfg.u_revision.g_bit\[1\].u_high
+not found`` while reading the parasitics: the patch had created the tie cells
+with bare brackets in their names, where the layout spells the names that
+came from the netlist with escaped ones, so the extracted file named cells
+that the timer did not know. The patch now escapes the brackets of every new
+name, and ``signoff run --only parasitics`` passed on both rebuilt tops. The
+layouts changed only in those names.
+
 Results
 -------
 

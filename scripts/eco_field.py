@@ -365,8 +365,11 @@ def main():
         fail(f"{proofs.count(False)} patched register inputs differ from the new netlist")
     print(f"eco-field: {len(pairs)} patched register inputs proved equal to the new netlist")
 
-    def spell(net):
-        return spelled.get(net, net)
+    # Spell a new name as the layout spells those that came from the
+    # netlist, with its brackets escaped, so that the timer and the
+    # extracted parasitics name the cell alike
+    def spell(name):
+        return spelled.get(name, name.replace("[", "\\[").replace("]", "\\]"))
 
     with open(options.tcl, "w") as out:
         out.write(f"# Field patch {options.tag}: {len(cells_added)} cells added, {len(rewired)} pins rewired\n")
