@@ -93,11 +93,13 @@ all: place
 # Content stamps
 # A stage runs again only when the content of its inputs changes. Each
 # stamp holds the inputs' sums and settings, and is rewritten only when
-# they differ, so that make sees a new date on the stamp alone.
+# they differ, so that make sees a new date on the stamp alone. The new
+# sums go to a file of the shell's own, because the revisions' sign-off
+# chains run side by side and read the same stamps.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo "$(2)"; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+	@new=$@.new.$$$$; { echo "$(2)"; sha256sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
 # Synthesis
