@@ -231,11 +231,68 @@ The directory SRAMs (``fakeram_256x64``) are clocked after the top's
 registers on purpose, to give their address path from the lanes more time,
 and hold repair pads the short paths into them.
 
+The tables above are the base revision's. The late revisions keep the
+base's trees. At the top every figure of ``eco1`` and ``eco2`` equals the
+base's. Inside the tile the ECO's new cells load a few leaves, and the
+figures move by 0.2 ps at most:
+
+.. list-table:: rxe_tile, clk in ``func`` by revision (ps)
+   :header-rows: 1
+   :widths: 12 10 13 13 13 13 26
+
+   * - Revision
+     - Corner
+     - Min
+     - Mean
+     - Max
+     - Skew
+     - SRAM offsets (``64x256``, ``256x32``)
+   * - base
+     - SS
+     - 163.7
+     - 172.3
+     - 181.0
+     - 17.3
+     - -63.7 to -42.7, -40.9
+   * - ``eco1``
+     - SS
+     - 163.8
+     - 172.4
+     - 181.1
+     - 17.3
+     - -63.8 to -42.8, -41.0
+   * - ``eco2``
+     - SS
+     - 163.7
+     - 172.5
+     - 181.1
+     - 17.4
+     - -63.9 to -42.9, -41.1
+   * - base
+     - FF
+     - 95.0
+     - 101.5
+     - 109.5
+     - 14.5
+     - -38.6 to -25.3, -24.4
+   * - ``eco1``
+     - FF
+     - 95.1
+     - 101.6
+     - 109.5
+     - 14.4
+     - -38.7 to -25.4, -24.5
+   * - ``eco2``
+     - FF
+     - 95.1
+     - 101.6
+     - 109.6
+     - 14.5
+     - -38.7 to -25.4, -24.5
+
 Every figure in these tables was measured by ``make clock-figures`` on the
-base revision's final layouts (working build of commit 47ead30), once with
-``DESIGN=rxe_tile`` and once with ``DESIGN=rxe_top``. The late revisions keep
-the base's tree, and ``make signoff`` measures their own layouts in the same
-way.
+final layouts of run ``release-2``, the release run of release 1.1, which
+runs it on both levels of every revision as part of ``make signoff``.
 
 Lane handshake
 --------------

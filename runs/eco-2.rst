@@ -1,5 +1,5 @@
 eco-2: the revision field at the top of eco1 and eco2
-====================================================
+=====================================================
 
 ``ID`` [7:0] read 2 in all three revisions of release 1.0, so firmware could
 not tell ``eco1`` or ``eco2`` from the base. This run added the field's

@@ -223,14 +223,14 @@ typical-only timing views and are estimates.
      - 0
      - top +26 cells, +0 cells
    * - ``release-2``
-     - 38b2ba8
+     - a1b5391
      - all
-     - make signoff --release: RELEASE_SUMMARY
-     - RELEASE_WNS
+     - make signoff --release: six configurations PASS, 49 of 50 entries PASS (one lost to a make race)
+     - +60.6, +63.0, +58.4 / +7.3
      - 0
-     - RELEASE_HOLD
+     - +10.4 / +3.9
      - 0
      - 0
-     - RELEASE_AREA
+     - 2,805, 2,819, 2,828 / 3,756, 3,758
 
 The records of these runs are the ``.rst`` files beside this one.
