@@ -374,7 +374,7 @@ acknowledge crosses. The findings below were faults of the documents.
      - The new tops of ``eco1`` and ``eco2`` had not yet passed a whole
        sign-off run.
      - The release run of release 1.1 signs off all six configurations.
-     - run ``release-2``
+     - runs ``release-2`` and ``release-3``
    * - R5
      - The sign-off configuration of ``eco2`` said that two bits move. Three
        do.

@@ -211,8 +211,8 @@ on a moved tile or macro, and from the ``[frozen]`` tables and goals of
 ports, pins, pin order, outline, placement and clock tree (and in ``eco2``
 the base layers, fill included) with nothing under ``except``. The
 equivalence target must refuse the start top's netlist against the patched
-RTL, and does. Figures are from run ``eco-2``, and the release run
-``release-2`` judged both tops in full.
+RTL, and does. Figures are from run ``eco-2``, and the release runs
+``release-2`` and ``release-3`` judged both tops in full.
 
 The spare tie cells sit in the top's east strip beside the read data
 registers (x from about 182.7 to 193 um, y from about 226 to 231 um), each

@@ -291,8 +291,10 @@ figures move by 0.2 ps at most:
      - -38.7 to -25.4, -24.5
 
 Every figure in these tables was measured by ``make clock-figures`` on the
-final layouts of run ``release-2``, the release run of release 1.1, which
-runs it on both levels of every revision as part of ``make signoff``.
+final layouts of run ``release-2``, the first release run of release 1.1,
+which runs it on both levels of every revision as part of ``make
+signoff``. Run ``release-3``, the one-pass release run of release 1.1, gave
+the same figure files, byte for byte, on all six layouts.
 
 Lane handshake
 --------------

@@ -232,5 +232,15 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - 2,805, 2,819, 2,828 / 3,756, 3,758
+   * - ``release-3``
+     - 3d4e908
+     - all
+     - make signoff --release: six configurations PASS, 50 of 50 entries PASS in one pass; final layouts equal release-2's
+     - +60.6, +63.0, +58.4 / +7.3
+     - 0
+     - +10.4 / +3.9
+     - 0
+     - 0
+     - 2,805, 2,819, 2,828 / 3,756, 3,758
 
 The records of these runs are the ``.rst`` files beside this one.
