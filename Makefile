@@ -7,9 +7,17 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+# Stepping: left empty, the targets build the released layouts of base,
+# eco1 and eco2. STEPPING=b0 builds stepping B0 from synthesis, under
+# build/b0, from its own design files and with its own settings in
+# flow/LEVEL_b0.cfg.tcl, read after the base's.
+STEPPING ?=
+STEP_B   := build$(if $(STEPPING),/$(STEPPING))
+export FLOW_STEPPING := $(STEPPING)
+
 # The tile's stages; those of rxe_top join under build/rxe_top
 DESIGN := rxe_tile
-B      := build/$(DESIGN)
+B      := $(STEP_B)/$(DESIGN)
 
 export FLOW_DESIGN  := $(DESIGN)
 export FLOW_BUILD   := $(B)
@@ -17,7 +25,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_HOME    ?= /opt/orfs/flow
 
 # RTL of the tile, from its design file once it exists
-TILE_JSON := designs/rxe_tile.json
+TILE_JSON := designs/rxe_tile$(if $(STEPPING),_$(STEPPING)).json
 ifneq ($(wildcard $(TILE_JSON)),)
 TILE_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_JSON))
 TILE_INCLUDE ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(TILE_JSON))
@@ -26,7 +34,7 @@ TILE_FILES ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*.sv)
 endif
 
 # RTL of the top, from its design file once it exists
-TOP_JSON := $(firstword $(wildcard designs/rxe_top.json design.json))
+TOP_JSON := $(if $(STEPPING),design_$(STEPPING).json,$(firstword $(wildcard designs/rxe_top.json design.json)))
 ifneq ($(TOP_JSON),)
 TOP_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
 TOP_INCLUDE ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(TOP_JSON))
@@ -38,17 +46,26 @@ endif
 UNITS ?=
 
 # Views of the tile, from its final layout once that exists
-ifneq ($(wildcard build/rxe_tile/6_final.odb),)
-TILE_LAYOUT ?= build/rxe_tile/6_final.odb
+ifneq ($(wildcard $(STEP_B)/rxe_tile/6_final.odb),)
+TILE_LAYOUT ?= $(STEP_B)/rxe_tile/6_final.odb
 endif
 
 # Views of the tile, from its latest layout
-TILE_B       := build/rxe_tile
+TILE_B       := $(STEP_B)/rxe_tile
 TILE_LAYOUT  ?= $(TILE_B)/5_3_place.odb
 TILE_VIEWS   := $(TILE_B)/views
 VIEW_CORNERS := SS TT FF
 TILE_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/rxe_tile_$(corner).lib)
 TILE_LEF     := $(TILE_VIEWS)/rxe_tile.lef
+
+# A stepping's settings of each level
+STEP_CFG_rxe_tile := $(if $(STEPPING),flow/rxe_tile_$(STEPPING).cfg.tcl)
+STEP_CFG_rxe_top  := $(if $(STEPPING),flow/rxe_top_$(STEPPING).cfg.tcl)
+
+# A stepping's top takes the stepping's tile views
+ifneq ($(STEPPING),)
+export FLOW_BLOCK_VIEWS ?= $(TILE_VIEWS)
+endif
 
 # Settings of each level
 ifeq ($(DESIGN),rxe_top)
@@ -106,8 +123,15 @@ endef
 SYNTH_INPUTS := $(SYNTH_SOURCES) tools/synth.tcl tools/tools.mk constraints/$(DESIGN).sdc $(word 2,$(SYNTH_HARDENED))
 synth: $(B)/1_synth.v
 
-$(B)/stamps/1_synth.sha: $(word 2,$(SYNTH_HARDENED)) FORCE
+$(B)/stamps/1_synth.sha: $(word 2,$(SYNTH_HARDENED)) $(if $(STEPPING),$(STEP_B)/src/applied) FORCE
 	$(call stamp,$(SYNTH_INPUTS),UNITS=$(UNITS) $(SYNTH_SOURCES))
+
+# A stepping's sources: the frozen tree with the patches of eco1, eco2 and
+# the stepping applied, made by the late changes' rule
+ifneq ($(STEPPING),)
+$(STEP_B)/src/applied: FORCE
+	@$(MAKE) --no-print-directory eco-src REV=$(STEPPING) STEPPING=
+endif
 
 $(B)/1_synth.v: export SYNTH_TOP      := $(DESIGN)
 $(B)/1_synth.v: export SYNTH_FILES    := $(SYNTH_SOURCES)
@@ -127,7 +151,7 @@ $(B)/1_synth.v: $(B)/stamps/1_synth.sha
 	$(call run_synth,$(B)/logs/1_synth.log)
 
 # Layout stages, each from the checkpoint of the one before
-FLOW_COMMON := flow/load.tcl flow/$(DESIGN).cfg.tcl constraints/$(DESIGN).sdc tools/tools.mk $(wildcard tools/hooks/*.tcl) $(LEVEL_VIEWS)
+FLOW_COMMON := flow/load.tcl flow/$(DESIGN).cfg.tcl $(STEP_CFG_$(DESIGN)) $(if $(STEPPING),flow/macro_gates.tcl) constraints/$(DESIGN).sdc tools/tools.mk $(wildcard tools/hooks/*.tcl) $(LEVEL_VIEWS)
 
 # $(call layout_stage,NAME,SCRIPT,INPUT)
 define layout_stage
@@ -264,7 +288,7 @@ $(TILE_LAYOUT): FORCE
 endif
 
 $(TILE_VIEWS)/stamps/views.sha: $(TILE_LAYOUT) FORCE
-	$(call stamp,$(TILE_LAYOUT) flow/views.tcl flow/load.tcl flow/rxe_tile.cfg.tcl constraints/rxe_tile.sdc tools/tools.mk)
+	$(call stamp,$(TILE_LAYOUT) flow/views.tcl flow/load.tcl flow/rxe_tile.cfg.tcl $(STEP_CFG_rxe_tile) constraints/rxe_tile.sdc tools/tools.mk)
 
 # $(call tile_view,CORNER)
 define tile_view
@@ -281,16 +305,16 @@ $(TILE_LEF): $(TILE_VIEWS)/rxe_tile_SS.lib
 # The top's Liberty is written one corner a session and its LEF in the slow
 # one, as the tile's are, and its constraints one mode a session. Each
 # level's layout, netlist and views are then gathered in a folder of its own.
-TOP_B     := build/rxe_top
+TOP_B     := $(STEP_B)/rxe_top
 TOP_VIEWS := $(TOP_B)/views
 TOP_LIBS  := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/rxe_top_$(corner).lib)
 TOP_SDCS  := $(foreach mode,func shift,$(TOP_VIEWS)/rxe_top_$(mode).sdc)
-HANDOFF   := build/handoff/base
+HANDOFF   := build/handoff/$(if $(STEPPING),$(STEPPING),base)
 
 .PHONY: handoff
 $(TOP_VIEWS)/stamps/views.sha: FORCE
 	@$(MAKE) --no-print-directory DESIGN=rxe_top final
-	$(call stamp,$(TOP_B)/6_final.odb $(TILE_LIBS) flow/views.tcl flow/write_sdc.tcl flow/load.tcl flow/rxe_top.cfg.tcl constraints/rxe_top.sdc tools/tools.mk)
+	$(call stamp,$(TOP_B)/6_final.odb $(TILE_LIBS) flow/views.tcl flow/write_sdc.tcl flow/load.tcl flow/rxe_top.cfg.tcl $(STEP_CFG_rxe_top) constraints/rxe_top.sdc tools/tools.mk)
 
 # $(call top_view,CORNER)
 define top_view
@@ -311,14 +335,17 @@ handoff: tile-views $(TOP_LIBS) $(TOP_SDCS)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/rxe_tile $(HANDOFF)/rxe_top
 	@for level in rxe_tile rxe_top; do \
-	    cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	    cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	    cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib build/$$level/views/$${level}_*.spef $(HANDOFF)/$$level/; \
+	    cp $(STEP_B)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	    cp $(STEP_B)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	    cp $(STEP_B)/$$level/views/$$level.lef $(STEP_B)/$$level/views/$${level}_*.lib $(STEP_B)/$$level/views/$${level}_*.spef $(HANDOFF)/$$level/; \
 	done
 	@cp $(TOP_SDCS) $(HANDOFF)/rxe_top/
-	@echo "handoff: the base revision's views in $(HANDOFF)"
+	@echo "handoff: the $(if $(STEPPING),$(STEPPING) stepping,base revision)'s views in $(HANDOFF)"
 	@ls $(HANDOFF)/rxe_tile $(HANDOFF)/rxe_top
+ifeq ($(STEPPING),)
 	@for revision in eco1 eco2; do $(MAKE) --no-print-directory eco-handoff REV=$$revision || exit 1; done
+	@$(MAKE) --no-print-directory handoff STEPPING=b0
+endif
 
 # Integration targets
 SIGNOFF ?= signoff
@@ -386,11 +413,15 @@ SIGNOFF_CHECKS_base = \
 # Checksums of the final layouts
 # Release 1.0 wrote time stamps into its GDS files, so its base layouts are
 # compared by their DEFs. From release 1.1 on the GDS files carry none.
-LAYOUT_FILES := $(foreach revision,base eco1 eco2,$(foreach level,rxe_tile rxe_top,$(foreach kind,def gds,\
-                $(if $(filter base,$(revision)),build,build/$(revision))/$(level)/6_final.$(kind))))
-BASE_SUMS    := runs/release-1.sha256
+RELEASED_FILES := $(foreach revision,base eco1 eco2,$(foreach level,rxe_tile rxe_top,$(foreach kind,def gds,\
+                  $(if $(filter base,$(revision)),build,build/$(revision))/$(level)/6_final.$(kind))))
+LAYOUT_FILES   := $(RELEASED_FILES) $(foreach level,rxe_tile rxe_top,$(foreach kind,def gds,build/b0/$(level)/6_final.$(kind)))
+BASE_SUMS      := runs/release-1.sha256
+# The sums of the twelve final layouts of release 1.1's release run, as its
+# record lists them
+RELEASED_SUMS  := runs/release-3.sha256
 
-.PHONY: layout-sums base-layouts base-layouts-selftest
+.PHONY: layout-sums base-layouts base-layouts-selftest released-layouts released-layouts-selftest
 layout-sums:
 	$(call need_files,layout-sums,$(LAYOUT_FILES))
 	@sha256sum $(LAYOUT_FILES) | tee $(SO_OUT)/layouts.sha256
@@ -407,6 +438,25 @@ base-layouts-selftest: base-layouts
 	@sed '1s/^/#/' build/rxe_tile/6_final.def > build/selftest/build/rxe_tile/6_final.def
 	@echo "selftest: base layouts with one byte added to the tile's DEF"
 	@if (cd build/selftest && sha256sum -c $(abspath $(BASE_SUMS))); then \
+	    echo "selftest: FAIL, the check passed a changed DEF"; exit 1; fi
+	@echo "selftest: PASS, the check refused the changed DEF"
+
+# The released revisions must rebuild byte for byte as release 1.1's
+released-layouts:
+	$(call need_files,released-layouts,$(RELEASED_SUMS) $(RELEASED_FILES))
+	@echo "check: released layouts against $(RELEASED_SUMS)"
+	@test $$(grep -c . $(RELEASED_SUMS)) -eq $(words $(RELEASED_FILES)) || { echo "released-layouts: FAIL, $(RELEASED_SUMS) does not list $(words $(RELEASED_FILES)) files"; exit 1; }
+	@sha256sum -c $(RELEASED_SUMS)
+
+# The check must refuse a copy in which the eco2 tile's DEF has one byte
+# added, the other files being links to the built ones
+released-layouts-selftest: released-layouts
+	@rm -rf build/selftest/released && mkdir -p build/selftest/released
+	@for file in $(RELEASED_FILES); do mkdir -p build/selftest/released/$$(dirname $$file); ln -s $(abspath .)/$$file build/selftest/released/$$file; done
+	@rm build/selftest/released/build/eco2/rxe_tile/6_final.def
+	@sed '1s/^/#/' build/eco2/rxe_tile/6_final.def > build/selftest/released/build/eco2/rxe_tile/6_final.def
+	@echo "selftest: released layouts with one byte added to the eco2 tile's DEF"
+	@if (cd build/selftest/released && sha256sum -c $(abspath $(RELEASED_SUMS))); then \
 	    echo "selftest: FAIL, the check passed a changed DEF"; exit 1; fi
 	@echo "selftest: PASS, the check refused the changed DEF"
 
@@ -432,7 +482,34 @@ eco_checks = \
 
 SIGNOFF_CHECKS_eco1 = $(call eco_checks,eco1)
 SIGNOFF_CHECKS_eco2 = $(call eco_checks,eco2)
-SIGNOFF_REVISIONS  := base eco1 eco2
+
+# Stepping B0 gets every project check that the base gets, on its own
+# layouts, and the checks of its drop-in and its gated SRAMs. The released
+# layouts of base, eco1 and eco2 are checked against release 1.1's here,
+# once every revision is built.
+B0_MAKE = $(MAKE) STEPPING=b0
+SIGNOFF_CHECKS_b0 = \
+	"sign-off rxe_tile b0|$(SIGNOFF_RUN) signoff/rxe_tile_b0.toml --out $(SO_OUT)/rxe_tile_b0" \
+	"sign-off rxe_top b0|$(SIGNOFF_RUN) signoff/rxe_top_b0.toml --out $(SO_OUT)/rxe_top_b0" \
+	"drop-in rxe_tile b0|$(B0_MAKE) DESIGN=rxe_tile drop-in drop-in-selftest" \
+	"drop-in rxe_top b0|$(B0_MAKE) DESIGN=rxe_top drop-in drop-in-selftest" \
+	"gated SRAMs rxe_tile b0|$(B0_MAKE) DESIGN=rxe_tile gated-macros gated-macros-selftest" \
+	"gated SRAMs rxe_top b0|$(B0_MAKE) DESIGN=rxe_top gated-macros gated-macros-selftest" \
+	"flat timing b0|$(MAKE) flat-timing FLAT_B=build/b0/flat FLAT_TILE_NETLIST=build/b0/rxe_tile/6_final.v FLAT_TILE_SPEF=build/b0/rxe_tile/7_2_route.spef FLAT_TOP_NETLIST=build/b0/rxe_top/6_final.v FLAT_TOP_SPEF=build/b0/rxe_top/7_2_route.spef" \
+	"scan shift rxe_tile b0|$(B0_MAKE) DESIGN=rxe_tile scan-shift SIM_NETLIST=build/b0/rxe_tile/6_final.v" \
+	"scan shift rxe_top b0|$(B0_MAKE) DESIGN=rxe_top scan-shift SIM_NETLIST=build/b0/rxe_top/6_final.v SIM_TILE_NETLIST=build/b0/rxe_tile/6_final.v" \
+	"four-state rxe_tile b0|$(B0_MAKE) DESIGN=rxe_tile four-state SIM_NETLIST=build/b0/rxe_tile/6_final.v" \
+	"four-state rxe_top b0|$(B0_MAKE) DESIGN=rxe_top four-state SIM_NETLIST=build/b0/rxe_top/6_final.v SIM_TILE_NETLIST=build/b0/rxe_tile/6_final.v" \
+	"SLVT share rxe_tile b0|$(B0_MAKE) DESIGN=rxe_tile slvt-share" \
+	"SLVT share rxe_top b0|$(B0_MAKE) DESIGN=rxe_top slvt-share" \
+	"floorplan rxe_tile b0|$(B0_MAKE) DESIGN=rxe_tile check-floorplan" \
+	"floorplan rxe_top b0|$(B0_MAKE) DESIGN=rxe_top check-floorplan" \
+	"clock figures rxe_tile b0|$(B0_MAKE) DESIGN=rxe_tile clock-figures clock-figures-selftest" \
+	"clock figures rxe_top b0|$(B0_MAKE) DESIGN=rxe_top clock-figures clock-figures-selftest" \
+	"released layouts as release 1.1|$(MAKE) released-layouts released-layouts-selftest" \
+	"reset view b0|$(B0_MAKE) reset-view" \
+	"pending-buffer proof b0|$(B0_MAKE) buffer-proof"
+SIGNOFF_REVISIONS  := base eco1 eco2 b0
 
 .PHONY: signoff signoff-build $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 signoff-build:
@@ -442,6 +519,9 @@ signoff-build:
 	@for revision in eco1 eco2; do \
 	    $(MAKE) eco eco-views eco-top REV=$$revision || exit 1; \
 	done
+	$(MAKE) STEPPING=b0 DESIGN=rxe_tile final
+	$(MAKE) STEPPING=b0 tile-views
+	$(MAKE) STEPPING=b0 DESIGN=rxe_top final
 
 # $(call signoff_revision,REV)
 define signoff_revision
@@ -469,12 +549,13 @@ signoff: signoff-build
 	@grep -h "^SIGNOFF " $(SO_OUT)/log_*.txt || true
 	@echo "signoff: checksums of the final layouts"
 	@$(MAKE) --no-print-directory layout-sums || true
-	@expected=$$(printf '%s\n' $(SIGNOFF_CHECKS_base) $(SIGNOFF_CHECKS_eco1) $(SIGNOFF_CHECKS_eco2) | wc -l); \
+	@expected=$$(printf '%s\n' $(foreach revision,$(SIGNOFF_REVISIONS),$(SIGNOFF_CHECKS_$(revision))) | wc -l); \
 	    test $$(wc -l < $(SO_OUT)/summary.txt) -eq $$expected || { echo "signoff: FAIL, the summary misses checks"; exit 1; }
 	@! grep -q "^FAIL" $(SO_OUT)/summary.txt
 
-# The test that CI runs on every landing
+# The test that CI runs on every landing, B0's model and bench among them
 test: model-check bench-tile bench-top reset-view
+	$(MAKE) eco-bench REV=b0
 	$(MAKE) DESIGN=rxe_tile place check-floorplan check-floorplan-selftest
 	$(MAKE) DESIGN=rxe_tile equiv equiv-selftest
 	$(MAKE) early-tile
@@ -693,6 +774,49 @@ clock-figures-selftest:
 	@rm -f $(CLOCK_CUT_COPY)
 	@echo "selftest: PASS, the figures were refused for the copy with clk cut off its port"
 
+# Drop-in of a stepping
+# The stepping's final layout must keep the outline, pins, macros, power
+# grid and, at the top, bump sources of the eco2 revision, the layout of
+# release 1.1 that it replaces in the chip.
+.PHONY: drop-in drop-in-selftest gated-macros gated-macros-selftest
+
+DROP_IN_START   := build/eco2/$(DESIGN)/6_final.def
+DROP_IN_MACROS  := fakeram* $(if $(filter rxe_top,$(DESIGN)),rxe_tile)
+DROP_IN_SOURCES := $(if $(filter rxe_top,$(DESIGN)),--sources $(B)/power_sources.toml signoff/rxe_top.power.toml)
+DROP_IN_ARGS     = --start $(DROP_IN_START) $(foreach macro,$(DROP_IN_MACROS),--macro '$(macro)') $(DROP_IN_SOURCES)
+
+drop-in:
+	$(call need_files,drop-in,$(DROP_IN_START) $(B)/6_final.def $(if $(DROP_IN_SOURCES),$(B)/power_sources.toml))
+	@python3 scripts/drop_in.py --final $(B)/6_final.def $(DROP_IN_ARGS)
+
+# The check must refuse a copy with one SRAM moved
+drop-in-selftest: drop-in
+	@mkdir -p $(CHECK_B)/selftest
+	@awk '!done && /fakeram[^ ]* \+ (FIXED|PLACED) \( / { sub(/\( [0-9]+ /, "( 1 "); done = 1 } { print }' \
+	    $(B)/6_final.def > $(CHECK_B)/selftest/macro_moved.def
+	@! cmp -s $(B)/6_final.def $(CHECK_B)/selftest/macro_moved.def
+	@echo "selftest: drop-in check on a copy with one SRAM moved"
+	@if python3 scripts/drop_in.py --final $(CHECK_B)/selftest/macro_moved.def $(DROP_IN_ARGS) > $(CHECK_B)/selftest/drop_in.txt; then \
+	    cat $(CHECK_B)/selftest/drop_in.txt; echo "selftest: FAIL, the check passed a moved SRAM"; exit 1; fi
+	@grep "^drop-in: macro .* differs" $(CHECK_B)/selftest/drop_in.txt
+	@echo "selftest: PASS, the check refused the moved SRAM"
+
+# Every SRAM of a stepping behind its gate, in the final layout
+gated-macros:
+	$(call need_files,gated-macros,$(B)/6_final.odb)
+	$(call run_check,scripts/check_gated_macros.tcl,$(B)/logs/check_gated_macros.log,CHECK_LAYOUT=$(B)/6_final.odb)
+
+# The check must refuse a copy in which one SRAM's clock pin is wired
+# straight to its gate's tree net, past the gate
+gated-macros-selftest: gated-macros
+	@echo "selftest: gated SRAMs of a copy with one SRAM wired past its gate"
+	@if env CHECK_LAYOUT=$(B)/6_final.odb CHECK_SABOTAGE=1 $(PNR) -exit -no_splash -threads $(THREADS) \
+	    scripts/check_gated_macros.tcl > $(B)/logs/check_gated_macros_selftest.log 2>&1; then \
+	    grep -E "^(PASS|FAIL)" $(B)/logs/check_gated_macros_selftest.log; \
+	    echo "selftest: FAIL, the check passed an SRAM wired past its gate"; exit 1; fi
+	@grep -E "^check: sabotage|^FAIL gates: .*(driven by|drives)" $(B)/logs/check_gated_macros_selftest.log
+	@echo "selftest: PASS, the check refused the SRAM wired past its gate"
+
 # Flat timing across the hierarchy
 include flow/flat.mk
 
@@ -700,18 +824,28 @@ include flow/flat.mk
 # given one directory read at a time
 # The variant that allows two reads back to back must fail, which shows that
 # the proof can fail.
-PROOF_B := build/proof/pending_buffer
+PROOF_B := $(STEP_B)/proof/pending_buffer
 
 .PHONY: buffer-proof
+# A stepping proves its own sources, from a copy of the proof whose files
+# are the stepping's.
+PROOF_DIR := $(if $(STEPPING),$(PROOF_B)/setup,formal/pending_buffer)
+
 buffer-proof:
 	@rm -rf $(PROOF_B) && mkdir -p $(PROOF_B)
+ifneq ($(STEPPING),)
+	@$(MAKE) --no-print-directory eco-src REV=$(STEPPING) STEPPING=
+	@mkdir -p $(PROOF_DIR) && cp formal/pending_buffer/*.sv $(PROOF_DIR)/
+	@sed 's#^\.\./\.\./rtl/#$(abspath $(STEP_B))/src/rtl/#' formal/pending_buffer/buffer_full.sby > $(PROOF_DIR)/buffer_full.sby
+	@echo "buffer-proof: the proof on the sources of $(STEPPING):"; grep "/src/rtl/" $(PROOF_DIR)/buffer_full.sby
+endif
 	@echo "buffer-proof: proving, log $(PROOF_B)/prove.log"
-	@cd formal/pending_buffer && sby -f -d $(abspath $(PROOF_B))/prove buffer_full.sby prove \
+	@cd $(PROOF_DIR) && sby -f -d $(abspath $(PROOF_B))/prove buffer_full.sby prove \
 	    > $(abspath $(PROOF_B))/prove.log 2>&1 || true
 	@grep -q "DONE (PASS" $(PROOF_B)/prove.log || { tail -5 $(PROOF_B)/prove.log; \
 	    echo "buffer-proof: FAIL, the proof did not pass"; exit 1; }
 	@echo "buffer-proof: the variant with reads back to back, log $(PROOF_B)/back_to_back.log"
-	@cd formal/pending_buffer && sby -f -d $(abspath $(PROOF_B))/back_to_back buffer_full.sby back_to_back \
+	@cd $(PROOF_DIR) && sby -f -d $(abspath $(PROOF_B))/back_to_back buffer_full.sby back_to_back \
 	    > $(abspath $(PROOF_B))/back_to_back.log 2>&1 || true
 	@grep -q "DONE (FAIL" $(PROOF_B)/back_to_back.log || { tail -5 $(PROOF_B)/back_to_back.log; \
 	    echo "buffer-proof: FAIL, the variant with reads back to back did not fail"; exit 1; }
@@ -725,6 +859,7 @@ ECO_REVISIONS := eco1 eco2
 REV           ?= eco1
 ECO_CHAIN_eco1 := eco1
 ECO_CHAIN_eco2 := eco1 eco2
+ECO_CHAIN_b0   := eco1 eco2 b0
 ECO_START_eco1 := build/rxe_tile
 ECO_START_eco2 := build/eco1/rxe_tile
 ECO_CHAIN     := $(ECO_CHAIN_$(REV))

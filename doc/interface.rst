@@ -502,6 +502,11 @@ and carries no revision, so repeat it.
    * - 4
      - ``eco2``
      - Overrun flag in tile status bit 9
+   * - 5
+     - B0
+     - Nothing at the ports or in the registers: every SRAM clock but the
+       flow directory's is gated by its enable, for lower power. Firmware
+       treats it as revision 4.
 
 With a revision of 3 or more, a high bound of 127 gives x{n,}, and below 3 it
 acts as 63. Firmware that wants a window that ends at bit 63 must therefore

@@ -156,3 +156,40 @@ net ``clknet_leaf_27_clk`` of buffer ``clkbuf_leaf_27_clk``. It joins scan
 chain 4 at place 205, between ``u_unit_regs.g_unit[25].high_q[1]`` and
 ``u_unit_regs.g_unit[30].low_q[4]``, so that chain grows from 369 to 370
 flops and no longer inverts.
+
+Stepping B0
+-----------
+
+``eco/b0`` holds the patches of stepping B0, a full layout rather than an
+ECO: ``rtl.patch`` adds the macro clock gate wrapper
+(``rtl/common/rxe_macro_clock_gate.sv``), gates the clock of every SRAM
+wrapper but the flow directory's by the macro's enable, with ``scan_en`` as
+its test enable, and sets ``ID`` [7:0] to 5; ``tb.patch`` and
+``model.patch`` change only the expected ``ID`` value. B0's sources are the
+frozen tree with the patches of ``eco1``, ``eco2`` and B0 applied, in
+``build/b0/src`` (``make eco-src REV=b0``). B0 is then built from synthesis
+by the base's stage scripts, with ``STEPPING=b0``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Result
+   * - ``make STEPPING=b0 DESIGN=rxe_tile final``
+     - B0's tile, synthesized and laid out anew, in ``build/b0/rxe_tile``
+   * - ``make STEPPING=b0 tile-views``
+     - Timing views and abstract of B0's tile
+   * - ``make STEPPING=b0 DESIGN=rxe_top final``
+     - B0's top with B0's tile, in ``build/b0/rxe_top``
+   * - ``make STEPPING=b0 handoff``
+     - B0's hand-off views in ``build/handoff/b0``
+   * - ``make eco-bench REV=b0``
+     - B0's model checks and bench
+
+B0's design files are ``designs/rxe_tile_b0.json`` and ``design_b0.json``,
+its settings ``flow/rxe_tile_b0.cfg.tcl`` and ``flow/rxe_top_b0.cfg.tcl``,
+read after the base's, and its sign-off configurations
+``signoff/rxe_tile_b0.toml`` and ``signoff/rxe_top_b0.toml``. With
+``STEPPING`` left empty every target builds the base, ``eco1`` and ``eco2``
+as before.

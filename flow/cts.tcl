@@ -36,12 +36,36 @@ proc mean_arrival {pins corner} {
 # Ports, the SRAMs themselves and hardened blocks are left out, so that the
 # mean is that of the flops whose hold the lead protects.
 set blocks [expr {[info exists flow(blocks)] ? $flow(blocks) : {}}]
-set macros {}
-foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] ni $flow(macros)} {
-        continue
+
+# Where the settings name a macro clock gate, each SRAM is found through the
+# gate that drives its clock pin, and the gate's clock pin hangs on the tree
+# in the SRAM's place. The step stops on an SRAM that is neither behind its
+# gate nor listed as ungated.
+if {[info exists cts(macro_gate)]} {
+    source flow/macro_gates.tcl
+    set sram_pins {}
+    set gated 0
+    foreach found [macro_gates_find $block $clock_net $flow(macros) $cts(macro_gate) $cts(ungated_macros) 0] {
+        lassign $found sink hung gate
+        lappend sram_pins [list $hung $sink]
+        if {$gate ne ""} {
+            incr gated
+        }
     }
+    puts "cts: $gated of [llength $sram_pins] SRAMs behind their gates"
+} else {
+    set sram_pins {}
+    foreach iterm [$clock_net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] in $flow(macros)} {
+            lappend sram_pins [list $iterm $iterm]
+        }
+    }
+}
+
+set macros {}
+foreach pair $sram_pins {
+    lassign $pair iterm sink
+    set inst [$sink getInst]
     set name [$inst getName]
     set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock == 0"]
     set launch {}
@@ -59,7 +83,7 @@ foreach iterm [$clock_net getITerms] {
     if {![llength $launch]} {
         error "cts: no register launches into $name"
     }
-    lappend macros [list $iterm $launch]
+    lappend macros [list $iterm $launch $sink]
     puts "cts: $name is fed by [llength $launch] registers"
 }
 
@@ -69,7 +93,11 @@ foreach iterm [$clock_net getITerms] {
 foreach macro $macros {
     [lindex $macro 0] disconnect
 }
-puts "cts: [llength $macros] SRAM clock pins taken off clk"
+if {[info exists cts(macro_gate)]} {
+    puts "cts: [llength $macros] SRAM clock pins and gates taken off clk"
+} else {
+    puts "cts: [llength $macros] SRAM clock pins taken off clk"
+}
 
 # Build the register tree
 set cts_options {}
@@ -185,8 +213,8 @@ proc choose_chains {hooked} {
     for {set pass 1} {$pass <= $cts(macro_passes)} {incr pass} {
         set settled {}
         foreach entry $hooked {
-            lassign $entry iterm launch tag chain
-            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            lassign $entry iterm launch tag chain sink
+            set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
             remove_chain $iterm $chain
             estimate_parasitics -placement
             lassign [macro_lead $iterm] lead corner
@@ -223,7 +251,7 @@ proc choose_chains {hooked} {
             lassign $best error net cells
             set chain [build_chain $iterm $net $cells $tag]
             estimate_parasitics -placement
-            lappend settled [list $iterm $launch $tag $chain $net $cells]
+            lappend settled [list $iterm $launch $tag $chain $sink $net $cells]
         }
         set hooked $settled
     }
@@ -234,8 +262,8 @@ proc choose_chains {hooked} {
 proc leads {hooked corner} {
     set found {}
     foreach entry $hooked {
-        lassign $entry iterm launch
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign $entry iterm launch tag chain sink
+        set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
         lappend found [expr {[mean_arrival $launch $corner] - [clock_arrival $pin $corner]}]
     }
     return $found
@@ -243,15 +271,26 @@ proc leads {hooked corner} {
 
 set hooked {}
 foreach macro $macros {
-    lassign $macro iterm launch
+    lassign $macro iterm launch sink
+    if {$iterm ne $sink} {
+        macro_gates_place [$iterm getInst] $sink
+    }
     set tag macro_clkbuf_[llength $hooked]
-    lappend hooked [list $iterm $launch $tag [build_chain $iterm $root [lindex $cts(macro_drives) 0] $tag]]
+    lappend hooked [list $iterm $launch $tag [build_chain $iterm $root [lindex $cts(macro_drives) 0] $tag] $sink]
 }
 set hooked [choose_chains $hooked]
 
 foreach entry $hooked {
-    lassign $entry iterm launch tag chain net cells
-    puts "cts: [[$iterm getInst] getName] hangs on [$net getName] through $cells"
+    lassign $entry iterm launch tag chain sink net cells
+    if {$iterm ne $sink} {
+        set through [expr {[llength $cells] ? "through $cells and" : "straight through"}]
+        puts "cts: [[$sink getInst] getName] hangs on [$net getName] $through its gate [[$iterm getInst] getName]"
+    } else {
+        puts "cts: [[$iterm getInst] getName] hangs on [$net getName] through $cells"
+    }
+}
+if {[info exists cts(macro_gate)]} {
+    macro_gates_find $block $clock_net $flow(macros) $cts(macro_gate) $cts(ungated_macros) 1
 }
 global_connect
 detailed_placement

@@ -86,6 +86,14 @@ set core_h [expr {ceil(max($aspect_height, $stack_height) / $row) * $row}]
 set column $floorplan(column)
 set core_w [expr {round($core_area / $core_h / $column) * $column}]
 
+# A stepping that drops into the chip in the place of an earlier layout
+# keeps that layout's core, in placement columns and rows
+if {[info exists floorplan(core_columns)]} {
+    set core_w [expr {$floorplan(core_columns) * $column}]
+    set core_h [expr {$floorplan(core_rows) * $row}]
+    puts [format "floorplan: the settings hold the core at %d columns and %d rows" $floorplan(core_columns) $floorplan(core_rows)]
+}
+
 set margin $floorplan(core_margin)
 set die_w [expr {$core_w + 2 * $margin}]
 set die_h [expr {$core_h + 2 * $margin}]

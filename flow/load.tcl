@@ -7,6 +7,11 @@ set lib_dir  $platform/lib/NLDM
 set lef_dir  $platform/lef
 source flow/$design.cfg.tcl
 
+# A stepping's own settings, read after the base's
+if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) ne ""} {
+    source flow/${design}_$::env(FLOW_STEPPING).cfg.tcl
+}
+
 # A view of another corner is written in a session of its own
 if {[info exists ::env(FLOW_CORNER)] && $::env(FLOW_CORNER) ne ""} {
     set flow(corner) $::env(FLOW_CORNER)
@@ -77,6 +82,17 @@ proc flow_constraints {} {
     set ::sdc_scan_free 1
     read_sdc constraints/$::design.sdc
     source $::platform/setRC.tcl
+
+    # A stage that times both corners at once counts the port budgets from
+    # one reference register, chosen over both, while sign-off times each
+    # corner alone against a register of its own, which at FF may see the
+    # clock earlier. Where the settings give a guard, such a stage repairs
+    # the hold of input paths against a minimum input delay that much below
+    # the constraints' 0, which sign-off and the views never see.
+    if {[info exists ::flow(input_hold_guard)] && [info exists ::flow_multi_corner] && $::flow_multi_corner} {
+        set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::flow(input_hold_guard)}] [all_inputs -no_clocks]
+        puts "flow: input hold repaired with a guard of $::flow(input_hold_guard) ps"
+    }
 }
 
 # Stop on an unconstrained endpoint, port or clock pin, or a loop

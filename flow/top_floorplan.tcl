@@ -123,6 +123,10 @@ set macro_column(east) [expr {$queue_w + 2 * $halo}]
 foreach side {west east} {
     set logic_w [expr {$cell_area($side) / $util / $core_h}]
     set strip_w($side) [expr {ceil(($logic_w + $macro_column($side)) / $column) * $column}]
+    # A stepping that drops into the chip keeps an earlier layout's strips
+    if {[info exists floorplan(strip_columns)]} {
+        set strip_w($side) [expr {[dict get $floorplan(strip_columns) $side] * $column}]
+    }
     puts [format "floorplan: %s strip %.2f um wide, %.2f for logic and %.2f for the macro column" \
         $side $strip_w($side) $logic_w $macro_column($side)]
 }
