@@ -389,7 +389,7 @@ power-sources: build/rxe_top/3_pdn.odb
 # runs even when one before it fails, and the summary at the end names each
 # result. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS    ?=
-SIGNOFF_REV_JOBS ?= 5
+SIGNOFF_REV_JOBS ?= 4
 SIGNOFF_RUN       = $(SIGNOFF) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_REV_JOBS)
 
 SIGNOFF_CHECKS_base = \
@@ -495,7 +495,7 @@ SIGNOFF_CHECKS_b0 = \
 	"drop-in rxe_top b0|$(B0_MAKE) DESIGN=rxe_top drop-in drop-in-selftest" \
 	"gated SRAMs rxe_tile b0|$(B0_MAKE) DESIGN=rxe_tile gated-macros gated-macros-selftest" \
 	"gated SRAMs rxe_top b0|$(B0_MAKE) DESIGN=rxe_top gated-macros gated-macros-selftest" \
-	"flat timing b0|$(MAKE) flat-timing FLAT_B=build/b0/flat FLAT_TILE_NETLIST=build/b0/rxe_tile/6_final.v FLAT_TILE_SPEF=build/b0/rxe_tile/7_2_route.spef FLAT_TOP_NETLIST=build/b0/rxe_top/6_final.v FLAT_TOP_SPEF=build/b0/rxe_top/7_2_route.spef" \
+	"flat timing b0|$(MAKE) flat-timing FLAT_TOP_STAGE=6_final FLAT_B=build/b0/flat FLAT_TILE_NETLIST=build/b0/rxe_tile/6_final.v FLAT_TILE_SPEF=build/b0/rxe_tile/7_2_route.spef FLAT_TOP_NETLIST=build/b0/rxe_top/6_final.v FLAT_TOP_SPEF=build/b0/rxe_top/7_2_route.spef" \
 	"scan shift rxe_tile b0|$(B0_MAKE) DESIGN=rxe_tile scan-shift SIM_NETLIST=build/b0/rxe_tile/6_final.v" \
 	"scan shift rxe_top b0|$(B0_MAKE) DESIGN=rxe_top scan-shift SIM_NETLIST=build/b0/rxe_top/6_final.v SIM_TILE_NETLIST=build/b0/rxe_tile/6_final.v" \
 	"four-state rxe_tile b0|$(B0_MAKE) DESIGN=rxe_tile four-state SIM_NETLIST=build/b0/rxe_tile/6_final.v" \
@@ -511,17 +511,24 @@ SIGNOFF_CHECKS_b0 = \
 	"pending-buffer proof b0|$(B0_MAKE) buffer-proof"
 SIGNOFF_REVISIONS  := base eco1 eco2 b0
 
-.PHONY: signoff signoff-build $(addprefix signoff-,$(SIGNOFF_REVISIONS))
+# The released revisions and B0 build side by side, in folders of their own
+.PHONY: signoff signoff-build signoff-build-released signoff-build-b0 $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 signoff-build:
-	$(MAKE) DESIGN=rxe_tile final
-	$(MAKE) tile-views
-	$(MAKE) DESIGN=rxe_top final
+	@$(MAKE) --no-print-directory -j 2 signoff-build-released signoff-build-b0
+
+# Each side runs its own steps one at a time, as a serial build would.
+signoff-build-released:
+	$(MAKE) -j 1 DESIGN=rxe_tile final
+	$(MAKE) -j 1 tile-views
+	$(MAKE) -j 1 DESIGN=rxe_top final
 	@for revision in eco1 eco2; do \
-	    $(MAKE) eco eco-views eco-top REV=$$revision || exit 1; \
+	    $(MAKE) -j 1 eco eco-views eco-top REV=$$revision || exit 1; \
 	done
-	$(MAKE) STEPPING=b0 DESIGN=rxe_tile final
-	$(MAKE) STEPPING=b0 tile-views
-	$(MAKE) STEPPING=b0 DESIGN=rxe_top final
+
+signoff-build-b0:
+	$(MAKE) -j 1 STEPPING=b0 DESIGN=rxe_tile final
+	$(MAKE) -j 1 STEPPING=b0 tile-views
+	$(MAKE) -j 1 STEPPING=b0 DESIGN=rxe_top final
 
 # $(call signoff_revision,REV)
 define signoff_revision

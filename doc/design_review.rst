@@ -396,3 +396,84 @@ acknowledge crosses. The findings below were faults of the documents.
        and the Makefile, not in the specification's ECO limits.
      - The specification's table lists the top's limits of both revisions.
      - none needed
+   * - R9
+     - ``runs/signoff.csv`` still held the top's setup and hold slack from
+       before the top's RTL change (3.9 and 1.6 ps), while the README and
+       ``release-3`` give +7.3 and +3.9 ps; the record check's band of 2% of
+       the period hid the difference.
+     - Every configuration is recorded again, in runs of their own on the
+       layouts that the release run of 2.0 rebuilds byte for byte, since a
+       release run may not record; the record's figures are compared with
+       the release run's.
+     - ``release-4``
+
+Review of stepping B0
+---------------------
+
+The section of the plan on stepping B0 was reviewed once, before design
+work, from the requirements, the plan and the released block. The review
+found the four faults below, all where the change meets the released
+wrappers, the clock-tree step, the directory logic and the build, and no
+fault of B0 in reset, scan shift, class table access and read-back, flush,
+back-to-back switches or exit back-pressure. The last column names the run
+that closes each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - Case
+     - Finding
+     - Change
+     - Run
+   * - B1
+     - The array's clock gate ``rxe_clock_gate`` is an ``ICGx1``, which
+       cannot drive an SRAM clock pin of 25 fF within 60 ps at TT or the
+       macro's 227 ps at SS, and ICG cells are on the don't-use list.
+     - ``rxe_macro_clock_gate``, a wrapper of its own around
+       ``ICGx8DC_ASAP7_75t_L``, instantiated by name: the one exception to
+       the don't-use list, in B0 only. The layout's resizer keeps the
+       base's list, so the array's gates stay ``ICGx1``.
+     - ``signoff run`` with ``clocks`` and ``electrical`` on both B0
+       configurations (``b0-2``, ``release-4``); the SRAM clock pin slews
+       in the specification
+   * - B2
+     - The clock-tree step collects the SRAMs from the clock net's pins
+       alone, so behind their gates it would take none off the tree and
+       the SRAMs would lose their lead; widening the search by master name
+       would wire each SRAM past its gate.
+     - The step finds each SRAM through the gate that drives its clock pin,
+       hangs the gate's clock pin where the SRAM keeps its offset, stops on
+       an SRAM that is not behind a gate unless the settings list it as
+       ungated, and never wires an SRAM pin to the tree. The project check
+       ``gated-macros`` judges the final layouts, and refuses a copy with
+       an SRAM wired past its gate.
+     - the clock-tree logs (5 of 5 SRAMs a tile, 1 of 3 at the top), the
+       clock figures and the hold buffers on SRAM inputs (``b0-1``,
+       ``release-4``)
+   * - B3
+     - The directory ways' enable holds ``switch_start``, the lanes' port
+       tag compare, on the top's tightest path; a gate samples its enable a
+       gate delay before the way's pin, so the path would lose 30 ps or
+       more, and a missed enable reads a stale entry.
+     - The ways stay ungated. The gate cell's enable setup at SS (77 to
+       95 ps) exceeds the way's (50 ps), so setup at the gate's enable
+       cannot close with its clock pin at the way's lag on a path of
+       +7.3 ps. The cost is the ways' 2 x 3.36 mW of internal power.
+     - ``rxe_top_b0`` setup at SS and flat timing at SS (``b0-2``,
+       ``release-4``); the bench's switch and directory tests on B0's
+       netlists (``gatesim``)
+   * - B4
+     - Writing B0 into the frozen source would change the base's netlist
+       and stop the late revisions' patches from applying, and a shared
+       change to the clock-tree step or the don't-use list would change
+       the base's tree.
+     - B0's sources are the frozen tree with the patches of ``eco1``,
+       ``eco2`` and B0 applied, its new module is a new file, it has design
+       files and settings of its own, and every flow change is a B0
+       setting. The base's clock-tree stage, run with the old and the new
+       scripts on the base's placed tile and top, wrote the same databases
+       byte for byte (``b0-1``).
+     - ``make signoff SIGNOFF_FLAGS=--release`` with B0 added, in which the
+       twelve final DEF and GDS files of base, ``eco1`` and ``eco2`` equal
+       release 1.1's (``release-4``)

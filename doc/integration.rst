@@ -296,6 +296,97 @@ which runs it on both levels of every revision as part of ``make
 signoff``. Run ``release-3``, the one-pass release run of release 1.1, gave
 the same figure files, byte for byte, on all six layouts.
 
+Stepping B0 has trees of its own at both levels. Each SRAM but the
+directory ways takes its clock from its own gate (``ICGx8DC_ASAP7_75t_L``),
+and its offset is counted at the SRAM's pin, through the gate. The tile's
+SRAMs keep the base's lead, the directory ways their lag and the queue its
+lead. ``pclk`` reaches the top's registers about 80 ps later at SS than in
+release 1.1, which moves the APB side's port budgets with it:
+
+.. list-table:: B0 against release 1.1's base, ``func`` (ps)
+   :header-rows: 1
+   :widths: 22 10 17 17 17 17
+
+   * - Figure
+     - Corner
+     - base tile
+     - B0 tile
+     - base top
+     - B0 top
+   * - ``clk`` insertion min, mean, max
+     - SS
+     - 163.7, 172.3, 181.0
+     - 169.8, 174.1, 182.2
+     - 381.8, 389.7, 396.8
+     - 386.2, 397.7, 409.9
+   * - ``clk`` insertion min, mean, max
+     - FF
+     - 95.0, 101.5, 109.5
+     - 99.0, 103.0, 110.0
+     - 230.4, 241.1, 248.4
+     - 232.2, 241.0, 252.6
+   * - ``clk`` skew
+     - SS, FF
+     - 17.3, 14.5
+     - 12.4, 11.0
+     - 15.0, 18.0
+     - 23.6, 20.4
+   * - ``fakeram7_64x256`` offsets
+     - SS
+     - -63.7 to -42.7
+     - -60.3 to -48.0
+     -
+     -
+   * - ``fakeram7_64x256`` offsets
+     - FF
+     - -38.6 to -25.3
+     - -38.2 to -28.0
+     -
+     -
+   * - ``fakeram7_256x32`` offset
+     - SS, FF
+     - -40.9, -24.4
+     - -56.6, -34.1
+     -
+     -
+   * - ``fakeram_256x64`` offsets (ungated)
+     - SS
+     -
+     -
+     - 49.6 to 50.1
+     - 52.7 to 53.0
+   * - ``fakeram_256x64`` offsets (ungated)
+     - FF
+     -
+     -
+     - 30.1 to 32.0
+     - 31.6 to 32.1
+   * - ``fakeram7_128x64`` offset
+     - SS, FF
+     -
+     -
+     - -32.4, -15.6
+     - -48.3, -16.2
+   * - Tile ``clk`` pin mean
+     - SS, FF
+     -
+     -
+     - 208.2, 136.6
+     - 219.4, 137.3
+   * - ``pclk`` insertion mean
+     - SS, FF
+     -
+     -
+     - 95.7, 58.1
+     - 174.4, 106.2
+
+The ``shift`` figures equal the ``func`` ones in B0 too. The B0 figures are
+from ``make STEPPING=b0 clock-figures`` on B0's final layouts in run
+``b0-2``. At the SRAM clock pins, behind their gates, the slews are 21.6 to
+22.7 ps at TT and 32.4 to 33.5 ps at SS in the tile, and 22.4 ps at TT and
+33.2 ps at SS for the queue (``scripts/macro_clock_slews.tcl``, run
+``b0-2``), against the project's 60 ps at TT and the macros' 227 ps at SS.
+
 Lane handshake
 --------------
 
@@ -439,11 +530,17 @@ array centred on the core (``signoff/rxe_top.power.toml``). Tell the block's
 owners if your bump pitch or positions differ. The macros are estimated at 119 mW in
 all (27 mW a tile and 11 mW at the top).
 
+Stepping B0 draws less, because its SRAMs are clocked only in the cycles
+in which they are enabled; the specification's chapter on B0 gives its power
+against ``eco2``'s at both levels. Its grid and bump sources are those of
+release 1.1, and its static drop is judged again at its own power.
+
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels of every revision under
-``build/handoff/REVISION/``, one folder a level. The three revisions are:
+``build/handoff/REVISION/``, one folder a level, and of stepping B0 under
+``build/handoff/b0/``. The three revisions and the stepping are:
 
 .. list-table::
    :header-rows: 1
@@ -462,6 +559,13 @@ Hand-off views
      - ``eco1`` with ECO 2: bit 9 of the tile status word is a sticky
        overrun flag, cleared by ``rst_n`` or by writing 1 to that bit.
        ``ID`` [7:0] reads 4, changed from 3 by metal alone.
+   * - ``b0``
+     - Stepping B0, a new layout of both levels with the function of
+       ``eco2``: every SRAM clock but the two directory ways' is gated by
+       its enable. ``ID`` [7:0] reads 5. It drops into the chip in the
+       place of release 1.1: outline, pins, pin order, macro places and
+       orientations, power grid and bump sources as ``eco2``'s, which
+       ``make STEPPING=b0 drop-in`` checks at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -522,6 +626,22 @@ changes a bit by metal alone: move the bit's gate input (the ``A1`` pin of
 its ``AO21x1`` or ``OA21x2``) to the spare's net. ``eco2`` did that for bits
 0, 1 and 2, so in ``eco2`` the spares of those bits are the cells that
 ``eco1`` used.
+
+In B0 the revision field comes from the same kind of tie cells, laid anew:
+``u_cfg.u_revision.g_bit[B].u_high`` drives its bit's gate input for bits 0
+and 2, ``.u_low`` for the others, and the cell of the other value stands as
+the spare on a net with no load. The sixteen cells stand in the channel
+between tiles 1 and 2, between about x = 142.7 and 185.1 um and y = 226.0
+and 232.2 um (B0's final DEF of run ``b0-2``). A metal stepping of B0
+changes a bit by moving that gate input (pin ``B2`` or ``C2`` of the bit's
+gate) to the spare's net.
+
+B0's scan chains are stitched anew on its placement, in the same order as
+before: top chain k runs through chain k of tiles 0 to 3 and then through
+the top's ``clk`` flops, and chain 8 holds the 88 ``pclk`` flops. In each
+tile chains 3 and 7 hold 370 flops and the others 369, so the top's chains
+0 to 7 hold 2,078, 2,079, 2,078, 2,083, 2,078, 2,079, 2,078 and 2,083 flops
+(``scan_chains.json`` of run ``b0-2``).
 
 Known limits and estimates, in every revision:
 

@@ -590,6 +590,196 @@ space near the units' top bits and near the status logic.
    * - New flops
      - join existing clock leaves and scan chains
 
+Stepping B0
+-----------
+
+Stepping B0 is the block's next full layout, made to recover power, and it
+is released as 2.0. It drops into the chip in the place of release 1.1's
+layout: the tile and the top keep their outlines, pins, pin order, macro
+places and orientations, power grid and bump sources. Its function is that
+of ``eco2``, and ``ID`` [7:0] reads 5. Its sources are the frozen tree with
+the patches of ``eco1``, ``eco2`` and B0 applied, so x{n,} and the overrun
+flag are synthesized logic, and it is built from synthesis by the base's
+stage scripts, with placement, clock trees and routing of its own. The base,
+``eco1`` and ``eco2`` are built from the same tree as before, and their final
+layouts do not change.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+On the workload that sign-off's power check runs, a tile of the base draws
+47.0 mW. Of this, 27 mW is the fixed macro estimate of the limits (6 mW a
+64x256 and 3 mW a 256x32 macro), which does not scale with access, 17.5 mW
+is the macros' own Liberty power and 2.5 mW is the standard cells. The
+SRAMs' Liberty views charge 1.345 pJ on every rise and every fall of the
+macro's ``clk`` whether or not ``ce_in`` is high, so each macro draws
+3.36 mW of internal power at 1.25 GHz even when idle, and 0.13 mW of
+leakage. The five macros of a tile take 16.8 mW of internal power, and the
+top's 23 macros 77 mW of its 220.8 mW. The context store is used only in
+the four beats of a flow switch, at most 4 cycles in 68 on the workload.
+
+.. list-table:: Power of a base tile on the workload
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Part
+     - mW
+     - Source
+   * - Fixed macro estimates of the limits
+     - 27.0
+     - 4 x 6 + 3, ``power.macro_mw``
+   * - Macros' Liberty power (internal and leakage)
+     - 17.5
+     - 5 x 3.49, ``power/instances.tsv``
+   * - Standard cells (clock tree, registers, logic)
+     - 2.5
+     - the rest
+   * - Total
+     - 47.0
+     - ``power_mw``
+
+The figures are those of the base tile's sign-off report as
+``runs/signoff.csv`` records them (``power_mw`` 46.97, ``macro_power_mw``
+44.46) and of its ``power/instances.tsv``, which gives each of the five
+macros 3.36 mW internal and 0.13 mW leakage power (run ``b0-1``).
+
+The change
+~~~~~~~~~~
+
+Every SRAM wrapper of B0 but the flow directory's gates its macro's clock
+through ``rxe_macro_clock_gate``, a wrapper of its own around one
+``ICGx8DC_ASAP7_75t_L``, whose enable is the macro's ``ce_in`` and whose test
+enable is ``scan_en``. The gate's latch is open while ``clk`` is low, so it
+passes exactly the rising edges at which the macro samples ``ce_in`` high,
+and the macro keeps its read data through the edges that it does not see,
+as it does with ``ce_in`` low. Scan shift holds the gates open, so the
+macros are clocked there as before. The array's gate ``rxe_clock_gate``
+(``ICGx1``) cannot drive an SRAM clock pin of 25 fF within the clock slew
+limits, 60 ps at TT and the macro's 227 ps at SS. The wrapper instantiates
+its cell by name. That cell is the one exception to the don't-use list in
+B0's netlists: the layout's resizer keeps the base's list, ICG cells and
+all, so that it neither gives the cell to the array's gates nor resizes the
+macro gates (with the cell opened to it, the first B0 tile had its 32 array
+gates resized to it, run ``b0-1``).
+
+The clock-tree step finds each SRAM through the gate that drives its clock
+pin, takes the gate's clock pin off the clock net with the SRAM pins of the
+base, and hangs it on the register tree where the SRAM pin keeps the base's
+offset: about 30 ps ahead of the registers that launch into it at FF in a
+tile, and the queue's lead at the top. Since the gate adds its own delay, a
+gate's clock pin may also hang on a tree net with no buffer of its own. The
+step stops on any SRAM that is not behind a gate of that cell, on a net
+that reaches the SRAM alone, unless the settings list its master as
+ungated, and it never wires an SRAM pin to the tree. Its log lists the
+SRAMs behind their gates: 5 of 5 in a tile, 1 of 3 at the top.
+
+The directory ways stay ungated. Their enable holds ``lookup_read``, which
+includes ``switch_start``, the lane's port tag compare in the mismatch
+cycle, on the top's tightest path (``nfa3_flow[15]`` to way 0, +7.3 ps in
+release 1.1, met because the ways are clocked 50 ps after the registers at
+SS). A gate samples its enable a gate delay before the way's pin, and the
+gate cell's enable setup at SS is 77 to 95 ps against the way's 50 ps, so
+with the gate's clock pin at the way's lag that path would lose 27 ps or
+more beyond the gate's delay, and a missed enable reads a stale entry. The
+two ways keep drawing 2 x 3.36 mW of internal power that gates would save.
+
+B0's ``ID`` [7:0] comes from tie cells with a spare of the other value beside
+each bit, as in ``eco1``'s top, so that a later metal stepping can change it
+by metal alone. The integration notes give where they stand.
+
+.. list-table:: Flow settings of B0, read after the base's
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Setting
+     - Why
+   * - Tile core 287 columns by 355 rows; top strips 94 and 51 columns
+     - the outlines of release 1.1, which the base's sizing rule would not
+       give for B0's cell areas
+   * - ``cts(macro_gate)``, ``cts(ungated_macros)``
+     - the gate cell, and the directory ways left ungated at the top
+   * - A gate's clock pin may hang with no buffer of its own
+     - with a buffer as well, the tile's SRAMs led by only 13 to 28 ps at
+       FF (run ``b0-1``)
+   * - Tile input hold guard of 12 ps in the stages that time both
+       corners at once
+     - such a stage counts the port budgets from a reference register
+       chosen over both corners, about 10 ps later at FF than the one that
+       sign-off takes at FF alone, which left ``cfg_addr[5]`` 0.3 ps short
+       of hold at sign-off (run ``b0-1``)
+   * - Tile global-route derate 0.2 (0.25 in the base)
+     - two edges of the array stayed one track over the derated capacity,
+       with free tracks on both (run ``b0-1``)
+   * - Top: setup repair past its worst end, and a buffer at every port
+       (kept in the database)
+     - the first B0 top stalled on ``rst_n`` to ``nfa3_in_ready`` with 161
+       ends missing after the tree, and lost the buffer of ``nfa3_in_valid``
+       (run ``b0-1``)
+   * - Top: setup margins of 20 ps in the repairs after the tree and
+       after routing (10 in the base), and 40 ps of setup kept by hold
+       repair (20 in the base)
+     - flat timing at SS found ``nfa3_exit_ready`` to
+       ``u_egress3.exit_vector[25]`` 2.9 ps short, through a hold buffer;
+       with the setup margins alone hold at FF missed by 5.9 ps (run
+       ``b0-1``)
+
+Timing of the SRAMs and their gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's slack check times every endpoint of B0, the gates' enables (the
+clock gating check) and every SRAM input among them, and its electrical
+check every slew. The table gives the figures at the SRAMs themselves, from
+``scripts/macro_clock_report.tcl`` on B0's final layouts with extracted
+wires, one corner a session (run ``b0-2``): setup at SS and hold at FF, in
+ps.
+
+.. list-table:: B0's SRAMs
+   :header-rows: 1
+   :widths: 26 12 12 12 12 13 13
+
+   * - SRAMs
+     - Clock slew TT
+     - Clock slew SS
+     - Input setup SS
+     - Input hold FF
+     - Enable setup SS
+     - Enable hold FF
+   * - Tile, 4 context macros
+     - 21.6 to 22.7
+     - 32.4 to 33.5
+     - 104.4 to 192.9
+     - 23.7 to 30.4
+     - 142.2 to 155.0
+     - 142.1 to 152.7
+   * - Tile, class table
+     - 21.8
+     - 32.6
+     - 343.1
+     - 15.8
+     - 427.5
+     - 110.0
+   * - Top, descriptor queue
+     - 22.4
+     - 33.2
+     - 39.3
+     - 22.5
+     - 110.2
+     - 141.9
+   * - Top, 2 directory ways (ungated)
+     - 19.5 to 20.2
+     - 27.6 to 28.3
+     - 18.2 to 21.4
+     - 9.1 to 10.8
+     - n/a
+     - n/a
+
+The slews are the rising edge's, the larger. No hold buffer stands on an
+SRAM input of B0's tile (9 on the class table's in ``eco2``'s tile), and
+B0's top has 173 on its SRAMs' inputs (10 on the queue's, 83 and 80 on the
+ways'), against 157 in ``eco2``'s top (72 and 85 on the ways'), by
+``scripts/macro_hold_buffers.py`` on the final DEFs of runs ``b0-2`` and
+``release-3``.
+
 Sizes and margins
 -----------------
 

@@ -533,3 +533,26 @@ the base revision, one ``make signoff`` from a clean checkout.
 
 ``make signoff`` runs the scan shift, four-state, reset-view and proof checks
 with the sign-off of both levels.
+
+Stepping B0
+-----------
+
+B0's model and bench are ``eco2``'s with only the expected ``ID`` value
+changed, to 5, in the bench's register check and in its reference
+(``eco/b0/tb.patch``, ``eco/b0/model.patch``); the bench folder ``tb/`` is
+held as released in 1.1. Both checks were written first and failed on
+``eco2``'s sources: the model check on one mismatch, ``ID``, and the bench on
+``+test=regmap`` alone, which read ``0x52582004`` where ``0x52582005`` was due
+(run ``b0-1``). ``make test`` runs B0's model checks and bench on every
+landing (``make eco-bench REV=b0``).
+
+B0 gets every project check that the base gets, on its own layouts, and
+three of its own: the drop-in check (outline, pins, macros, grid and bump
+sources as ``eco2``'s; its self-test moves one SRAM), the gated-SRAM check
+(every SRAM behind its own gate but the ungated masters that the settings
+list; its self-test wires one SRAM past its gate) and the check of the
+released layouts against release 1.1's checksums (its self-test adds a byte
+to a DEF). Sign-off's ``bench``, ``gatesim``, ``coverage``, ``mutants``,
+``equiv`` and ``rtl`` run on both B0 configurations; the bench's flow switch
+and directory tests (``+test=switch``, ``+test=flush`` and ``+test=regmap`` with its directory read-back)
+are among the gate-level runs on B0's netlists.

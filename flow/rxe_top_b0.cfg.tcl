@@ -23,3 +23,12 @@ set cts(ungated_macros)   {fakeram_256x64}
 # A gate adds its own delay ahead of its SRAM, so a gate's clock pin may
 # also hang on a tree net with no buffer of its own
 set cts(macro_drives) [linsert $cts(macro_drives) 0 {}]
+
+# Setup margins of the repairs after the tree and after routing, 10 ps in
+# the base, and the setup that hold repair keeps, 20 ps in the base. With
+# the base's, flat timing at SS found nfa3_exit_ready to
+# u_egress3.exit_vector[25] 2.9 ps short through a hold buffer, and with
+# the setup margins alone hold at FF missed by 5.9 ps (run b0-1).
+set repair(setup_margin)      20
+set route(setup_margin)       20
+set repair(hold_setup_margin) 40

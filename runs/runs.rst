@@ -242,5 +242,15 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - 2,805, 2,819, 2,828 / 3,756, 3,758
+   * - ``b0-1``
+     - eb5d451, 7dd3054
+     - B0 tile, top
+     - five tiles and four tops to GDS; tile 5 and top 4 kept
+     - +75.8 / +15.5
+     - 0
+     - +10.7 / +5.8
+     - 0 (tile 5)
+     - 0
+     - 2,839 / n/a
 
 The records of these runs are the ``.rst`` files beside this one.

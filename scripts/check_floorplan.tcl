@@ -5,6 +5,9 @@ set def    $::env(CHECK_DEF)
 set stage  $::env(CHECK_STAGE)
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 source flow/$design.cfg.tcl
+if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) ne ""} {
+    source flow/${design}_$::env(FLOW_STEPPING).cfg.tcl
+}
 puts "check: $design at $stage, from $def"
 
 set passed 0
@@ -74,7 +77,15 @@ set core_h [um [$core dy]]
 if {[info exists floorplan(context)]} {
     set used [expr {$cell_area / ($core_area - $macro_area)}]
     set figure [format "%.1f%% (%.0f um2 of cells in %.0f um2 of free core)" [expr {100 * $used}] $cell_area [expr {$core_area - $macro_area}]]
-    if {$stage eq "floorplan"} {
+    if {$stage eq "floorplan" && [info exists floorplan(core_columns)]} {
+        # A stepping that drops into the chip keeps an earlier layout's
+        # core, so its utilization follows from its cells and is no target
+        set held_w [expr {$floorplan(core_columns) * $floorplan(column)}]
+        set held_h [expr {$floorplan(core_rows) * $floorplan(row)}]
+        result held_core [expr {abs($core_w - $held_w) < 0.001 && abs($core_h - $held_h) < 0.001}] \
+            [format "core %.3f x %.3f um, held at %.3f x %.3f um" $core_w $core_h $held_w $held_h]
+        puts "INFO utilization: $figure in the held core, where the base's outline was sized for [expr {100 * $floorplan(utilization)}]%"
+    } elseif {$stage eq "floorplan"} {
         set target $floorplan(utilization)
         set tolerance $floorplan(tolerance)
         result utilization [expr {abs($used - $target) <= $tolerance}] \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Count the hold buffers on the inputs of each SRAM in a final DEF.
+"""Count the hold buffers on the inputs of each SRAM in a final DEF, for the
+specification's figures; a report with no verdict.
 
 A hold buffer is a buffer that the layout's hold repair inserted, which the
 flow names hold*. Each SRAM input is traced back through the buffers that
@@ -69,10 +70,7 @@ def main():
                 continue
             buffer = driver(net)
             while buffer and buffer not in seen:
-                if buffer.startswith("hold"):
-                    seen.add(buffer)
-                else:
-                    seen.add(buffer)
+                seen.add(buffer)
                 buffer = driver(pin_net.get((buffer, "A"), ""))
         count = sum(1 for name in seen if name.startswith("hold"))
         total += count
