@@ -508,7 +508,8 @@ SIGNOFF_CHECKS_b0 = \
 	"clock figures rxe_top b0|$(B0_MAKE) DESIGN=rxe_top clock-figures clock-figures-selftest" \
 	"released layouts as release 1.1|$(MAKE) released-layouts released-layouts-selftest" \
 	"reset view b0|$(B0_MAKE) reset-view" \
-	"pending-buffer proof b0|$(B0_MAKE) buffer-proof"
+	"pending-buffer proof b0|$(B0_MAKE) buffer-proof" \
+	"gate-level bench rxe_top b0|$(B0_MAKE) DESIGN=rxe_top gate-bench gate-bench-selftest"
 SIGNOFF_REVISIONS  := base eco1 eco2 b0
 
 # The released revisions and B0 build side by side, in folders of their own
@@ -823,6 +824,50 @@ gated-macros-selftest: gated-macros
 	    echo "selftest: FAIL, the check passed an SRAM wired past its gate"; exit 1; fi
 	@grep -E "^check: sabotage|^FAIL gates: .*(driven by|drives)" $(B)/logs/check_gated_macros_selftest.log
 	@echo "selftest: PASS, the check refused the SRAM wired past its gate"
+
+# Gate-level bench of B0's synthesized top in the simulator, four-state
+# from unknown registers, with each tile as its RTL. It
+# stands in for the item of sign-off's gate-level check that
+# signoff/pending lists: +test=review of the synthesized top.
+.PHONY: gate-bench gate-bench-selftest
+GATE_BENCH_NETLIST ?= $(B)/1_synth.v
+GATE_BENCH_ARGS    := +test=review +cases=$(STEP_B)/src/tests/cases +eco +period_ns=0.8
+GATE_BENCH_STARTS  := x
+GATE_BENCH_FILES    = $(call sim_file_list,$(SIM_CELLS)) $(wildcard macros/*.v) $(TILE_FILES) $(STEP_B)/src/tb/rxe_ref.sv $(STEP_B)/src/tb/rxe_top_tb.sv
+GATE_BENCH_B        = $(CHECK_B)/gate_bench
+
+# $(call gate_bench_run,NETLIST,LOG,START), START x or a seed, a shell word
+define gate_bench_run
+$(SIM) sim $(SIM_GATE_OPTIONS) --threads $(SIM_THREADS) --top rxe_top_tb \
+    $$(if [ "$(3)" != x ]; then echo "--two-state=random:$(3) --two-state-module rxe_top"; fi) \
+    $(GATE_BENCH_FILES) $(1) $(GATE_BENCH_ARGS) > $(2) 2>&1
+endef
+
+gate-bench: $(SIM_CELLS)
+	$(call need_files,gate-bench,$(GATE_BENCH_NETLIST) $(TILE_FILES))
+	@mkdir -p $(GATE_BENCH_B)
+	@failed=0; for start in $(GATE_BENCH_STARTS); do \
+	    log=$(GATE_BENCH_B)/review_$$start.log; status=0; \
+	    $(call gate_bench_run,$(GATE_BENCH_NETLIST),$$log,$$start) || status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "gate-bench: start $$start: PASS"; \
+	    else echo "gate-bench: start $$start: FAIL (exit $$status, see $$log)"; grep -m3 "BENCH FAIL" $$log; failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "gate-bench: FAIL"; exit 1; fi
+	@echo "gate-bench: PASS, +test=review of $(GATE_BENCH_NETLIST) from unknown registers"
+
+# The bench must refuse a copy of the netlist whose APB request register
+# has its data input tied low, so that no transfer reaches the core
+gate-bench-selftest: gate-bench
+	@awk '/u_apb\.request\$$_/ { inside = 1 } inside && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'b0)"); inside = 0 } { print }' \
+	    $(GATE_BENCH_NETLIST) > $(GATE_BENCH_B)/request_low.v
+	@! cmp -s $(GATE_BENCH_NETLIST) $(GATE_BENCH_B)/request_low.v
+	@echo "selftest: gate-level bench on a copy with the APB request register's input tied low"
+	@status=0; $(call gate_bench_run,$(GATE_BENCH_B)/request_low.v,$(GATE_BENCH_B)/selftest.log,x) || status=$$?; \
+	if [ $$status -eq 0 ] && ! grep -q "BENCH FAIL" $(GATE_BENCH_B)/selftest.log; then \
+	    echo "selftest: FAIL, the bench passed the copy"; exit 1; fi
+	@grep -m2 "BENCH FAIL" $(GATE_BENCH_B)/selftest.log
+	@echo "selftest: PASS, the bench refused the copy"
 
 # Flat timing across the hierarchy
 include flow/flat.mk
