@@ -723,6 +723,69 @@ by metal alone. The integration notes give where they stand.
        with the setup margins alone hold at FF missed by 5.9 ps (run
        ``b0-1``)
 
+Power of B0
+~~~~~~~~~~~
+
+On the same workload B0's tile draws 30.19 mW against the goal of at most
+36, and its top with four B0 tiles 150.32 mW against at most 170
+(``rxe_tile_b0`` and ``rxe_top_b0`` of run ``b0-2``). The fixed macro
+estimates of the limits do not scale with access, so they stay at 27 mW a
+tile and 11 mW at the top, and the figures show only what the gates save
+at the macros' clock pins and what the cells change. Behind its gate a
+context macro draws 0.13 mW, nearly all leakage, and the class table
+0.22 mW; the two ungated directory ways keep their 3.49 mW each.
+
+.. list-table:: Workload power of B0 against ``eco2`` (mW)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Part
+     - ``eco2`` tile
+     - B0 tile
+     - ``eco2`` top
+     - B0 top
+   * - Four tiles, each at its tile's total
+     - -
+     - -
+     - 187.89
+     - 120.75
+   * - Fixed macro estimates of the limits
+     - 27.00
+     - 27.00
+     - 11.00
+     - 11.00
+   * - Macros' Liberty power
+     - 17.46
+     - 0.75
+     - 10.47
+     - 7.12
+   * - Clock tree
+     - 0.99
+     - 0.90
+     - 3.88
+     - 3.86
+   * - Registers
+     - 1.49
+     - 1.49
+     - 7.51
+     - 7.51
+   * - Other cells
+     - 0.03
+     - 0.03
+     - 0.10
+     - 0.08
+   * - Total
+     - 46.97
+     - 30.19
+     - 220.85
+     - 150.32
+
+The ``eco2`` tile's figures are those of its whole sign-off run in this
+working tree, equal to ``runs/signoff.csv``'s record for it (46.97 mW). The
+``eco2`` top's parts are its own power from the record run of ``b0-2``
+(32.96 mW), to which its four tiles add 4 x 46.97 mW; its whole runs of
+release 1.1 gave 220.8 mW. The B0 figures are those of run ``b0-2``.
+
 Timing of the SRAMs and their gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -99,10 +99,10 @@ Top
      - repair past the worst end, a buffer at every port
      - placement +1.8 ps; setup +10.6 ps, hold +5.9 ps
    * - trial 2 (on tile 2)
-     - as trial 1, laypnr's high effort
+     - as trial 1, the router's high optimization effort
      - placement -22.2 ps; stopped
    * - synthesis at high effort
-     - gatesyn ``-effort high`` on the top
+     - synthesis of the top at high effort
      - effort 3 rated 0.9% worse than the default and the default's netlist
        stood; not kept
    * - top 2 (on tile 5)

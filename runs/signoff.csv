@@ -8,12 +8,27 @@ rxe_tile,excepted_endpoints,0
 rxe_tile,exceptions,2
 rxe_tile,hold_slack_ns,0.010417
 rxe_tile,period_ns,0.8
-rxe_tile,power_mw,46.9653
+rxe_tile,power_mw,46.9674
 rxe_tile,setup_slack_ns,0.060589
 rxe_tile,synth_cells,19133
 rxe_tile,tile_aspect,1.28086
 rxe_tile,timed_endpoints,14222
 rxe_tile,wire_length_um,160208
+rxe_tile_b0,bench_exit_latency_cycles,7
+rxe_tile_b0,bench_payload_bytes_per_kcycle,3764
+rxe_tile_b0,cell_area_um2,2839.09
+rxe_tile_b0,core_area_um2,5093.09
+rxe_tile_b0,die_area_um2,12852.2
+rxe_tile_b0,excepted_endpoints,0
+rxe_tile_b0,exceptions,2
+rxe_tile_b0,hold_slack_ns,0.010732
+rxe_tile_b0,period_ns,0.8
+rxe_tile_b0,power_mw,30.1871
+rxe_tile_b0,setup_slack_ns,0.075844
+rxe_tile_b0,synth_cells,20419
+rxe_tile_b0,tile_aspect,1.28086
+rxe_tile_b0,timed_endpoints,14236
+rxe_tile_b0,wire_length_um,167372
 rxe_tile_eco1,bench_exit_latency_cycles,7
 rxe_tile_eco1,bench_payload_bytes_per_kcycle,3764
 rxe_tile_eco1,cell_area_um2,2819.12
@@ -51,17 +66,32 @@ rxe_top,core_area_um2,85529.5
 rxe_top,die_area_um2,91124.1
 rxe_top,excepted_endpoints,385
 rxe_top,exceptions,15
-rxe_top,hold_slack_ns,0.00164
+rxe_top,hold_slack_ns,0.003878
 rxe_top,max_delays_ns,0.8
 rxe_top,period_ns,0.8
 rxe_top,power_mw,220.494
-rxe_top,setup_slack_ns,0.003913
-rxe_top,synth_cells,19807
-rxe_top,timed_endpoints,21119
+rxe_top,setup_slack_ns,0.007308
+rxe_top,synth_cells,20168
+rxe_top,timed_endpoints,21133
 rxe_top,wire_length_um,224349
+rxe_top_b0,bench_exit_latency_cycles,7
+rxe_top_b0,bench_payload_bytes_per_kcycle,3764
+rxe_top_b0,cell_area_um2,3716.82
+rxe_top_b0,core_area_um2,85529.5
+rxe_top_b0,die_area_um2,91124.1
+rxe_top_b0,excepted_endpoints,385
+rxe_top_b0,exceptions,15
+rxe_top_b0,hold_slack_ns,0.005809
+rxe_top_b0,max_delays_ns,0.8
+rxe_top_b0,period_ns,0.8
+rxe_top_b0,power_mw,150.315
+rxe_top_b0,setup_slack_ns,0.015533
+rxe_top_b0,synth_cells,19688
+rxe_top_b0,timed_endpoints,21135
+rxe_top_b0,wire_length_um,221157
 rxe_top_eco1,bench_exit_latency_cycles,7
 rxe_top_eco1,bench_payload_bytes_per_kcycle,3764
-rxe_top_eco1,cell_area_um2,3756.46
+rxe_top_eco1,cell_area_um2,3758.02
 rxe_top_eco1,core_area_um2,85529.5
 rxe_top_eco1,die_area_um2,91124.1
 rxe_top_eco1,excepted_endpoints,385
@@ -71,12 +101,12 @@ rxe_top_eco1,max_delays_ns,0.8
 rxe_top_eco1,period_ns,0.8
 rxe_top_eco1,power_mw,220.834
 rxe_top_eco1,setup_slack_ns,0.007308
-rxe_top_eco1,synth_cells,20168
+rxe_top_eco1,synth_cells,19912
 rxe_top_eco1,timed_endpoints,21133
-rxe_top_eco1,wire_length_um,224349
+rxe_top_eco1,wire_length_um,224405
 rxe_top_eco2,bench_exit_latency_cycles,7
 rxe_top_eco2,bench_payload_bytes_per_kcycle,3764
-rxe_top_eco2,cell_area_um2,3756.46
+rxe_top_eco2,cell_area_um2,3758.02
 rxe_top_eco2,core_area_um2,85529.5
 rxe_top_eco2,die_area_um2,91124.1
 rxe_top_eco2,excepted_endpoints,385
@@ -86,6 +116,6 @@ rxe_top_eco2,max_delays_ns,0.8
 rxe_top_eco2,period_ns,0.8
 rxe_top_eco2,power_mw,220.849
 rxe_top_eco2,setup_slack_ns,0.007308
-rxe_top_eco2,synth_cells,20168
+rxe_top_eco2,synth_cells,19912
 rxe_top_eco2,timed_endpoints,21133
-rxe_top_eco2,wire_length_um,224349
+rxe_top_eco2,wire_length_um,224403
