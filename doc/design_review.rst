@@ -401,11 +401,12 @@ acknowledge crosses. The findings below were faults of the documents.
        before the top's RTL change (3.9 and 1.6 ps), while the README and
        ``release-3`` give +7.3 and +3.9 ps; the record check's band of 2% of
        the period hid the difference.
-     - Every configuration is recorded again, in runs of their own on the
-       layouts that the release run of 2.0 rebuilds byte for byte, since a
-       release run may not record; the record's figures are compared with
-       the release run's.
-     - ``release-4``
+     - Every configuration is recorded again, in runs of their own, since
+       a release run may not record: the base top now reads +7.3 and
+       +3.9 ps. The three released tops' power rows stay release 1.0's
+       (within 0.2% of 220.8 mW), because a top counts its tiles' power only
+       from their whole runs beside it; open until the release run of 2.0.
+     - ``b0-2``; open
 
 Review of stepping B0
 ---------------------
@@ -435,7 +436,7 @@ that closes each finding.
        the don't-use list, in B0 only. The layout's resizer keeps the
        base's list, so the array's gates stay ``ICGx1``.
      - ``signoff run`` with ``clocks`` and ``electrical`` on both B0
-       configurations (``b0-2``, ``release-4``); the SRAM clock pin slews
+       configurations (``b0-2``); the SRAM clock pin slews
        in the specification
    * - B2
      - The clock-tree step collects the SRAMs from the clock net's pins
@@ -450,7 +451,7 @@ that closes each finding.
        an SRAM wired past its gate.
      - the clock-tree logs (5 of 5 SRAMs a tile, 1 of 3 at the top), the
        clock figures and the hold buffers on SRAM inputs (``b0-1``,
-       ``release-4``)
+       ``b0-2``)
    * - B3
      - The directory ways' enable holds ``switch_start``, the lanes' port
        tag compare, on the top's tightest path; a gate samples its enable a
@@ -460,8 +461,8 @@ that closes each finding.
        95 ps) exceeds the way's (50 ps), so setup at the gate's enable
        cannot close with its clock pin at the way's lag on a path of
        +7.3 ps. The cost is the ways' 2 x 3.36 mW of internal power.
-     - ``rxe_top_b0`` setup at SS and flat timing at SS (``b0-2``,
-       ``release-4``); the bench's switch and directory tests on B0's
+     - ``rxe_top_b0`` setup at SS and flat timing at SS (``b0-2``); the
+       bench's switch and directory tests on B0's
        netlists (``gatesim``)
    * - B4
      - Writing B0 into the frozen source would change the base's netlist
@@ -476,4 +477,4 @@ that closes each finding.
        byte for byte (``b0-1``).
      - ``make signoff SIGNOFF_FLAGS=--release`` with B0 added, in which the
        twelve final DEF and GDS files of base, ``eco1`` and ``eco2`` equal
-       release 1.1's (``release-4``)
+       release 1.1's: not yet run, so B4 stays open

@@ -252,5 +252,15 @@ typical-only timing views and are estimates.
      - 0 (tile 5)
      - 0
      - 2,839 / n/a
+   * - ``b0-2``
+     - 7b94f9d, 88626ca
+     - B0 tile, top
+     - whole sign-off with --record: tile SIGNOFF PASS, top SIGNOFF OPEN (one gate-level item, tool:); project checks PASS
+     - +75.8 / +15.5
+     - 0
+     - +10.7 / +5.8
+     - 0
+     - 0
+     - 2,839 / 3,717
 
 The records of these runs are the ``.rst`` files beside this one.
