@@ -120,3 +120,19 @@ that run counted only the top's own power (32.96 mW), because a top counts
 its tiles' power from their whole runs, which in this working tree predate
 release 1.1's GDS files, so the three tops' power rows were put back to
 release 1.0's record.
+
+Rebuild and hand-off views
+--------------------------
+
+After the last change to B0's settings files (comments only, in b380587 and
+before), ``make STEPPING=b0 handoff`` rebuilt B0's tile and top from the
+floorplan at the pinned 6 threads, wrote their views of each corner and the
+top's SDC of each mode, and gathered them in ``build/handoff/b0`` (tile:
+GDS, LEF, netlist, Liberty and SPEF of SS, TT and FF; top: the same and
+``rxe_top_func.sdc``, ``rxe_top_shift.sdc``), in 9 min 41 s. The four final
+DEF and GDS files came out equal byte for byte to those signed off above::
+
+   c0525d2344a0783b2d2161cc1b777200dae39873d876f79016283c46d04eb3f9  build/b0/rxe_tile/6_final.def
+   ca6dc6872886c47894cb3168ab32b1ba05397e0153c34d8f70a903963743b799  build/b0/rxe_tile/6_final.gds
+   cca8a84e30d3482d3f8ed310b4fd966aadefbd8492946baa7f9d039c0d68a38b  build/b0/rxe_top/6_final.def
+   e7a3298c18f7ba0d7ac2286274631785eb313f4c5fea321717a91e163547b77e  build/b0/rxe_top/6_final.gds
