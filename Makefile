@@ -509,7 +509,8 @@ SIGNOFF_CHECKS_b0 = \
 	"released layouts as release 1.1|$(MAKE) released-layouts released-layouts-selftest" \
 	"reset view b0|$(B0_MAKE) reset-view" \
 	"pending-buffer proof b0|$(B0_MAKE) buffer-proof" \
-	"gate-level bench rxe_top b0|$(B0_MAKE) DESIGN=rxe_top gate-bench gate-bench-selftest"
+	"gate-level bench rxe_top b0|$(B0_MAKE) DESIGN=rxe_top gate-bench gate-bench-selftest" \
+	"edge order of nonblocking drives|$(MAKE) nba-edge"
 SIGNOFF_REVISIONS  := base eco1 eco2 b0
 
 # The released revisions and B0 build side by side, in folders of their own
@@ -562,7 +563,7 @@ signoff: signoff-build
 	@! grep -q "^FAIL" $(SO_OUT)/summary.txt
 
 # The test that CI runs on every landing, B0's model and bench among them
-test: model-check bench-tile bench-top reset-view
+test: model-check bench-tile bench-top reset-view nba-edge
 	$(MAKE) eco-bench REV=b0
 	$(MAKE) DESIGN=rxe_tile place check-floorplan check-floorplan-selftest
 	$(MAKE) DESIGN=rxe_tile equiv equiv-selftest
@@ -713,6 +714,30 @@ reset-view: $(SIM_CELLS)
 	@echo "selftest: reset view of a synchronizer that asserts at once"
 	$(call run_sim,^reset-view:,reset-view,rxe_reset_view_tb,$(RESET_VIEW_FILES),$(CHECK_B)/selftest/reset_view_async.log,$(call sim_parameter,ASYNC_COPY,1),FAIL)
 	@echo "selftest: PASS, the reset view check refused the copy"
+
+# Event order of a nonblocking drive from a task, which the benches use
+# after each rising clock edge: the simulator must give a register the old
+# value at that edge (and must fail a copy that drives with a blocking
+# assignment). The same bench is built in Verilator with sign-off's options
+# for its gate-level runs, and its reading is printed: signoff/pending rests
+# a tool item on it.
+NBA_B        := build/nba_edge
+NBA_VERILATOR = verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                --x-initial unique --x-assign unique --binary --top-module nba_edge_tb
+
+.PHONY: nba-edge
+nba-edge:
+	@mkdir -p $(NBA_B)/selftest
+	$(call run_sim,^nba-edge:,nba-edge,nba_edge_tb,scripts/nba_edge.sv,$(NBA_B)/nba_edge.log,,PASS)
+	@echo "selftest: the same drive as a blocking assignment"
+	$(call run_sim,^nba-edge:,nba-edge,nba_edge_tb,scripts/nba_edge.sv,$(NBA_B)/selftest/nba_edge_blocking.log,$(call sim_parameter,BLOCKING,1),FAIL)
+	@echo "selftest: PASS, the check refused the blocking drive"
+	@rm -rf $(NBA_B)/verilator
+	@$(NBA_VERILATOR) --Mdir $(NBA_B)/verilator -o nba_edge scripts/nba_edge.sv > $(NBA_B)/verilator_build.log 2>&1 || { tail -20 $(NBA_B)/verilator_build.log; exit 1; }
+	@$(NBA_B)/verilator/nba_edge +verilator+rand+reset+2 +verilator+seed+1 > $(NBA_B)/verilator_run.log 2>&1 || true
+	@grep -q "^nba-edge: \(PASS\|FAIL\)" $(NBA_B)/verilator_run.log || { cat $(NBA_B)/verilator_run.log; echo "nba-edge: FAIL, Verilator's run gave no verdict"; exit 1; }
+	@grep "INITIALDLY" $(NBA_B)/verilator_build.log | head -1 || true
+	@echo "nba-edge: Verilator $$(verilator --version | cut -d' ' -f2) reads: $$(grep -o '^nba-edge: \(PASS\|FAIL\).*' $(NBA_B)/verilator_run.log)"
 
 # SLVT share of the final layout
 SLVT_INPUT     ?= $(B)/6_final.def
