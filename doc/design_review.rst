@@ -403,10 +403,11 @@ acknowledge crosses. The findings below were faults of the documents.
        the period hid the difference.
      - Every configuration is recorded again, in runs of their own, since
        a release run may not record: the base top now reads +7.3 and
-       +3.9 ps. The three released tops' power rows stay release 1.0's
-       (within 0.2% of 220.8 mW), because a top counts its tiles' power only
-       from their whole runs beside it; open until the release run of 2.0.
-     - ``b0-2``; open
+       +3.9 ps (``b0-2``). After the release run of 2.0, in its clone and
+       with its tile reports beside, the released tops' power was recorded
+       again (the base top's row from 220.494 to 220.829 mW), and all 120
+       rows lie within 0.1% of that run's reports.
+     - ``b0-2``, ``release-4``
 
 Review of stepping B0
 ---------------------
@@ -436,7 +437,7 @@ that closes each finding.
        the don't-use list, in B0 only. The layout's resizer keeps the
        base's list, so the array's gates stay ``ICGx1``.
      - ``signoff run`` with ``clocks`` and ``electrical`` on both B0
-       configurations (``b0-2``); the SRAM clock pin slews
+       configurations (``b0-2``, ``release-4``); the SRAM clock pin slews
        in the specification
    * - B2
      - The clock-tree step collects the SRAMs from the clock net's pins
@@ -451,7 +452,7 @@ that closes each finding.
        an SRAM wired past its gate.
      - the clock-tree logs (5 of 5 SRAMs a tile, 1 of 3 at the top), the
        clock figures and the hold buffers on SRAM inputs (``b0-1``,
-       ``b0-2``)
+       ``b0-2``); ``gated-macros`` on the final layouts (``release-4``)
    * - B3
      - The directory ways' enable holds ``switch_start``, the lanes' port
        tag compare, on the top's tightest path; a gate samples its enable a
@@ -461,9 +462,9 @@ that closes each finding.
        95 ps) exceeds the way's (50 ps), so setup at the gate's enable
        cannot close with its clock pin at the way's lag on a path of
        +7.3 ps. The cost is the ways' 2 x 3.36 mW of internal power.
-     - ``rxe_top_b0`` setup at SS and flat timing at SS (``b0-2``); the
-       bench's switch and directory tests on B0's
-       netlists (``gatesim``)
+     - ``rxe_top_b0`` setup at SS and flat timing at SS (``b0-2``,
+       ``release-4``); the bench's switch and directory tests on B0's
+       netlists (``gatesim``, passing on both netlists in ``release-4``)
    * - B4
      - Writing B0 into the frozen source would change the base's netlist
        and stop the late revisions' patches from applying, and a shared
@@ -475,6 +476,7 @@ that closes each finding.
        setting. The base's clock-tree stage, run with the old and the new
        scripts on the base's placed tile and top, wrote the same databases
        byte for byte (``b0-1``).
-     - ``make signoff SIGNOFF_FLAGS=--release`` with B0 added, in which the
-       twelve final DEF and GDS files of base, ``eco1`` and ``eco2`` equal
-       release 1.1's: not yet run, so B4 stays open
+     - ``make signoff SIGNOFF_FLAGS=--release`` with B0 added
+       (``release-4``): the twelve final DEF and GDS files of base, ``eco1``
+       and ``eco2`` equal release 1.1's byte for byte, and the six released
+       configurations sign off

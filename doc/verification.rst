@@ -556,3 +556,53 @@ to a DEF). Sign-off's ``bench``, ``gatesim``, ``coverage``, ``mutants``,
 ``equiv`` and ``rtl`` run on both B0 configurations; the bench's flow switch
 and directory tests (``+test=switch``, ``+test=flush`` and ``+test=regmap`` with its directory read-back)
 are among the gate-level runs on B0's netlists.
+
+Gate-level run of B0's synthesized top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One item of the sign-off tool's gate-level check fails on B0: ``+test=review``
+on the synthesized top, from each of its four starts (runs ``b0-2`` and
+``release-4``). Right
+after the run's APB reset, the APB side's state register moves to its wait
+state while its request register, set in the same branch of the RTL, stays
+low, so the read of ``0x5480`` never gets ``apb_ready``. The same test passes
+on B0's final netlist, and ``equiv`` and ``rtl`` prove both netlists equal to
+the RTL.
+
+The cause is the order of events in the tool's simulator. The sign-off tool
+builds the bench in Verilator 5.046, which runs a nonblocking assignment in a
+task called from an initial block as a blocking one, and says so in its
+warning ``INITIALDLY`` on the eight drives of the bench's APB task. That task
+drives ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr`` and
+``apb_wdata`` right after a rising ``pclk`` edge. By the standard, every
+register clocked on that edge takes the old values; in Verilator some
+registers run after the task and take the new ones. In the synthesized top
+each register is a process of its own on ``pclk`` with no tree between, so
+the state register and the request register can see two different values of
+``apb_sel`` at one edge, which no netlist equal to the RTL can do otherwise.
+The final netlist passes, most likely because its registers hang behind
+the clock tree's buffers, so that all of them run after the task; that
+reason was not traced in Verilator.
+
+``make nba-edge`` (``scripts/nba_edge.sv``) shows the order on a bench of two
+registers, one on the driven signal and one behind a gate, with the same
+kind of drive. In the simulator both registers keep 0 at the driving edge and
+take 1 at the next, as the standard orders, and its self-test, the same drive
+as a blocking assignment, fails. Built in Verilator with the tool's options,
+the same bench reads both registers as 1 at the driving edge (run
+``release-4``, on 8415b33). The simulator also runs the tool's own
+flattened netlist and cell models of run ``b0-2`` with the same bench and
+arguments to ``BENCH PASS``.
+
+The item stays on the pending list, with a reason that starts with ``tool:``.
+``make STEPPING=b0 DESIGN=rxe_top gate-bench`` stands in for it: the bench's
+``+test=review`` on B0's synthesized top in the simulator, four-state from
+unknown registers, with each tile as its RTL. Its self-test ties the APB
+request register's data input low in a copy of the netlist, and the bench
+must fail on it. The bench folder ``tb/`` is held as released in 1.1, so its
+drives cannot move off the clock edge in this release.
+
+A weakness follows for the released revisions: the tool's gate-level runs of
+their synthesized tops pass with the same drives, so those passes rest on the
+order in which Verilator happens to run the APB registers, and do not show
+that the order is safe.

@@ -69,7 +69,7 @@ rxe_top,exceptions,15
 rxe_top,hold_slack_ns,0.003878
 rxe_top,max_delays_ns,0.8
 rxe_top,period_ns,0.8
-rxe_top,power_mw,220.494
+rxe_top,power_mw,220.829
 rxe_top,setup_slack_ns,0.007308
 rxe_top,synth_cells,20168
 rxe_top,timed_endpoints,21133
