@@ -562,15 +562,32 @@ signoff: signoff-build
 	    test $$(wc -l < $(SO_OUT)/summary.txt) -eq $$expected || { echo "signoff: FAIL, the summary misses checks"; exit 1; }
 	@! grep -q "^FAIL" $(SO_OUT)/summary.txt
 
-# The test that CI runs on every landing, B0's model and bench among them
-test: model-check bench-tile bench-top reset-view nba-edge
-	$(MAKE) eco-bench REV=b0
-	$(MAKE) DESIGN=rxe_tile place check-floorplan check-floorplan-selftest
-	$(MAKE) DESIGN=rxe_tile equiv equiv-selftest
-	$(MAKE) early-tile
-	$(MAKE) tile-views
-	$(MAKE) DESIGN=rxe_top place check-floorplan check-floorplan-selftest
-	$(MAKE) early-top
+# The test that CI runs on every landing, B0's model and bench among them.
+# The bench checks and the layout checks share no files, so they run side by
+# side, each side one step at a time: sign-off's bench jobs take 9 cores and
+# the layout steps their 6 threads.
+TEST_SIGNOFF_JOBS ?= 9
+
+.PHONY: test test-benches test-layout
+test:
+	@$(MAKE) --no-print-directory --output-sync=recurse -j 2 test-benches test-layout
+	@echo "test: PASS, bench side and layout side"
+
+test-benches:
+	$(MAKE) -j 1 model-check
+	$(MAKE) -j 1 bench-tile SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS)
+	$(MAKE) -j 1 bench-top SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS)
+	$(MAKE) -j 1 reset-view
+	$(MAKE) -j 1 nba-edge
+	$(MAKE) -j 1 eco-bench REV=b0 SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS)
+
+test-layout:
+	$(MAKE) -j 1 DESIGN=rxe_tile place check-floorplan check-floorplan-selftest
+	$(MAKE) -j 1 DESIGN=rxe_tile equiv equiv-selftest
+	$(MAKE) -j 1 early-tile
+	$(MAKE) -j 1 tile-views
+	$(MAKE) -j 1 DESIGN=rxe_top place check-floorplan check-floorplan-selftest
+	$(MAKE) -j 1 early-top
 
 # Equivalence of the stitched netlist with the RTL
 # The check runs in the real folder behind build/, because the checker
