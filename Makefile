@@ -563,23 +563,23 @@ signoff: signoff-build
 	@! grep -q "^FAIL" $(SO_OUT)/summary.txt
 
 # The test that CI runs on every landing, B0's model and bench among them.
-# The bench checks and the layout checks share no files, so they run side by
-# side, each side one step at a time: sign-off's bench jobs take 9 cores and
-# the layout steps their 6 threads.
-TEST_SIGNOFF_JOBS ?= 9
-
-.PHONY: test test-benches test-layout
+# Its three sides share no files, so they run side by side, each one step
+# at a time, within the machine's 15 cores: the top's bench checks with 6
+# sign-off jobs, the model and the tile's bench checks with 3, and the
+# layout steps at their 6 threads, followed by B0's bench with 6 jobs.
+.PHONY: test test-top-bench test-tile-bench test-layout
 test:
-	@$(MAKE) --no-print-directory --output-sync=recurse -j 2 test-benches test-layout
-	@echo "test: PASS, bench side and layout side"
+	@$(MAKE) --no-print-directory --output-sync=recurse -j 3 test-top-bench test-tile-bench test-layout
+	@echo "test: PASS, all three sides"
 
-test-benches:
-	$(MAKE) -j 1 model-check
-	$(MAKE) -j 1 bench-tile SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS)
-	$(MAKE) -j 1 bench-top SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS)
+test-top-bench:
+	$(MAKE) -j 1 bench-top SIGNOFF_JOBS=6
 	$(MAKE) -j 1 reset-view
 	$(MAKE) -j 1 nba-edge
-	$(MAKE) -j 1 eco-bench REV=b0 SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS)
+
+test-tile-bench:
+	$(MAKE) -j 1 model-check
+	$(MAKE) -j 1 bench-tile SIGNOFF_JOBS=3
 
 test-layout:
 	$(MAKE) -j 1 DESIGN=rxe_tile place check-floorplan check-floorplan-selftest
@@ -588,6 +588,7 @@ test-layout:
 	$(MAKE) -j 1 tile-views
 	$(MAKE) -j 1 DESIGN=rxe_top place check-floorplan check-floorplan-selftest
 	$(MAKE) -j 1 early-top
+	$(MAKE) -j 1 eco-bench REV=b0 SIGNOFF_JOBS=6
 
 # Equivalence of the stitched netlist with the RTL
 # The check runs in the real folder behind build/, because the checker
