@@ -262,5 +262,15 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - 2,839 / 3,717
+   * - ``release-4``
+     - 8415b33
+     - all, B0
+     - make signoff --release: seven configurations PASS, rxe_top_b0 FAIL on its listed gate-level item; 71 of 72 entries PASS; released layouts equal release-3's, B0's equal b0-2's
+     - as release-3; B0 +75.8 / +15.5
+     - 0
+     - as release-3; B0 +10.7 / +5.8
+     - 0
+     - 0
+     - as release-3; B0 2,839 / 3,717
 
 The records of these runs are the ``.rst`` files beside this one.
