@@ -592,7 +592,11 @@ as a blocking assignment, fails. Built in Verilator with the tool's options,
 the same bench reads both registers as 1 at the driving edge (run
 ``release-4``, on 8415b33). The simulator also runs the tool's own
 flattened netlist and cell models of run ``b0-2`` with the same bench and
-arguments to ``BENCH PASS``.
+arguments to ``BENCH PASS``. Run ``gatesim-probe-1`` took the tool's own
+netlist, models and Verilator command lines of ``release-4`` and changed one
+input, a copy of the bench whose APB task waits 1 ps after the edge before
+its drives: ``+test=review`` then passed in Verilator from start 1 and from
+all ones. The failure follows the edge-aligned drive alone.
 
 The item stays on the pending list, with a reason that starts with ``tool:``.
 ``make STEPPING=b0 DESIGN=rxe_top gate-bench`` stands in for it: the bench's
