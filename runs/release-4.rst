@@ -1,5 +1,5 @@
 release-4: the release run of 2.0, refused on one item
-=====================================================
+======================================================
 
 A fresh clone of 8415b33, placed beside the locked limits, ran ``make
 signoff SIGNOFF_FLAGS=--release`` at the pinned thread counts (6 for the
