@@ -580,9 +580,21 @@ registers run after the task and take the new ones. In the synthesized top
 each register is a process of its own on ``pclk`` with no tree between, so
 the state register and the request register can see two different values of
 ``apb_sel`` at one edge, which no netlist equal to the RTL can do otherwise.
-The final netlist passes, most likely because its registers hang behind
-the clock tree's buffers, so that all of them run after the task; that
-reason was not traced in Verilator.
+Run ``gatesim-probe-2`` read the C++ that Verilator generated for these
+runs in ``release-4``. In each pass of its active region Verilator resumes
+the task waiting on the ``pclk`` edge, whose drive of ``apb_sel`` becomes a
+plain assignment, and then runs the APB registers' captures. In B0's
+synthesized top the capture of ``state_q[0]`` is an expression that reads
+the bench's ``apb_sel`` itself, so it takes the new value, while the capture
+of ``request`` reads a net that Verilator computes again only later in the
+same function, so it takes the old one. In eco2's synthesized top both
+captures read such nets and take the old value, so the transfer is taken
+one edge later, which the APB slave allows. Which register reads the
+bench's variable and which reads a stale net is Verilator's choice of how to
+fold two netlists that ``equiv`` proves equal to their RTL. In the tool's
+flattened final netlist of B0 the APB registers also sit on the ``pclk``
+port's net, not behind buffers; its ``request`` capture reads a net computed
+after it, and its ``state_q[0]`` was not traced.
 
 ``make nba-edge`` (``scripts/nba_edge.sv``) shows the order on a bench of two
 registers, one on the driven signal and one behind a gate, with the same
@@ -609,4 +621,6 @@ drives cannot move off the clock edge in this release.
 A weakness follows for the released revisions: the tool's gate-level runs of
 their synthesized tops pass with the same drives, so those passes rest on the
 order in which Verilator happens to run the APB registers, and do not show
-that the order is safe.
+that the order is safe. For eco2's synthesized top, ``gatesim-probe-2``
+shows that order: both APB registers read take the old ``apb_sel`` at the
+driving edge, by the way Verilator folded that netlist.
