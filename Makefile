@@ -408,7 +408,8 @@ SIGNOFF_CHECKS_base = \
 	"clock figures rxe_top|$(MAKE) DESIGN=rxe_top clock-figures clock-figures-selftest" \
 	"base layouts as release 1.0|$(MAKE) base-layouts base-layouts-selftest" \
 	"reset view|$(MAKE) reset-view" \
-	"pending-buffer proof|$(MAKE) buffer-proof"
+	"pending-buffer proof|$(MAKE) buffer-proof" \
+	"gate-level bench rxe_top|$(MAKE) DESIGN=rxe_top gate-bench gate-bench-selftest GATE_BENCH_SRC=. GATE_BENCH_ECO="
 
 # Checksums of the final layouts
 # Release 1.0 wrote time stamps into its GDS files, so its base layouts are
@@ -478,7 +479,8 @@ eco_checks = \
 	"floorplan rxe_tile $(1)|$(MAKE) eco-check-floorplan REV=$(1)" \
 	"floorplan rxe_top $(1)|$(MAKE) eco-top-check-floorplan REV=$(1)" \
 	"clock figures rxe_tile $(1)|$(MAKE) DESIGN=rxe_tile clock-figures CLOCK_LAYOUT=build/$(1)/rxe_tile/6_final.odb CHECK_B=build/$(1)/rxe_tile/scripts" \
-	"clock figures rxe_top $(1)|$(MAKE) DESIGN=rxe_top clock-figures CLOCK_LAYOUT=build/$(1)/rxe_top/6_final.odb CLOCK_BLOCK_VIEWS=build/$(1)/rxe_tile/views CHECK_B=build/$(1)/rxe_top/scripts"
+	"clock figures rxe_top $(1)|$(MAKE) DESIGN=rxe_top clock-figures CLOCK_LAYOUT=build/$(1)/rxe_top/6_final.odb CLOCK_BLOCK_VIEWS=build/$(1)/rxe_tile/views CHECK_B=build/$(1)/rxe_top/scripts" \
+	"gate-level bench rxe_top $(1)|$(MAKE) DESIGN=rxe_top gate-bench gate-bench-selftest GATE_BENCH_SRC=build/$(1)/src GATE_BENCH_NETLIST=build/$(1)/rxe_top/1_synth.v TILE_JSON=designs/rxe_tile_$(1).json CHECK_B=build/$(1)/rxe_top/scripts"
 
 SIGNOFF_CHECKS_eco1 = $(call eco_checks,eco1)
 SIGNOFF_CHECKS_eco2 = $(call eco_checks,eco2)
@@ -868,15 +870,22 @@ gated-macros-selftest: gated-macros
 	@grep -E "^check: sabotage|^FAIL gates: .*(driven by|drives)" $(B)/logs/check_gated_macros_selftest.log
 	@echo "selftest: PASS, the check refused the SRAM wired past its gate"
 
-# Gate-level bench of B0's synthesized top in the simulator, four-state
-# from unknown registers, with each tile as its RTL. It
+# Gate-level bench of a synthesized top in the simulator, four-state
+# from unknown registers, with each tile as its RTL. On B0 it
 # stands in for the item of sign-off's gate-level check that
-# signoff/pending lists: +test=review of the synthesized top.
+# signoff/pending lists: +test=review of the synthesized top. On the
+# released tops it runs the same test in the standard's event order, since
+# sign-off's own runs of them pass in an order that Verilator chooses.
+# GATE_BENCH_SRC is the folder that holds the revision's tb/ and
+# tests/cases: the stepping's patched tree, or . for the base, whose bench
+# takes neither +cases nor +eco.
 .PHONY: gate-bench gate-bench-selftest
 GATE_BENCH_NETLIST ?= $(B)/1_synth.v
-GATE_BENCH_ARGS    := +test=review +cases=$(STEP_B)/src/tests/cases +eco +period_ns=0.8
+GATE_BENCH_SRC     ?= $(STEP_B)/src
+GATE_BENCH_ECO     ?= +cases=$(GATE_BENCH_SRC)/tests/cases +eco
+GATE_BENCH_ARGS    := +test=review $(GATE_BENCH_ECO) +period_ns=0.8
 GATE_BENCH_STARTS  := x
-GATE_BENCH_FILES    = $(call sim_file_list,$(SIM_CELLS)) $(wildcard macros/*.v) $(TILE_FILES) $(STEP_B)/src/tb/rxe_ref.sv $(STEP_B)/src/tb/rxe_top_tb.sv
+GATE_BENCH_FILES    = $(call sim_file_list,$(SIM_CELLS)) $(wildcard macros/*.v) $(TILE_FILES) $(GATE_BENCH_SRC)/tb/rxe_ref.sv $(GATE_BENCH_SRC)/tb/rxe_top_tb.sv
 GATE_BENCH_B        = $(CHECK_B)/gate_bench
 
 # $(call gate_bench_run,NETLIST,LOG,START), START x or a seed, a shell word
