@@ -623,4 +623,11 @@ their synthesized tops pass with the same drives, so those passes rest on the
 order in which Verilator happens to run the APB registers, and do not show
 that the order is safe. For eco2's synthesized top, ``gatesim-probe-2``
 shows that order: both APB registers read take the old ``apb_sel`` at the
-driving edge, by the way Verilator folded that netlist.
+driving edge, by the way Verilator folded that netlist. Since 4b8f4ca
+``make signoff`` therefore runs the same gate-level bench on the synthesized
+tops of base, eco1 and eco2 as well, each with the revision's own bench and
+the same self-test. In run ``gate-bench-1`` all three passed ``+test=review``
+in the simulator from unknown registers (2123, 2539 and 5496 bytes, every
+exit on time, exit latency 7), and each refused its copy with the request
+register tied low. Only that start was run; the three random starts and the
+start from all ones stay Verilator's.
