@@ -561,8 +561,8 @@ Gate-level run of B0's synthesized top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One item of the sign-off tool's gate-level check fails on B0: ``+test=review``
-on the synthesized top, from each of its four starts (runs ``b0-2`` and
-``release-4``). Right
+on the synthesized top, from each of its four starts (runs ``b0-2``,
+``release-4`` and ``gatesim-retry-1``). Right
 after the run's APB reset, the APB side's state register moves to its wait
 state while its request register, set in the same branch of the RTL, stays
 low, so the read of ``0x5480`` never gets ``apb_ready``. The same test passes
