@@ -273,4 +273,15 @@ typical-only timing views and are estimates.
      - 0
      - as release-3; B0 2,839 / 3,717
 
+   * - ``release-5``
+     - 1f33497
+     - all, B0
+     - make signoff --release again, with the released tops' gate-level bench added: seven configurations PASS, rxe_top_b0 FAIL on its listed gate-level item; 74 of 75 entries PASS; all sixteen layouts equal release-4's
+     - as release-4
+     - 0
+     - as release-4
+     - 0
+     - 0
+     - as release-4
+
 The records of these runs are the ``.rst`` files beside this one.
