@@ -1,5 +1,5 @@
 gatesim-probe-2: where Verilator samples the APB registers of B0's and eco2's synthesized tops
-=============================================================================================
+==============================================================================================
 
 A reading, outside the repository, of the C++ that Verilator 5.046 generated
 for sign-off's gate-level runs in the build of ``release-4`` (8415b33): the
