@@ -6,6 +6,13 @@ SIM_THREADS ?= 4
 # without a time unit, such as the netlists, take 1 ns.
 SIM_GATE_OPTIONS := -nospecify --timescale 1ns/1ps
 
+# $(call sim_start,START,MODULE), the start state of a run: x for the
+# four-state start from unknown, ones for all ones, or a number N for a
+# random start drawn from seed N, which also seeds the run's $urandom.
+# Poppy draws a two-state start only for the instances of MODULE and all
+# that they hold, so the bench itself keeps its four states.
+sim_start = $(if $(filter x,$(1)),,$(if $(filter ones,$(1)),--two-state=1 --seed 1,--two-state=random:$(1) --seed $(1)) --two-state-fast --two-state-module $(2))
+
 # $(call sim_parameter,NAME,VALUE), a parameter of the testbench top
 sim_parameter = -G $(1)=$(2)
 
