@@ -512,7 +512,8 @@ SIGNOFF_CHECKS_b0 = \
 	"reset view b0|$(B0_MAKE) reset-view" \
 	"pending-buffer proof b0|$(B0_MAKE) buffer-proof" \
 	"gate-level bench rxe_top b0|$(B0_MAKE) DESIGN=rxe_top gate-bench gate-bench-selftest" \
-	"edge order of nonblocking drives|$(MAKE) nba-edge"
+	"edge order of nonblocking drives|$(MAKE) nba-edge" \
+	"start states of the gate-level bench|$(MAKE) start-state"
 SIGNOFF_REVISIONS  := base eco1 eco2 b0
 
 # The released revisions and B0 build side by side, in folders of their own
@@ -578,6 +579,7 @@ test-top-bench:
 	$(MAKE) -j 1 bench-top SIGNOFF_JOBS=6
 	$(MAKE) -j 1 reset-view
 	$(MAKE) -j 1 nba-edge
+	$(MAKE) -j 1 start-state
 
 test-tile-bench:
 	$(MAKE) -j 1 model-check
@@ -759,6 +761,36 @@ nba-edge:
 	@grep "INITIALDLY" $(NBA_B)/verilator_build.log | head -1 || true
 	@echo "nba-edge: Verilator $$(verilator --version | cut -d' ' -f2) reads: $$(grep -o '^nba-edge: \(PASS\|FAIL\).*' $(NBA_B)/verilator_run.log)"
 
+# Start states of the gate-level bench. The bench runs from the simulator's
+# four-state start and from two-state starts drawn for the instances of one
+# module; this bench checks, for each start that the gate-level bench uses,
+# that a register of that module and a register and memory of an instance
+# inside it hold that start, that random starts draw each word on its own,
+# and that seeds 1 to 3 draw different words. Its self-tests run the x start
+# against a random expectation and a random start against all ones.
+START_B := build/start_state
+START_EXPECT_x    := 0
+START_EXPECT_ones := 1
+START_EXPECT_1    := 2
+START_EXPECT_2    := 2
+START_EXPECT_3    := 2
+
+.PHONY: start-state
+start-state:
+	@mkdir -p $(START_B)/selftest
+	$(call run_sim,^start-state: words [0-9a-fx]+ ,start-state,start_state_tb,scripts/start_state.sv,$(START_B)/start_x.log,$(call sim_parameter,EXPECT,$(START_EXPECT_x)) $(call sim_start,x,start_state_part),PASS)
+	$(call run_sim,^start-state: words [0-9a-fx]+ ,start-state,start_state_tb,scripts/start_state.sv,$(START_B)/start_ones.log,$(call sim_parameter,EXPECT,$(START_EXPECT_ones)) $(call sim_start,ones,start_state_part),PASS)
+	$(call run_sim,^start-state: words [0-9a-fx]+ ,start-state,start_state_tb,scripts/start_state.sv,$(START_B)/start_1.log,$(call sim_parameter,EXPECT,$(START_EXPECT_1)) $(call sim_start,1,start_state_part),PASS)
+	$(call run_sim,^start-state: words [0-9a-fx]+ ,start-state,start_state_tb,scripts/start_state.sv,$(START_B)/start_2.log,$(call sim_parameter,EXPECT,$(START_EXPECT_2)) $(call sim_start,2,start_state_part),PASS)
+	$(call run_sim,^start-state: words [0-9a-fx]+ ,start-state,start_state_tb,scripts/start_state.sv,$(START_B)/start_3.log,$(call sim_parameter,EXPECT,$(START_EXPECT_3)) $(call sim_start,3,start_state_part),PASS)
+	@words=$$(for seed in 1 2 3; do grep -h "^start-state: words" $(START_B)/start_$$seed.log; done | sort -u | wc -l); \
+	if [ $$words -ne 3 ]; then echo "start-state: FAIL, seeds 1 to 3 drew $$words different starts, not 3"; exit 1; fi
+	@echo "start-state: seeds 1 to 3 drew three different starts"
+	@echo "selftest: the four-state start judged as a random one, and seed 1 judged as all ones"
+	$(call run_sim,^start-state: words [0-9a-fx]+ ,start-state,start_state_tb,scripts/start_state.sv,$(START_B)/selftest/x_as_random.log,$(call sim_parameter,EXPECT,2),FAIL)
+	$(call run_sim,^start-state: words [0-9a-fx]+ ,start-state,start_state_tb,scripts/start_state.sv,$(START_B)/selftest/seed1_as_ones.log,$(call sim_parameter,EXPECT,1) $(call sim_start,1,start_state_part),FAIL)
+	@echo "selftest: PASS, the check refused both"
+
 # SLVT share of the final layout
 SLVT_INPUT     ?= $(B)/6_final.def
 SLVT_LIMIT_PCT := 32
@@ -870,12 +902,15 @@ gated-macros-selftest: gated-macros
 	@grep -E "^check: sabotage|^FAIL gates: .*(driven by|drives)" $(B)/logs/check_gated_macros_selftest.log
 	@echo "selftest: PASS, the check refused the SRAM wired past its gate"
 
-# Gate-level bench of a synthesized top in the simulator, four-state
-# from unknown registers, with each tile as its RTL. On B0 it
-# stands in for the item of sign-off's gate-level check that
-# signoff/pending lists: +test=review of the synthesized top. On the
-# released tops it runs the same test in the standard's event order, since
-# sign-off's own runs of them pass in an order that Verilator chooses.
+# Gate-level bench of a synthesized top in the simulator, with each tile as
+# its RTL: the four-state start from unknown registers, then sign-off's own
+# starts, three random ones (seeds 1 to 3) and all ones, each drawn over the
+# top and all it holds, tiles and memories too. On B0 it stands in for the
+# item of sign-off's gate-level check that signoff/pending lists:
+# +test=review of the synthesized top. On the released tops it runs the same
+# test in the standard's event order, since sign-off's own runs of them pass
+# in an order that Verilator chooses. make start-state shows that the
+# simulator's starts reach registers and memories of nested instances.
 # GATE_BENCH_SRC is the folder that holds the revision's tb/ and
 # tests/cases: the stepping's patched tree, or . for the base, whose bench
 # takes neither +cases nor +eco.
@@ -884,29 +919,35 @@ GATE_BENCH_NETLIST ?= $(B)/1_synth.v
 GATE_BENCH_SRC     ?= $(STEP_B)/src
 GATE_BENCH_ECO     ?= +cases=$(GATE_BENCH_SRC)/tests/cases +eco
 GATE_BENCH_ARGS    := +test=review $(GATE_BENCH_ECO) +period_ns=0.8
-GATE_BENCH_STARTS  := x
+GATE_BENCH_STARTS  := x 1 2 3 ones
 GATE_BENCH_FILES    = $(call sim_file_list,$(SIM_CELLS)) $(wildcard macros/*.v) $(TILE_FILES) $(GATE_BENCH_SRC)/tb/rxe_ref.sv $(GATE_BENCH_SRC)/tb/rxe_top_tb.sv
 GATE_BENCH_B        = $(CHECK_B)/gate_bench
 
-# $(call gate_bench_run,NETLIST,LOG,START), START x or a seed, a shell word
+# $(call gate_bench_run,NETLIST,LOG,START), START as sim_start takes it
 define gate_bench_run
-$(SIM) sim $(SIM_GATE_OPTIONS) --threads $(SIM_THREADS) --top rxe_top_tb \
-    $$(if [ "$(3)" != x ]; then echo "--two-state=random:$(3) --two-state-module rxe_top"; fi) \
+$(SIM) sim $(SIM_GATE_OPTIONS) --threads $(SIM_THREADS) --top rxe_top_tb $(call sim_start,$(3),rxe_top) \
     $(GATE_BENCH_FILES) $(1) $(GATE_BENCH_ARGS) > $(2) 2>&1
+endef
+
+# $(call gate_bench_start,START), one start's run and its verdict
+define gate_bench_start
+@log=$(GATE_BENCH_B)/review_$(1).log; status=0; start=$$(date +%s); \
+$(call gate_bench_run,$(GATE_BENCH_NETLIST),$$log,$(1)) || status=$$?; \
+seconds=$$(( $$(date +%s) - start )); \
+if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "gate-bench: start $(1): PASS in $$seconds s, $$(grep -o '[0-9]* bytes, [0-9]* exits on time' $$log | tail -1)"; \
+else echo "gate-bench: start $(1): FAIL (exit $$status, see $$log)"; grep -m3 "BENCH FAIL" $$log; \
+    touch $(GATE_BENCH_B)/failed; fi
+
 endef
 
 gate-bench: $(SIM_CELLS)
 	$(call need_files,gate-bench,$(GATE_BENCH_NETLIST) $(TILE_FILES))
 	@mkdir -p $(GATE_BENCH_B)
-	@failed=0; for start in $(GATE_BENCH_STARTS); do \
-	    log=$(GATE_BENCH_B)/review_$$start.log; status=0; \
-	    $(call gate_bench_run,$(GATE_BENCH_NETLIST),$$log,$$start) || status=$$?; \
-	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
-	        echo "gate-bench: start $$start: PASS"; \
-	    else echo "gate-bench: start $$start: FAIL (exit $$status, see $$log)"; grep -m3 "BENCH FAIL" $$log; failed=1; fi; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "gate-bench: FAIL"; exit 1; fi
-	@echo "gate-bench: PASS, +test=review of $(GATE_BENCH_NETLIST) from unknown registers"
+	@rm -f $(GATE_BENCH_B)/failed $(GATE_BENCH_B)/review_*.log
+	$(foreach start,$(GATE_BENCH_STARTS),$(call gate_bench_start,$(start)))
+	@if [ -e $(GATE_BENCH_B)/failed ]; then echo "gate-bench: FAIL"; exit 1; fi
+	@echo "gate-bench: PASS, +test=review of $(GATE_BENCH_NETLIST) from starts $(GATE_BENCH_STARTS)"
 
 # The bench must refuse a copy of the netlist whose APB request register
 # has its data input tied low, so that no transfer reaches the core
