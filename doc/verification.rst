@@ -562,7 +562,7 @@ Gate-level run of B0's synthesized top
 
 One item of the sign-off tool's gate-level check fails on B0: ``+test=review``
 on the synthesized top, from each of its four starts (runs ``b0-2``,
-``release-4`` and ``gatesim-retry-1``). Right
+``release-4``, ``gatesim-retry-1``, ``release-5`` and ``gatesim-retry-2``). Right
 after the run's APB reset, the APB side's state register moves to its wait
 state while its request register, set in the same branch of the RTL, stays
 low, so the read of ``0x5480`` never gets ``apb_ready``. The same test passes
@@ -612,10 +612,20 @@ all ones. The failure follows the edge-aligned drive alone.
 
 The item stays on the pending list, with a reason that starts with ``tool:``.
 ``make STEPPING=b0 DESIGN=rxe_top gate-bench`` stands in for it: the bench's
-``+test=review`` on B0's synthesized top in the simulator, four-state from
-unknown registers, with each tile as its RTL. Its self-test ties the APB
-request register's data input low in a copy of the netlist, and the bench
-must fail on it. The bench folder ``tb/`` is held as released in 1.1, so its
+``+test=review`` on B0's synthesized top in the simulator, with each tile as
+its RTL, from five starts: four-state from unknown registers, and, since
+4c6252f, from the same starts as sign-off's item, three random ones (seeds 1
+to 3) and all ones, drawn over the top and every instance in it, the tiles
+and SRAM models included. Its self-test ties the APB request register's data
+input low in a copy of the netlist, and the bench must fail on it. In run
+``gate-bench-2`` B0's top passed from all five starts (5496 bytes, every exit
+on time, exit latency 7) and the self-test's copy failed. The simulator
+calls its two-state starts a trial; the four-state start is the run they are
+compared with, and ``make start-state`` shows on a small bench that each
+start reaches a register of the top's module and a register and a memory of
+an instance inside it, with self-tests that must fail. Sign-off's starts
+also fill the bench's own uninitialised variables and run it in two states,
+which the stand-in does not repeat: its bench stays four-state. The bench folder ``tb/`` is held as released in 1.1, so its
 drives cannot move off the clock edge in this release.
 
 A weakness follows for the released revisions: the tool's gate-level runs of
@@ -629,5 +639,6 @@ tops of base, eco1 and eco2 as well, each with the revision's own bench and
 the same self-test. In run ``gate-bench-1`` all three passed ``+test=review``
 in the simulator from unknown registers (2123, 2539 and 5496 bytes, every
 exit on time, exit latency 7), and each refused its copy with the request
-register tied low. Only that start was run; the three random starts and the
-start from all ones stay Verilator's.
+register tied low. Since 4c6252f they also run from sign-off's three random
+starts and from all ones, and in run ``gate-bench-2`` each of the three
+passed from all five starts with the same bytes and exits.
