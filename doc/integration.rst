@@ -386,8 +386,8 @@ from ``make STEPPING=b0 clock-figures`` on B0's final layouts in run
 22.7 ps at TT and 32.4 to 33.5 ps at SS in the tile, and 22.4 ps at TT and
 33.2 ps at SS for the queue (``scripts/macro_clock_slews.tcl``, run
 ``b0-2``), against the project's 60 ps at TT and the macros' 227 ps at SS.
-The release runs ``release-4`` and ``release-5`` rebuilt B0's layouts byte
-for byte, and their clock figure files equal those of ``b0-2``.
+The release runs ``release-4``, ``release-5`` and ``release-6`` rebuilt B0's
+layouts byte for byte, and their clock figure files equal those of ``b0-2``.
 
 Lane handshake
 --------------

@@ -785,8 +785,8 @@ working tree, equal to ``runs/signoff.csv``'s record for it (46.97 mW). The
 ``eco2`` top's parts are its own power from the record run of ``b0-2``
 (32.96 mW), to which its four tiles add 4 x 46.97 mW; its whole runs of
 release 1.1 gave 220.8 mW. The B0 figures are those of run ``b0-2``; the
-release runs ``release-4`` and ``release-5`` rebuilt B0's layouts byte for
-byte and gave the same figures at both levels, and the ``eco2`` top's whole
+release runs ``release-4``, ``release-5`` and ``release-6`` rebuilt B0's
+layouts byte for byte and gave the same figures at both levels, and the ``eco2`` top's whole
 run there gave 220.85 mW.
 
 Timing of the SRAMs and their gates

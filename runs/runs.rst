@@ -283,5 +283,15 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - as release-4
+   * - ``release-6``
+     - 4c6252f
+     - all, B0
+     - make signoff --release again, with the gate-level bench of the four synthesized tops from five starts and the start-state check: seven configurations PASS, rxe_top_b0 FAIL on its listed gate-level item; 75 of 76 entries PASS; all sixteen layouts equal release-5's
+     - as release-5
+     - 0
+     - as release-5
+     - 0
+     - 0
+     - as release-5
 
 The records of these runs are the ``.rst`` files beside this one.
