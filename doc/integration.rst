@@ -437,9 +437,10 @@ APB
 
 Every access crosses from ``pclk`` into ``clk`` and back, so it takes about
 six ``pclk`` cycles, and ``apb_ready`` rises for one cycle at its end. A new
-transfer can start as soon as the previous one ends. An access while the
-core is in reset, or one that ``rst_n`` cuts off, ends with ``apb_slverr``
-high and has no effect. One that ``presetn`` cuts off may have been performed
+transfer can start as soon as the previous one ends. An access that starts
+while the core is in reset ends with ``apb_slverr`` high and has no effect.
+One that ``rst_n`` cuts off ends as the interface chapter's table of resets
+gives. One that ``presetn`` cuts off may have been performed
 once or not at all, and never twice. Class table writes and read-backs are allowed while
 traffic runs, and each costs the lane of its tile at most one bubble. Write
 the unit registers of a lane while it is idle.

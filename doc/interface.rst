@@ -174,8 +174,9 @@ in each of these cases:
 * The three cycles after a switch starts (see Flow switch).
 * One cycle after the tile asks for a table access slot (see Class table
   access).
-* The egress queue of the lane is not empty, or was stalled by
-  ``nfaL_exit_ready`` in the previous cycle (see Exit back-pressure).
+* In the previous cycle, the egress queue of the lane held a vector, or its
+  output register was stalled by ``nfaL_exit_ready`` (see Exit
+  back-pressure).
 * A flush is running (see Context flush).
 
 Flow switch
@@ -319,9 +320,11 @@ Exit back-pressure
 ``nfaL_exit_ready`` is expected high. If it is low while ``nfaL_exit_valid``
 is high, the vector is held, and vectors still in the pipeline wait in an
 egress queue of eight entries behind the output register. ``nfaL_in_ready``
-goes low in the next cycle and stays low until the queue is empty and the
-output register is no longer stalled. Vectors leave in order and none is
-lost. Every byte accepted after that again leaves after exactly 7 cycles.
+goes low in the next cycle, and it is low in every cycle that follows one in
+which the queue held a vector or the output register was stalled. While
+``nfaL_exit_ready`` is high, the queue moves one vector a cycle into the
+output register. Vectors leave in order and none is lost. Every byte
+accepted after that again leaves after exactly 7 cycles.
 
 Class table access
 ------------------
@@ -337,8 +340,9 @@ accepted after the APB write has completed sees the new one. For a byte
 accepted during the access, the order is free.
 
 A write to a unit register takes effect within a few cycles. Write unit
-registers while their lane is idle. For bytes in flight during the write, the
-order is free.
+registers while their lane is idle. For bytes in flight during the write,
+each field can take effect at a different byte, so what those bytes do in
+that unit is free.
 
 Context flush
 -------------
@@ -360,21 +364,22 @@ write. Then:
    * - Edge
      - Action
    * - F
-     - No switch starts in a cycle that begins at F or later. A lane whose
-       switch is held this way does not wait for a lookup.
+     - No switch starts in a cycle that begins at F or later, until D. A
+       lane whose switch is held this way does not wait for a lookup.
    * - F+1
      - Every lane enable register is low. The last byte of a lane can be
        accepted at F+1. It and every earlier byte leave normally, with their
        exit vectors seven cycles after acceptance, back-pressure included.
    * - D
-     - Once every switch that started before F has passed n+9, no lookup
+     - Once no lane is in a switch (``STATUS`` bits 7:4 clear), no lookup
        waits or is undecided and the pending-update buffer has written its
        last install, and two cycles after that, every lane loses its
        resident flow, every directory entry becomes invalid, every tile's
        slots become free and its replacement pointer returns to slot 0. D
-       comes at most 13 cycles after F.
+       comes at most 13 cycles after F. A switch can start again in the
+       cycle that begins at D.
    * - D+1
-     - The lanes are free again. The write then ends like any core access.
+     - The write then ends like any core access.
 
 After D each lane behaves as after reset. The first flow offered starts a
 switch whatever its tag, nothing is saved for it, and its lookup misses (or
@@ -390,10 +395,10 @@ The flush does not wait for the egress queues, so it ends on time under exit
 back-pressure too. Once the core has started a flush it always runs it to D.
 If ``presetn`` falls during the write, the write ends without a response and
 the flush has run once or not at all. If ``rst_n`` falls, the reset discards
-at least as much, and the write ends with ``apb_slverr``. A ``STATUS`` read
-after the flush can already show resident flows again, because each lane
-switches on its next byte. An ``ID`` revision of 2 or more tells firmware
-that ``CONTROL`` exists.
+at least as much, and the write ends as the table under Resets gives. A
+``STATUS`` read after the flush can already show resident flows again,
+because each lane switches on its next byte. An ``ID`` revision of 2 or more
+tells firmware that ``CONTROL`` exists.
 
 Reprogramming a counter unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,7 +460,7 @@ tile status, every bit outside the fields listed reads as 0.
    * - 0x000C
      - RW
      - ``DROP_COUNT``: descriptors dropped, saturating. Any write clears it,
-       and wins over a drop in the same cycle.
+       and wins over a drop in the same cycle. Reset 0.
    * - 0x0010
      - RO
      - ``DESC_LO``: bits 31:0 of the oldest descriptor. The read removes it
@@ -464,7 +469,7 @@ tile status, every bit outside the fields listed reads as 0.
    * - 0x0014
      - RO
      - ``DESC_HI``: bits 63:32 of the descriptor that the last ``DESC_LO``
-       read removed
+       read removed. Reset 0.
    * - 0x0018
      - RO
      - ``STATUS``: [3:0] lane has a resident flow, [7:4] lane is in a switch
@@ -538,7 +543,8 @@ would see it at that time, buffered installs included.
        [24] enable. Reset 0.
    * - 0x120
      - RO
-     - Tile status: [5:0] ``UNITS``, [8] a switch sequence is running
+     - Tile status: [5:0] ``UNITS``, [8] a switch sequence of lane t is
+       running (edges n+2 to n+8)
 
 Clock crossing and APB timing
 -----------------------------
@@ -609,9 +615,9 @@ switch on each lane, whatever its tag.
 Scan
 ----
 
-Chains 0 to 7 pass the top's ``clk`` flip-flops and then chain k of tiles 0
-to 3 in order. Chain 8 holds the ``pclk`` flip-flops. Reset synchronizers are
-not on any chain. Scan flip-flops invert their data (the kit's scan cell has
-only an inverted output), so a pattern comes out complemented after an odd
-number of inversions along its chain. The parity of each chain is listed in
-:doc:`integration`.
+Chain k (0 to 7) passes chain k of tiles 0 to 3 in order and then the top's
+``clk`` flip-flops. Chain 8 holds the ``pclk`` flip-flops. Reset
+synchronizers are not on any chain. Scan flip-flops invert their data (the
+kit's scan cell has only an inverted output), so a pattern comes out
+complemented after an odd number of inversions along its chain. The parity
+of each chain is listed in :doc:`integration`.

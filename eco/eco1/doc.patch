@@ -56,7 +56,7 @@
     * - 0x0004
       - RW
       - ``LOG_MASK``: [0] log hits, [1] log misses, [2] log evictions,
-@@ -529,8 +543,8 @@
+@@ -539,8 +553,8 @@
         class. Unknown after power-up. Load every word before use.
     * - 0x100 to 0x11F
       - RW
@@ -66,7 +66,7 @@
 +       unbounded unit), [16] chain, [24] enable. Reset 0.
     * - 0x120
       - RO
-      - Tile status: [5:0] ``UNITS``, [8] a switch sequence is running
+      - Tile status: [5:0] ``UNITS``, [8] a switch sequence of lane t is
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -24,9 +24,10 @@

@@ -46,16 +46,16 @@
     * - 0x0004
       - RW
       - ``LOG_MASK``: [0] log hits, [1] log misses, [2] log evictions,
-@@ -546,8 +576,10 @@
+@@ -556,9 +586,10 @@
       - Unit register of unit a - 0x100: [5:0] lo, [14:8] hi (127 for an
         unbounded unit), [16] chain, [24] enable. Reset 0.
     * - 0x120
 -     - RO
--     - Tile status: [5:0] ``UNITS``, [8] a switch sequence is running
 +     - RW
-+     - Tile status: [5:0] ``UNITS``, [8] a switch sequence is running,
-+       [9] overrun flag. A write with bit 9 set clears the flag, and the
-+       write changes nothing else.
+      - Tile status: [5:0] ``UNITS``, [8] a switch sequence of lane t is
+-       running (edges n+2 to n+8)
++       running (edges n+2 to n+8), [9] overrun flag. A write with bit 9 set
++       clears the flag, and the write changes nothing else.
  
  Clock crossing and APB timing
  -----------------------------
