@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import json
 import math
+import re
 import subprocess
 import sys
 from collections import defaultdict
@@ -15,6 +16,7 @@ SELECT = {2: "AND2x2_ASAP7_75t_L", 3: "AND3x1_ASAP7_75t_L", 4: "AND4x1_ASAP7_75t
 SET_GATE = "AO21x1_ASAP7_75t_L"      # Y = A1 & A2 | B
 CLEAR_GATE = "OA21x2_ASAP7_75t_L"    # Y = (A1 | A2) & B
 INVERTER = "INVx1_ASAP7_75t_L"
+SELECT_ATTEMPTS = 16
 
 
 def fail(message):
@@ -90,6 +92,42 @@ def select_cube(netlist, net, tie):
     if result.stdout.strip() != "unsat":
         fail(f"the select of the tie cell on {tie} is not a cube of its inputs ({result.stdout.strip()!r})")
     return {smt_free(name): value for name, value in cube.items()}
+
+
+def select_counterexample(old, terms, cube):
+    """None when the AND of the layout nets terms equals the cube, else the
+    values of the free inputs under which they differ, and the cube's value."""
+    lines, seen, free = [], set(), set()
+    parts = []
+    for net in terms:
+        term, more = Prover._cone(old, net, "o", lines, seen)
+        parts.append(term)
+        free |= more
+    literals = []
+    for source, value in cube.items():
+        name = "|" + " ".join(source) + "|"
+        free.add(name)
+        literals.append(name if value else f"(not {name})")
+    names = sorted(free)
+    text = [f"(declare-const {name} Bool)" for name in names] + lines
+    text += [f"(define-fun select () Bool (and true {' '.join(parts)}))",
+             f"(define-fun cube () Bool (and true {' '.join(literals)}))",
+             "(assert (distinct select cube))", "(check-sat)"]
+    result = subprocess.run(["z3", "-in", "-smt2", "model.completion=true"], input="\n".join(text) + "\n",
+                            capture_output=True, text=True, timeout=600)
+    answer = result.stdout.split("\n", 1)[0].strip()
+    if answer == "unsat":
+        return None
+    if answer != "sat":
+        fail(f"the solver gave {result.stdout[:200]!r} {result.stderr[:200]}")
+    query = text + [f"(get-value ({' '.join(names)} cube))"]
+    result = subprocess.run(["z3", "-in", "-smt2", "model.completion=true"], input="\n".join(query) + "\n",
+                            capture_output=True, text=True, timeout=600)
+    values = dict(re.findall(r"\((\|[^|]*\||cube) (true|false)\)", result.stdout))
+    if "cube" not in values or len(values) != len(names) + 1:
+        fail(f"the solver's counterexample could not be read ({result.stdout[:200]!r})")
+    inputs = {smt_free(name): values[name] == "true" for name in names}
+    return inputs, values["cube"] == "true"
 
 
 def near_misses(cube):
@@ -265,30 +303,51 @@ def main():
             centre = (sum(x for x, _ in anchors) / len(anchors), sum(y for _, y in anchors) / len(anchors))
             sources, select = near_misses(dict(cube))
             values = simulate(old, sources=sources)
-            covering = [net for net in candidates if values[net] & select == select and values[net] != MASK]
 
             def cost(net):
                 name = old.driver[net][0]
                 where = place(name) or (0, 0)
                 return math.hypot(where[0] - centre[0], where[1] - centre[1])
 
-            covering.sort(key=cost)
-
             # Add the net that clears the most lanes outside the select, among
-            # the near misses and the plain random lanes, where it is seldom met
-            terms, current, current_random = [], MASK, MASK
-            while current != select or current_random:
-                def left(net):
-                    return (current & values[net] & ~select).bit_count() + (current_random & old_values[net]).bit_count()
-                best = min(covering, key=left, default=None)
-                if best is None or left(best) == (current & ~select).bit_count() + current_random.bit_count():
-                    fail("the select of the field cannot be made from the layout's nets")
-                terms.append(best)
-                current &= values[best]
-                current_random &= old_values[best]
-                if len(terms) > max(SELECT):
-                    fail(f"the select of the field needs more than {max(SELECT)} terms")
-            print(f"eco-field: select of {len(members)} bits from {len(terms)} layout nets: {' '.join(terms)}")
+            # the near misses, the plain random lanes and the solver's
+            # counterexamples, where it is seldom met. The solver then proves
+            # the select equal to the cube, and each counterexample that it
+            # finds joins the lanes for the next try.
+            found_values, found_select = {net: 0 for net in candidates}, 0
+            for attempt in range(SELECT_ATTEMPTS):
+                covering = [net for net in candidates if values[net] & select == select and values[net] != MASK
+                            and found_values[net] & found_select == found_select]
+                covering.sort(key=cost)
+                terms, current, current_random, current_found = [], MASK, MASK, (1 << attempt) - 1
+                while current != select or current_random or current_found & ~found_select:
+                    def left(net):
+                        return ((current & values[net] & ~select).bit_count() + (current_random & old_values[net]).bit_count()
+                                + (current_found & found_values[net] & ~found_select).bit_count())
+                    best = min(covering, key=left, default=None)
+                    if best is None or left(best) == ((current & ~select).bit_count() + current_random.bit_count()
+                                                      + (current_found & ~found_select).bit_count()):
+                        fail("the select of the field cannot be made from the layout's nets")
+                    terms.append(best)
+                    current &= values[best]
+                    current_random &= old_values[best]
+                    current_found &= found_values[best]
+                    if len(terms) > max(SELECT):
+                        fail(f"the select of the field needs more than {max(SELECT)} terms")
+                counterexample = select_counterexample(old, terms, dict(cube))
+                if counterexample is None:
+                    break
+                inputs, inside = counterexample
+                print(f"eco-field: the solver refuted the select from {' '.join(terms)}; "
+                      f"its counterexample joins the lanes")
+                lane = simulate(old, sources={source: MASK if value else 0 for source, value in inputs.items()})
+                for net in candidates:
+                    found_values[net] |= (lane[net] & 1) << attempt
+                found_select |= int(inside) << attempt
+            else:
+                fail(f"the solver refuted the select {SELECT_ATTEMPTS} times")
+            print(f"eco-field: select of {len(members)} bits from {len(terms)} layout nets: {' '.join(terms)}, "
+                  f"proved equal to its cube by the solver")
             if len(terms) == 1:
                 select_net = terms[0]
             else:
