@@ -90,8 +90,8 @@ set_output_delay {*}$apb -max 300 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
 if {$sdc_mode eq "func"} {
     # Only the tester reads scan_out, and only while it shifts, so the
-    # functional mode sets no setup on it. Chains 0 to 7 end in the north
-    # tile, 400 um from their pins. Hold stays timed.
+    # functional mode sets no setup on it. Chains 0 to 7 end in the top's
+    # own clk flops. Hold stays timed.
     set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 

@@ -267,8 +267,14 @@ Resets
 ``rst_n`` resets the core and ``presetn`` the ``pclk`` side of the crossing.
 Each is asserted at once and released through a two-stage synchronizer of its
 own clock. The reset synchronizers are the only flops with an asynchronous
-reset. Every other flop resets synchronously from them, so the scan flops need
-no reset pin. The ``pclk`` side reads ``rst_n`` as data, through a plain
+reset. Every other flop that holds control state resets synchronously from
+them, so the scan flops need no reset pin. A reset falls between clock edges
+and spreads through a large net, so at the nearest edge some flops can take it
+and others not. The fields of a request that crosses into logic that this
+reset does not clear therefore have no reset, and only the request or pending
+bit, which the reset clears, qualifies them. These are the APB side's address,
+write data and write flag, the router's tile fields, the tile's held fields in
+front of the class table, and the core's read data. The ``pclk`` side reads ``rst_n`` as data, through a plain
 two-flop synchronizer on ``pclk`` that changes only on its edges, for the fall
 as well as the rise. Its flops have no reset, so that an access that starts
 right after ``presetn`` finds the core's true state, and they hold a known

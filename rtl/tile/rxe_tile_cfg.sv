@@ -46,12 +46,11 @@ module rxe_tile_cfg #(
       request <= cfg_req;
   end
 
+  // The fields have no reset. A reset that reaches them before the request
+  // or the class table's pending bit would let that bit write a cleared
+  // address, so only the bits qualify them.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_held   <= 1'b0;
-      address_held <= '0;
-      write_data   <= '0;
-    end else if (cfg_req) begin
+    if (cfg_req) begin
       write_held   <= cfg_write;
       address_held <= cfg_addr;
       write_data   <= cfg_wdata;

@@ -92,12 +92,12 @@ module rxe_apb_slave (
   end
 
   // Hold the request fields while the request is open
+  // The fields have no reset. presetn is not aligned to pclk, so it can clear
+  // some of them at the edge that raises the request, and the core, which
+  // presetn does not reset, would then perform an access at a cleared
+  // address. Only the request qualifies them.
   always_ff @(posedge pclk) begin
-    if (!preset_n) begin
-      request_write   <= 1'b0;
-      request_address <= '0;
-      request_data    <= '0;
-    end else if (state_q == IDLE && apb_sel && crossing_idle && core_active) begin
+    if (state_q == IDLE && apb_sel && crossing_idle && core_active) begin
       request_write   <= apb_write;
       request_address <= apb_addr[15:2];
       request_data    <= apb_wdata;

@@ -456,7 +456,7 @@ module rxe_top (
     .exit_vec     (tile_exit[3])
   );
 
-  // The layout flow puts the top's clk flops in front of the tiles and builds the pclk chain
+  // The layout flow stitches the top's clk flops in behind the tiles and builds the pclk chain
   assign scan_out[7:0] = scan_chain[LANES];
   assign scan_out[8]   = 1'b0;
 
