@@ -409,6 +409,54 @@ acknowledge crosses. The findings below were faults of the documents.
        rows lie within 0.1% of that run's reports.
      - ``b0-2``, ``release-4``
 
+Review of the room turn
+-----------------------
+
+The room rule let a higher lane wait without bound: with lanes 0 to 2 sending
+one-byte packets of new flows back to back, lane 3 never found room. The
+turn that bounds the wait (:doc:`interface`, Flow directory) was reviewed
+before its layout was signed off, from the requirements, the plan, the
+interface chapter and the dispatcher's RTL. The review worked all four lanes
+with one- and two-byte packets, lanes that switch together into one set, a
+flush and ``rst_n`` while a lane holds the turn, directory reads during a
+drain, the throughput goal and the paths from the lane ports. It found no
+fault in the rule, no path from one lane's port to another lane's start, no
+deadlock, and no change to the throughput (3,764 bytes a kcycle) or to the
+order of set-mates and descriptors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 26 26
+
+   * - #
+     - Case
+     - Fix
+     - Covered by
+   * - T1
+     - The bench predicted switch starts from the room rule alone, so the
+       turn failed ``+test=regmap`` and ``+test=switch`` with "in_ready low
+       with nothing to stall the lane", and the documents did not state the
+       turn.
+     - The bench follows the turn and checks the bound in every run; the
+       interface chapter and the integration notes state the turn.
+     - Every bench run; ``+test=room``
+   * - T2
+     - A first bound of about 35 cycles was three times too large. After
+       the turn is taken at most two other lookups wait, so the first
+       holder's drain takes at most 6 cycles (7 with a directory read), and
+       each later holder starts within a few writes of the one before.
+     - The interface chapter states 11 cycles from the first waiting cycle
+       to the switch start (10 with no directory read in flight).
+     - ``python3 model/check_model.py`` (its search of every reachable
+       state of the room rule and the turn); the bench's bound check
+   * - T3
+     - A lane that drops ``nfaL_in_valid`` for one cycle in every five
+       while it waits restarts its count each time and never takes the
+       turn.
+     - The bound is stated for a lane that holds ``nfaL_in_valid`` and its
+       tag while it waits, which the lane handshake asks of the engine.
+     - Not covered by a test; the integration notes state the condition
+
 Review of stepping B0
 ---------------------
 

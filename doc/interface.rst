@@ -184,8 +184,9 @@ Flow switch
 
 A flow switch starts in a cycle in which ``nfaL_in_valid`` is high and
 ``nfaL_flow`` differs from the resident tag (or the lane has no resident
-flow), at least five cycles after the lane's previous switch started, and
-while the pending-update buffer has room. Call the edge at the start of that cycle n
+flow), at least five cycles after the lane's previous switch started,
+while the pending-update buffer has room and while no other lane holds the
+turn (see Flow directory). Call the edge at the start of that cycle n
 (the edge that accepted the last byte of the old flow, if it came right
 before). Then:
 
@@ -271,7 +272,25 @@ cycle only while the buffer's entries, plus the lookups that wait or are not
 yet decided, plus L, are fewer than eight. Each lane thus keeps room for the
 lanes below it, whether they start a switch in that cycle or not. Until then
 the new tag is not accepted, because it is not the resident tag. Bytes of a
-running flow are not held back by the buffer. This rule only binds with packets of a few bytes on all four lanes.
+running flow are not held back by the buffer. This rule only binds with
+packets of a few bytes on all four lanes.
+
+Because the rule favours the lower lanes, the lanes take turns for the room.
+A lane waits in a cycle in which it offers a new tag and its five-cycle
+spacing has passed, but its switch does not start, and no flush is running.
+A lane that has waited in four cycles in a row takes the turn at the edge
+that ends the fourth, if no other lane holds it. When several can, the first
+in the order that follows the last lane to take it wins (lane 0 first after
+``rst_n``). While a lane holds the turn, no other lane starts a switch. The
+holder keeps the turn until the cycle in which its own switch starts, or one
+in which it does not wait, and the next lane can take it at the edge that
+ends that cycle. A lane that keeps ``nfaL_in_valid`` high and its tag stable
+from its first waiting cycle therefore starts its switch at most 11 cycles
+after that cycle, and its first byte is accepted at most 16 cycles after
+it. Cycles in which a flush runs are not counted. The bound assumes no more
+than one directory read in flight, which APB cannot exceed; without one it
+is 10 cycles. A lane that drops ``nfaL_in_valid`` while it waits starts its
+count again.
 Valid and age bits are registers, cleared by reset and by a flush, so the
 directory needs no clearing sequence.
 

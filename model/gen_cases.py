@@ -440,6 +440,13 @@ def check_switch(case, result):
     require(beside > 0, "the buffer never binds while lane 0 runs one flow")
     require(lost == 0, "the buffer holds back the bytes of a running flow")
 
+    # every lane takes the turn, and the turn holds back lanes that have room
+    turns = [switch.lane for switch in result.switches if switch.turn is not None]
+    print("  switches started on the turn %d, lane-cycles held by the turn alone %d"
+          % (len(turns), result.turn_holds))
+    require(set(turns) == set(range(rxe.LANES)), "some lane never takes the turn in switch")
+    require(result.turn_holds > 0, "the turn never holds back a lane that has room")
+
     # one-byte runs put a lane's switches exactly five cycles apart
     # A run without a byte cannot occur here, because a case holds every byte
     # until it is accepted. check_model.py covers it with a withdrawn offer.

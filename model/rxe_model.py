@@ -23,6 +23,7 @@ DESCRIPTOR_DELAY = 7
 LAST_LOOKUP_DELAY = 3
 DECIDE_DELAY = 3
 RESTORE_DELAY = 10
+TURN_WAIT = 3
 
 RUN_LIMIT = 0xFFFF
 COUNT_LIMIT = 0xFFFFFFFF
@@ -394,6 +395,8 @@ class Switch:
         self.served = None
         self.lookup = None
         self.descriptor = None
+        self.wanted = None
+        self.turn = None
 
     @property
     def kind(self):
@@ -418,6 +421,8 @@ class Lane:
         self.next_switch = 0
         self.run_bytes = 0
         self.run_exit = False
+        self.wanted = None
+        self.turn = None
         self.accepts = []
         self.switches = []
         self.flows = []
@@ -441,6 +446,37 @@ class Lane:
             self.offer_cycle = edge + self.stream[self.position].gap
 
 
+class Turn:
+    """Room rule of the switch starts, with the turn that bounds each lane's wait."""
+
+    def __init__(self):
+        self.holder = None
+        self.last = LANES - 1
+        self.waited = [0] * LANES
+
+    def free(self):
+        self.holder = None
+        self.waited = [0] * LANES
+
+    def admit(self, wanting, occupancy):
+        """Return the lanes that start and those that wait in a cycle, and move the turn at its end."""
+        # each lane keeps room for every lane below it, and the holder keeps back every other lane
+        starting = [wants and occupancy + lane < PENDING_DEPTH and self.holder in (None, lane)
+                    for lane, wants in enumerate(wanting)]
+        waiting = [wants and not start for wants, start in zip(wanting, starting)]
+
+        # a waiting holder keeps the turn, else it goes round from the lane after the last holder
+        if self.holder is None or not waiting[self.holder]:
+            self.holder = None
+            for step in range(1, LANES + 1):
+                lane = (self.last + step) % LANES
+                if waiting[lane] and self.waited[lane] == TURN_WAIT:
+                    self.holder = self.last = lane
+                    break
+        self.waited = [min(count + 1, TURN_WAIT) if wait else 0 for count, wait in zip(self.waited, waiting)]
+        return starting, waiting
+
+
 class Result:
 
     def __init__(self, block, cycles):
@@ -454,6 +490,7 @@ class Result:
         self.desc_count = len(block.log.queue)
         self.buffer_holds = list(block.buffer_holds)
         self.buffer_stalls = len(self.buffer_holds)
+        self.turn_holds = block.turn_holds
         self.buffer_peak = block.buffer_peak
 
     def kinds(self, since=0):
@@ -477,7 +514,9 @@ class Rxe:
         self.waiting = []
         self.deciding = collections.deque()
         self.cycle = 0
+        self.turn = Turn()
         self.buffer_holds = []
+        self.turn_holds = 0
         self.buffer_peak = 0
 
     # registers
@@ -555,9 +594,11 @@ class Rxe:
             lane.run_bytes = before.run_bytes
             lane.run_exit = before.run_exit
 
-        # the buffer writes its last installs while the block settles
+        # the buffer writes its last installs and the turn falls free while the block settles
         self.pending = 0
+        self.turn.free()
         self.buffer_holds = []
+        self.turn_holds = 0
         self.buffer_peak = 0
         cycle = 0
         while not self._idle(cycle):
@@ -591,20 +632,31 @@ class Rxe:
         # room counted at the start of the cycle
         occupancy = self.pending + len(self.waiting) + len(self.deciding)
 
-        # lanes in order
-        for lane in self.lanes:
-            item = lane.offered(cycle)
-            if item is None:
+        # bytes of resident flows, and the lanes that want a switch
+        items = [lane.offered(cycle) for lane in self.lanes]
+        wanting = []
+        for lane, item in zip(self.lanes, items):
+            if item is not None and item.flow == lane.resident and cycle >= lane.stall_end:
+                self._accept(lane, item, cycle + 1)
+            wanting.append(item is not None and item.flow != lane.resident and cycle >= lane.next_switch)
+
+        # switch starts under the room rule and the turn
+        holder = self.turn.holder
+        starting, waiting = self.turn.admit(wanting, occupancy)
+        for lane, item in zip(self.lanes, items):
+            if not wanting[lane.index]:
+                lane.wanted = None
+                lane.turn = None
                 continue
-            if item.flow == lane.resident:
-                if cycle >= lane.stall_end:
-                    self._accept(lane, item, cycle + 1)
-            elif cycle >= lane.next_switch:
-                # each lane keeps room for every lane below it
-                if occupancy + lane.index >= PENDING_DEPTH:
-                    self.buffer_holds.append((cycle, lane.index))
-                    continue
+            if lane.wanted is None:
+                lane.wanted = cycle
+            if starting[lane.index]:
                 self._start_switch(lane, item, cycle)
+            else:
+                self.buffer_holds.append((cycle, lane.index))
+                self.turn_holds += int(occupancy + lane.index < PENDING_DEPTH)
+        if self.turn.holder not in (None, holder):
+            self.lanes[self.turn.holder].turn = cycle + 1
 
         # one lookup per cycle, or one buffered install written
         if self.waiting:
@@ -635,6 +687,10 @@ class Rxe:
             old_slot=lane.slot if had_resident else 0,
             run_bytes=lane.run_bytes,
             run_exit=lane.run_exit)
+        switch.wanted = lane.wanted
+        switch.turn = lane.turn
+        lane.wanted = None
+        lane.turn = None
         lane.switches.append(switch)
         lane.resident = item.flow
         lane.stall_end = cycle + SWITCH_STALL

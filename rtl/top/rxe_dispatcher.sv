@@ -49,6 +49,15 @@ module rxe_dispatcher (
   logic [7:0]             lookup_set;
   logic [4:0]             occupancy;
   logic [LANES-1:0]       room;
+  logic [LANES-1:0]       held_back;
+  logic [LANES-1:0]       room_wait;
+  logic [LANES-1:0][1:0]  wait_count_q;
+  logic [LANES-1:0]       turn_q;
+  logic [1:0]             last_turn_q;
+  logic                   turn_kept;
+  logic [LANES-1:0]       turn_claim;
+  logic [1:0]             claim_lane;
+  logic [1:0]             next_lane;
   logic                   probe_pending_q;
   logic                   probe_taken;
 
@@ -166,7 +175,47 @@ module rxe_dispatcher (
       occupancy = occupancy + {4'd0, lookup_wait_q[lane]};
     for (int lane = 0; lane < LANES; lane++) begin
       room[lane]         = (occupancy + 5'(lane) < 5'(BUFFER_DEPTH));
-      switch_start[lane] = switch_want[lane] & room[lane] & ~flush_q;
+      held_back[lane]    = |(turn_q & ~(LANES'(1) << lane));
+      switch_start[lane] = switch_want[lane] & room[lane] & ~flush_q & ~held_back[lane];
+      room_wait[lane]    = switch_want[lane] & ~switch_start[lane] & ~flush_q;
+    end
+  end
+
+  // Take turns for the room
+  // The room rule favours the lower lanes, so a lane that has waited four
+  // cycles takes the turn, round robin, and the other lanes start no switch
+  // until it has started. The turn is a register, so the rule above still
+  // sees no other lane's port.
+  assign turn_kept = |(turn_q & room_wait);
+
+  always_comb begin
+    turn_claim = '0;
+    claim_lane = last_turn_q;
+    for (int step = 1; step <= LANES; step++) begin
+      next_lane = last_turn_q + 2'(step);
+      if (turn_claim == '0 && room_wait[next_lane] && wait_count_q[next_lane] == 2'd3) begin
+        turn_claim[next_lane] = 1'b1;
+        claim_lane            = next_lane;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count_q <= '0;
+      turn_q       <= '0;
+      last_turn_q  <= 2'd3;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!room_wait[lane])
+          wait_count_q[lane] <= 2'd0;
+        else if (wait_count_q[lane] != 2'd3)
+          wait_count_q[lane] <= wait_count_q[lane] + 2'd1;
+      end
+      if (!turn_kept) begin
+        turn_q      <= turn_claim;
+        last_turn_q <= claim_lane;
+      end
     end
   end
 
