@@ -147,8 +147,9 @@ of its tie cell, which is what makes the later change metal-only. Each
 spare drives a net of its own with no load, so that it stays a cell of the
 netlist. Every patched input is proved equal to the new netlist before the
 patch is written. ``flow/eco.tcl`` then places the cells beside the registers with
-every other cell locked, routes the changed nets incrementally, repairs by
-sizing and buffering (which changed nothing), and fills. In ``eco2`` the
+every other cell locked, routes the changed nets incrementally and fills.
+It runs no timing repair, because the top's limits allow no resized or moved
+cell, and sign-off judges the result. In ``eco2`` the
 script finds each changed bit's new tie cell among the spares and moves the
 bit's gate input to the spare's net. The old cell keeps its net, now without
 a load, as the bit's next spare. ``flow/eco.tcl`` routes those nets alone,

@@ -78,7 +78,9 @@ decode. The gates that fed only the old inputs are swept.
 ``flow/eco.tcl`` takes the fillers out, locks every placed cell, applies the
 patch, and legalizes the new cells beside their fan-in and fan-out. It then
 destroys the wires of the touched nets, routes them incrementally, repairs
-timing by sizing and buffering only, and fills the rows again. A new
+timing by sizing and buffering only, and fills the rows again. The top's ECO
+skips that repair, because it may resize or move no cell, and its timing is
+judged by sign-off. A new
 register takes the clock leaf and scan enable of the nearest register on the
 same clock, and is stitched into that register's chain just ahead of it.
 

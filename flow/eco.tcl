@@ -17,6 +17,9 @@ set patch $::env(ECO_PATCH)
 
 # A metal-only patch rewires pins and leaves every cell, fill too, in place
 set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)}]
+
+# The top's ECO may resize or move no cell, so it leaves timing to sign-off
+set keep_cells [expr {$metal_only || ([info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS))}]
 set cells_before [llength [$block getInsts]]
 
 # Take the fillers out, so that the new cells find room
@@ -159,7 +162,7 @@ puts $out [join [lsort [dict keys $touched]] \n]
 close $out
 
 # Repair what the extracted wires show, by sizing and buffering
-if {!$metal_only} {
+if {!$keep_cells} {
     flow_hook routed
 }
 flow_save 7_2_route
