@@ -407,6 +407,7 @@ SIGNOFF_CHECKS_base = \
 	"clock figures rxe_tile|$(MAKE) DESIGN=rxe_tile clock-figures clock-figures-selftest" \
 	"clock figures rxe_top|$(MAKE) DESIGN=rxe_top clock-figures clock-figures-selftest" \
 	"reset view|$(MAKE) reset-view" \
+	"reset skew|$(MAKE) reset-skew" \
 	"pending-buffer proof|$(MAKE) buffer-proof" \
 	"gate-level bench rxe_top|$(MAKE) DESIGN=rxe_top gate-bench gate-bench-selftest GATE_BENCH_SRC=. GATE_BENCH_ECO="
 
@@ -482,6 +483,7 @@ eco_checks = \
 	"floorplan rxe_top $(1)|$(MAKE) eco-top-check-floorplan REV=$(1)" \
 	"clock figures rxe_tile $(1)|$(MAKE) DESIGN=rxe_tile clock-figures CLOCK_LAYOUT=build/$(1)/rxe_tile/6_final.odb CHECK_B=build/$(1)/rxe_tile/scripts" \
 	"clock figures rxe_top $(1)|$(MAKE) DESIGN=rxe_top clock-figures CLOCK_LAYOUT=build/$(1)/rxe_top/6_final.odb CLOCK_BLOCK_VIEWS=build/$(1)/rxe_tile/views CHECK_B=build/$(1)/rxe_top/scripts" \
+	"reset skew $(1)|$(MAKE) eco-src reset-skew REV=$(1) RESET_SKEW_SRC=build/$(1)/src CHECK_B=build/$(1)/rxe_top/scripts" \
 	"gate-level bench rxe_top $(1)|$(MAKE) DESIGN=rxe_top gate-bench gate-bench-selftest GATE_BENCH_SRC=build/$(1)/src GATE_BENCH_NETLIST=build/$(1)/rxe_top/1_synth.v TILE_JSON=designs/rxe_tile_$(1).json CHECK_B=build/$(1)/rxe_top/scripts"
 
 SIGNOFF_CHECKS_eco1 = $(call eco_checks,eco1)
@@ -509,6 +511,7 @@ SIGNOFF_CHECKS_b0 = \
 	"clock figures rxe_tile b0|$(B0_MAKE) DESIGN=rxe_tile clock-figures clock-figures-selftest" \
 	"clock figures rxe_top b0|$(B0_MAKE) DESIGN=rxe_top clock-figures clock-figures-selftest" \
 	"reset view b0|$(B0_MAKE) reset-view" \
+	"reset skew b0|$(MAKE) eco-src reset-skew REV=b0 RESET_SKEW_SRC=build/b0/src CHECK_B=build/b0/rxe_tile/scripts" \
 	"pending-buffer proof b0|$(B0_MAKE) buffer-proof" \
 	"gate-level bench rxe_top b0|$(B0_MAKE) DESIGN=rxe_top gate-bench gate-bench-selftest" \
 	"edge order of nonblocking drives|$(MAKE) nba-edge" \
@@ -577,6 +580,7 @@ test:
 test-top-bench:
 	$(MAKE) -j 1 bench-top SIGNOFF_JOBS=6
 	$(MAKE) -j 1 reset-view
+	$(MAKE) -j 1 reset-skew
 	$(MAKE) -j 1 nba-edge
 	$(MAKE) -j 1 start-state
 
@@ -736,12 +740,46 @@ reset-view: $(SIM_CELLS)
 	$(call run_sim,^reset-view:,reset-view,rxe_reset_view_tb,$(RESET_VIEW_FILES),$(CHECK_B)/selftest/reset_view_async.log,$(call sim_parameter,ASYNC_COPY,1),FAIL)
 	@echo "selftest: PASS, the reset view check refused the copy"
 
+# Resets that reach a held request field and the request or pending bit
+# that qualifies it at neighbouring edges. RTL simulation resets every flop
+# at one edge, so the bench builds the APB slave and the tile's
+# configuration port each from two instances whose resets are one edge
+# apart. The check must also refuse copies of the two modules with the
+# reset put back on their held fields. RESET_SKEW_SRC is the root of the
+# sources: . or a revision's patched tree.
+RESET_SKEW_SRC   ?= .
+RESET_SKEW_B     := $(if $(filter .,$(RESET_SKEW_SRC)),build/reset_skew,$(patsubst %/src,%,$(RESET_SKEW_SRC))/reset_skew)
+RESET_SKEW_PATCH := $(RESET_SKEW_SRC)/tests/cases/reset_skew/held_fields_reset.patch
+RESET_SKEW_HELD  := rtl/top/rxe_apb_slave.sv rtl/tile/rxe_tile_cfg.sv
+RESET_SKEW_FILES  = $(call sim_file_list,$(SIM_CELLS)) macros/fakeram7_256x32.v \
+                    $(addprefix $(RESET_SKEW_SRC)/rtl/,common/rxe_sync2.sv common/rxe_ram_256x32.sv top/rxe_cfg_router.sv tile/rxe_class_table.sv) \
+                    $(wildcard $(RESET_SKEW_SRC)/rtl/common/rxe_macro_clock_gate.sv $(RESET_SKEW_SRC)/rtl/top/rxe_revision.sv) \
+                    $(RESET_SKEW_SRC)/tb/rxe_reset_skew_tb.sv
+
+.PHONY: reset-skew
+reset-skew: $(SIM_CELLS)
+	@rm -rf $(RESET_SKEW_B) && mkdir -p $(RESET_SKEW_B)/selftest
+	@echo "reset-skew: sources in $(RESET_SKEW_SRC), log in $(RESET_SKEW_B)"
+	$(call run_sim,^reset-skew:,reset-skew,rxe_reset_skew_tb,$(RESET_SKEW_FILES) $(addprefix $(RESET_SKEW_SRC)/,$(RESET_SKEW_HELD)),$(RESET_SKEW_B)/reset_skew.log,,PASS)
+	@echo "selftest: reset skew with the reset put back on the held fields"
+	@for file in $(RESET_SKEW_HELD); do \
+	    mkdir -p $(RESET_SKEW_B)/selftest/$$(dirname $$file); cp $(RESET_SKEW_SRC)/$$file $(RESET_SKEW_B)/selftest/$$file; \
+	done
+	@patch -d $(RESET_SKEW_B)/selftest -p1 --forward --no-backup-if-mismatch -s < $(RESET_SKEW_PATCH) || \
+	    { echo "selftest: FAIL, $(RESET_SKEW_PATCH) does not apply to $(RESET_SKEW_SRC)"; exit 1; }
+	$(call run_sim,^reset-skew: case [AB]. (reset reaching|[0-9]+ ),reset-skew,rxe_reset_skew_tb,$(RESET_SKEW_FILES) $(addprefix $(RESET_SKEW_B)/selftest/,$(RESET_SKEW_HELD)),$(RESET_SKEW_B)/selftest/reset_skew.log,,FAIL)
+	@for side in A B; do \
+	    grep -qE "^reset-skew: case $$side, reset reaching .*: [1-9][0-9]* failures" $(RESET_SKEW_B)/selftest/reset_skew.log || \
+	    { echo "selftest: FAIL, case $$side passed the copies"; exit 1; }; \
+	done
+	@echo "selftest: PASS, the check refused the copies in cases A and B"
+
 # Event order of a nonblocking drive from a task, which the benches use
 # after each rising clock edge: the simulator must give a register the old
 # value at that edge (and must fail a copy that drives with a blocking
 # assignment). The same bench is built in Verilator with sign-off's options
-# for its gate-level runs, and its reading is printed: signoff/pending rests
-# a tool item on it.
+# for its gate-level runs, and its reading is printed. It is the reason why
+# the bench drives APB 1 ps after the edge.
 NBA_B        := build/nba_edge
 NBA_VERILATOR = verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                 --x-initial unique --x-assign unique --binary --top-module nba_edge_tb
@@ -904,11 +942,9 @@ gated-macros-selftest: gated-macros
 # Gate-level bench of a synthesized top in the simulator, with each tile as
 # its RTL: the four-state start from unknown registers, then sign-off's own
 # starts, three random ones (seeds 1 to 3) and all ones, each drawn over the
-# top and all it holds, tiles and memories too. On B0 it stands in for the
-# item of sign-off's gate-level check that signoff/pending lists:
-# +test=review of the synthesized top. On the released tops it runs the same
-# test in the standard's event order, since sign-off's own runs of them pass
-# in an order that Verilator chooses. make start-state shows that the
+# top and all it holds, tiles and memories too. It runs +test=review of the
+# synthesized top in the standard's event order, beside sign-off's own runs
+# in Verilator. make start-state shows that the
 # simulator's starts reach registers and memories of nested instances.
 # GATE_BENCH_SRC is the folder that holds the revision's tb/ and
 # tests/cases: the stepping's patched tree, or . for the base, whose bench

@@ -72,7 +72,7 @@
       "+test=table",
       "+test=backpressure",
       "+test=regmap",
-      "+test=reset",
+      "+test=reset +room",
       "+test=sweep",
       "+test=stall",
       "+test=mix",

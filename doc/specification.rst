@@ -543,9 +543,9 @@ The RTL of both levels was frozen at commit 3b87fc2, once it had been
 through synthesis, layout and sign-off at both levels and met the coverage
 and mutant bars. A later change to ``rtl/`` or ``macros/`` needs a reason
 from a sign-off report, a review finding or a failing test, and is named in
-the run record that follows it. The tile's RTL has not changed since. The
-top's changed twice, and was rebuilt and signed off again (``top-route-3``,
-``signoff-4``):
+the run record that follows it. The top's RTL changed four times and the
+tile's once, and every level and revision was rebuilt and signed off again
+after each change:
 
 * 64c6c57: each lane keeps room in the pending-update buffer for the lanes
   below it, because the flat timing report (``flat-2``) showed a lane's
@@ -554,6 +554,14 @@ top's changed twice, and was rebuilt and signed off again (``top-route-3``,
   plan (case 2). ``CONTROL`` starts a context flush (case 3).
 * 5d1fbb8: the core keeps its read data through a core reset, because the
   reset sweep across ``pclk`` phases failed without it.
+* 4efe598: the held request fields of the APB side and of the tile's
+  configuration port have no reset, because a reset that reached them one
+  edge before their request or pending bit made the core or the class table
+  act on a cleared address (``make reset-skew`` failed without it).
+* c43cdd8: the lanes take turns for room in the pending-update buffer,
+  because lanes with one-byte packets kept lane 3 from starting a switch
+  for as long as they ran (the room test of ``+test=reset +room`` failed
+  without it).
 
 The two late changes below are applied as ECOs to the routed databases, and
 leave this RTL as it is.

@@ -147,12 +147,19 @@ edge, exit vector and descriptor and both counters with the case.
        another while lane 0 has no flow, and a third tag of the first set must
        evict the first by that set's own age bit, so the first tag returns as
        an eviction from zero vectors.
-   * - ``+test=reset``
+   * - ``+test=reset +room``
      - Twelve resets of 40 ns from a random state, four each of ``rst_n``,
        ``presetn`` and both, each mid-packet with valid high and inside an
        open access. An access starts at the first ``pclk`` edge after each
        reset. After ``rst_n`` the first flows carry tag 0, 0xFFFF, a new tag
-       and the old tag, and each must switch and start from zero.
+       and the old tag, and each must switch and start from zero. Then the
+       room test (``+room``, or ``+test=room`` alone): lanes 0 to 2 send
+       packets of new flows back to back, one byte each and then two, and
+       300 cycles later lane 3 offers a new flow and holds it, then seven
+       more after gaps of 13 to 31 cycles. Each of lane 3's switches must
+       start within 11 cycles of its offer, and lanes 0 to 2 run on for 500
+       cycles with every exit vector checked. The sign-off tool takes at most
+       twelve runs, so the room test rides on this one.
    * - ``+test=sweep``
      - A class table write to tile 3 and a ``DESC_LO`` read, with lane 3 at
        full rate. ``rst_n`` falls at 16 points in each ``pclk`` cycle of the
@@ -203,6 +210,9 @@ The bench checks the following in every cycle of every run.
   egress queue.
 * ``nfaL_in_ready`` is never high while ``rst_n`` is low, and
   ``apb_ready`` is low while ``presetn`` is low.
+* A switch starts in the cycle that the room rule and the turn give
+  (:doc:`interface`, Flow directory), and no lane waits for its switch more
+  than 11 cycles in a row.
 * Exit vectors, descriptors and register reads equal the bench's own
   reference. In the model cases that reference must also agree with every
   exit vector and descriptor of the case.
@@ -225,9 +235,9 @@ or the bench cannot know it.
   that it saw start in cycle F, which the core holds. Each lane's tags lie
   in sets of their own, so that lookup changed nothing that another lane
   reads. ``nfaL_in_ready`` must then stay low on every lane. Lanes that
-  offer bytes through the stall switch together in cycle D+1, which the
-  bench takes from the first ``nfaL_in_ready`` that rises, four cycles
-  later, and D must be at most F+13. Held lanes stay held until the write
+  offer bytes through the stall switch together in the cycle that begins at
+  D, which the bench takes from the first ``nfaL_in_ready`` that rises, four
+  cycles later, and D must be at most F+13. Held lanes stay held until the write
   has ended. The write must complete without ``apb_slverr``, ``STATUS``
   [3:0] must show only the lanes that switched again (none when they are
   held), ``CONTROL`` must read 0 and the flushed flows' directory entries
@@ -531,114 +541,72 @@ the base revision, one ``make signoff`` from a clean checkout.
        report)
      - Pass in both revisions (``release-1``)
 
-``make signoff`` runs the scan shift, four-state, reset-view and proof checks
-with the sign-off of both levels.
+   * - Reset skew (``make reset-skew``, ``tb/rxe_reset_skew_tb.sv``)
+     - A reset that falls between edges can reach some flops one edge
+       before others, which RTL simulation never shows. The bench builds
+       the APB side and the tile's configuration port each from two
+       instances whose resets are one edge apart, the held request fields
+       from one and the request or pending bit from the other, in either
+       order and for several groups of field bits. It sweeps ``presetn``
+       and ``rst_n`` over every edge of a write of tile 3's class words 3, 7,
+       4, 0 and 200 (876 points), and each write must be performed once or
+       not at all: no flush, ``DROP_COUNT`` clear, descriptor pop, other
+       register or other tile, and no class word but the one written may
+       change. Its self-test puts the reset back on the held fields in
+       copies of the two modules (``tests/cases/reset_skew``), and the bench
+       must fail on them.
+     - Pass, 876 points; the copies fail with 71 failures, as the RTL
+       before the fields lost their reset did
+
+``make signoff`` runs the scan shift, four-state, reset-view, reset-skew and
+proof checks with the sign-off of both levels.
 
 Stepping B0
 -----------
 
 B0's model and bench are ``eco2``'s with only the expected ``ID`` value
 changed, to 5, in the bench's register check and in its reference
-(``eco/b0/tb.patch``, ``eco/b0/model.patch``); the bench folder ``tb/`` is
-held as released in 1.1. Both checks were written first and failed on
+(``eco/b0/tb.patch``, ``eco/b0/model.patch``). Both checks were written
+first and failed on
 ``eco2``'s sources: the model check on one mismatch, ``ID``, and the bench on
 ``+test=regmap`` alone, which read ``0x52582004`` where ``0x52582005`` was due
 (run ``b0-1``). ``make test`` runs B0's model checks and bench on every
 landing (``make eco-bench REV=b0``).
 
 B0 gets every project check that the base gets, on its own layouts, and
-three of its own: the drop-in check (outline, pins, macros, grid and bump
-sources as ``eco2``'s; its self-test moves one SRAM), the gated-SRAM check
-(every SRAM behind its own gate but the ungated masters that the settings
-list; its self-test wires one SRAM past its gate) and the check of the
-released layouts against release 1.1's checksums (its self-test adds a byte
-to a DEF). Sign-off's ``bench``, ``gatesim``, ``coverage``, ``mutants``,
+two of its own: the drop-in check (outline, pins, macros, grid and bump
+sources as ``eco2``'s; its self-test moves one SRAM) and the gated-SRAM
+check (every SRAM behind its own gate but the ungated masters that the
+settings list; its self-test wires one SRAM past its gate). Sign-off's ``bench``, ``gatesim``, ``coverage``, ``mutants``,
 ``equiv`` and ``rtl`` run on both B0 configurations; the bench's flow switch
 and directory tests (``+test=switch``, ``+test=flush`` and ``+test=regmap`` with its directory read-back)
 are among the gate-level runs on B0's netlists.
 
-Gate-level run of B0's synthesized top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+APB drives of the bench
+~~~~~~~~~~~~~~~~~~~~~~~
 
-One item of the sign-off tool's gate-level check fails on B0: ``+test=review``
-on the synthesized top, from each of its four starts (runs ``b0-2``,
-``release-4``, ``gatesim-retry-1``, ``release-5`` and ``gatesim-retry-2``). Right
-after the run's APB reset, the APB side's state register moves to its wait
-state while its request register, set in the same branch of the RTL, stays
-low, so the read of ``0x5480`` never gets ``apb_ready``. The same test passes
-on B0's final netlist, and ``equiv`` and ``rtl`` prove both netlists equal to
-the RTL.
+The bench drives the APB inputs 1 ps after a rising ``pclk`` edge, from one
+process that copies the APB task's values to the pins, and records the
+transfer's setup, ready and end times at the edge. The sign-off tool builds
+the bench in Verilator 5.046, which runs a nonblocking assignment in a task
+called from an initial block as a blocking one (its warning
+``INITIALDLY``). With the drives right at the edge, some APB registers of a
+synthesized top, each a process of its own on ``pclk``, took the new
+``apb_sel`` at that edge and others the old one, and B0's synthesized top
+failed ``+test=review`` in the tool's gate-level check. Under the
+language's event order both forms are the same, and the bench's logs are
+byte for byte the same in the simulator. ``make nba-edge``
+(``scripts/nba_edge.sv``) shows the order on a bench of two registers: the
+simulator gives both the old value at the driving edge, its self-test (a
+blocking drive) fails, and Verilator, built with the tool's options, gives
+both the new one.
 
-The cause is the order of events in the tool's simulator. The sign-off tool
-builds the bench in Verilator 5.046, which runs a nonblocking assignment in a
-task called from an initial block as a blocking one, and says so in its
-warning ``INITIALDLY`` on the eight drives of the bench's APB task. That task
-drives ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr`` and
-``apb_wdata`` right after a rising ``pclk`` edge. By the standard, every
-register clocked on that edge takes the old values; in Verilator some
-registers run after the task and take the new ones. In the synthesized top
-each register is a process of its own on ``pclk`` with no tree between, so
-the state register and the request register can see two different values of
-``apb_sel`` at one edge, which no netlist equal to the RTL can do otherwise.
-Run ``gatesim-probe-2`` read the C++ that Verilator generated for these
-runs in ``release-4``. In each pass of its active region Verilator resumes
-the task waiting on the ``pclk`` edge, whose drive of ``apb_sel`` becomes a
-plain assignment, and then runs the APB registers' captures. In B0's
-synthesized top the capture of ``state_q[0]`` is an expression that reads
-the bench's ``apb_sel`` itself, so it takes the new value, while the capture
-of ``request`` reads a net that Verilator computes again only later in the
-same function, so it takes the old one. In eco2's synthesized top both
-captures read such nets and take the old value, so the transfer is taken
-one edge later, which the APB slave allows. Which register reads the
-bench's variable and which reads a stale net is Verilator's choice of how to
-fold two netlists that ``equiv`` proves equal to their RTL. In the tool's
-flattened final netlist of B0 the APB registers also sit on the ``pclk``
-port's net, not behind buffers; its ``request`` capture reads a net computed
-after it, and its ``state_q[0]`` was not traced.
-
-``make nba-edge`` (``scripts/nba_edge.sv``) shows the order on a bench of two
-registers, one on the driven signal and one behind a gate, with the same
-kind of drive. In the simulator both registers keep 0 at the driving edge and
-take 1 at the next, as the standard orders, and its self-test, the same drive
-as a blocking assignment, fails. Built in Verilator with the tool's options,
-the same bench reads both registers as 1 at the driving edge (run
-``release-4``, on 8415b33). The simulator also runs the tool's own
-flattened netlist and cell models of run ``b0-2`` with the same bench and
-arguments to ``BENCH PASS``. Run ``gatesim-probe-1`` took the tool's own
-netlist, models and Verilator command lines of ``release-4`` and changed one
-input, a copy of the bench whose APB task waits 1 ps after the edge before
-its drives: ``+test=review`` then passed in Verilator from start 1 and from
-all ones. The failure follows the edge-aligned drive alone.
-
-The item stays on the pending list, with a reason that starts with ``tool:``.
-``make STEPPING=b0 DESIGN=rxe_top gate-bench`` stands in for it: the bench's
-``+test=review`` on B0's synthesized top in the simulator, with each tile as
-its RTL, from five starts: four-state from unknown registers, and, since
-4c6252f, from the same starts as sign-off's item, three random ones (seeds 1
-to 3) and all ones, drawn over the top and every instance in it, the tiles
-and SRAM models included. Its self-test ties the APB request register's data
-input low in a copy of the netlist, and the bench must fail on it. In run
-``gate-bench-2`` B0's top passed from all five starts (5496 bytes, every exit
-on time, exit latency 7) and the self-test's copy failed. The simulator
-calls its two-state starts a trial; the four-state start is the run they are
-compared with, and ``make start-state`` shows on a small bench that each
-start reaches a register of the top's module and a register and a memory of
-an instance inside it, with self-tests that must fail. Sign-off's starts
-also fill the bench's own uninitialised variables and run it in two states,
-which the stand-in does not repeat: its bench stays four-state. The bench folder ``tb/`` is held as released in 1.1, so its
-drives cannot move off the clock edge in this release.
-
-A weakness follows for the released revisions: the tool's gate-level runs of
-their synthesized tops pass with the same drives, so those passes rest on the
-order in which Verilator happens to run the APB registers, and do not show
-that the order is safe. For eco2's synthesized top, ``gatesim-probe-2``
-shows that order: both APB registers read take the old ``apb_sel`` at the
-driving edge, by the way Verilator folded that netlist. Since 4b8f4ca
-``make signoff`` therefore runs the same gate-level bench on the synthesized
-tops of base, eco1 and eco2 as well, each with the revision's own bench and
-the same self-test. In run ``gate-bench-1`` all three passed ``+test=review``
-in the simulator from unknown registers (2123, 2539 and 5496 bytes, every
-exit on time, exit latency 7), and each refused its copy with the request
-register tied low. Since 4c6252f they also run from sign-off's three random
-starts and from all ones, and in run ``gate-bench-2`` each of the three
-passed from all five starts with the same bytes and exits.
+``make gate-bench`` runs ``+test=review`` on each revision's synthesized top
+in the simulator, with each tile as its RTL, from unknown registers and from
+three random starts (seeds 1 to 3) and all ones drawn over the top and every
+instance in it, the tiles and SRAM models included. Its self-test ties the
+APB request register's data input low in a copy of the netlist, and the
+bench must fail on it. The simulator calls its two-state starts a trial, and
+``make start-state`` shows on a small bench that each start reaches a
+register of the top's module and a register and a memory of an instance
+inside it, with self-tests that must fail.
