@@ -358,7 +358,10 @@ signals on M1 to M7 and carries power on M8 and M9.
 
 The first floorplan is sized from trial synthesis at 46% standard-cell
 utilization, counted as standard-cell area over core area less macro area.
-The outline is fixed at RTL freeze. The sign-off tool's utilization figure
+The outline is fixed at RTL freeze. The top's strips keep the 94 and 51
+columns of release 1.1 (40.608 and 22.032 um), which the flow's settings
+state, because the cells of later revisions would size the west strip one
+column wider and the chip expects release 1.1's outline. The sign-off tool's utilization figure
 counts the macros and reads about 74% for the same tile, so the project
 measures the 46% with a script of its own.
 
@@ -707,9 +710,9 @@ by metal alone. The integration notes give where they stand.
 
    * - Setting
      - Why
-   * - Tile core 287 columns by 355 rows; top strips 94 and 51 columns
-     - the outlines of release 1.1, which the base's sizing rule would not
-       give for B0's cell areas
+   * - Tile core 287 columns by 355 rows
+     - the tile's outline of release 1.1, which the base's sizing rule would
+       not give for B0's cell area
    * - ``cts(macro_gate)``, ``cts(ungated_macros)``
      - the gate cell, and the directory ways left ungated at the top
    * - A gate's clock pin may hang with no buffer of its own

@@ -20,9 +20,12 @@ set flow(tap_cell)       TAPCELL_ASAP7_75t_L
 set flow(dont_use)       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN*}
 
 # Floorplan
-# The strips are sized for their cells at the utilization below, with the
+# The strips were sized for their cells at the utilization below, with the
 # width of their macro column added, and the tile column sets the height.
+# They keep the widths of release 1.1's top, 40.608 and 22.032 um, so that
+# every later layout drops into the chip in that top's place.
 set floorplan(utilization) 0.46
+set floorplan(strip_columns) {west 94 east 51}
 set floorplan(core_margin) 4.32
 set floorplan(row)         0.27
 set floorplan(track)       0.048

@@ -1,14 +1,10 @@
 # rxe_top flow settings of stepping B0, read after those of the base
 #
-# B0 drops into the chip in the place of release 1.1's top, so its strips
-# keep that top's widths. The descriptor queue's clock is gated by its
-# enable through rxe_macro_clock_gate, whose cell is the one exception to
-# the don't-use list. The directory ways stay ungated: their enable comes
-# late from the lane ports, and a gate samples it a gate delay before the
-# way's pin, with a setup of 77 to 95 ps at SS against the way's 50 ps.
-
-# The strips of release 1.1's top, 40.608 and 22.032 um
-set floorplan(strip_columns) {west 94 east 51}
+# The descriptor queue's clock is gated by its enable through
+# rxe_macro_clock_gate, whose cell is the one exception to the don't-use
+# list. The directory ways stay ungated: their enable comes late from the
+# lane ports, and a gate samples it a gate delay before the way's pin, with
+# a setup of 77 to 95 ps at SS against the way's 50 ps.
 
 # The macro clock gate, and the directory ways left ungated
 set cts(macro_gate)       ICGx8DC_ASAP7_75t_L
