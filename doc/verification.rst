@@ -309,11 +309,13 @@ different way since the set's own last install. ``+test=regmap`` now builds
 exactly that case on lane 1 (d89685a), and it fails with the mutant and
 passes on the RTL. The closing run's control figure of 18 of 20 predates
 that test. The other control survivor is the way-field mutant argued below.
+A later draw over all modules of the top brought a survivor in the APB side's
+acknowledge synchronizer, which is argued below with the others.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-No run catches the five mutants below, and no test can, because none of them
+No run catches the six mutants below, and no test can, because none of them
 changes a value that :doc:`interface` defines at a port. Each was rebuilt by
 hand in a copy of the RTL and run through every run in the simulator, with a
 trace of the defined port values: ``nfaL_in_ready``, ``nfaL_exit_valid``,
@@ -340,6 +342,11 @@ them as survivors.
      - Way field of the pending-update buffer written every cycle
      - It changes an empty entry, or the oldest of eight, which is written to
        its macro in that same cycle.
+   * - top
+     - Reset of the APB side's acknowledge synchronizer stuck inactive
+     - It can carry an acknowledge into a ``presetn`` reset, but the
+       acknowledge falls within three ``clk`` cycles of the request that the
+       reset clears, so both stages are zero before the reset ends.
    * - tile
      - Write enable of context macro 1 stuck at 1
      - It rewrites the words of the flow being restored, and these are saved
@@ -424,6 +431,66 @@ oldest entry and that the tail entry is empty in every other state, for any
 lane traffic and any directory contents, given one directory read at a time.
 Without that condition it finds a trace in which two directory reads back to
 back leave a full buffer unwritten, which is the case the mutant needs.
+
+Acknowledge synchronizer reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The APB side takes the core's acknowledge through two ``pclk`` flip-flops
+(``u_apb.u_acknowledge_sync``), which the APB side's reset clears. With the
+mutant they are never cleared and go on sampling the acknowledge through a
+``presetn`` reset, so they can hold a 1 into the reset where the RTL's hold
+zeros.
+
+Call r1 the first ``pclk`` edge after ``presetn`` falls. The reset
+synchronizer asserts the APB side's reset at once, so r1 clears the request
+and returns the transfer sequence to idle. The core's request synchronizer
+loses the request by the second ``clk`` edge after r1, and the configuration
+router drops its acknowledge at the next edge, whether it had acknowledged
+already or does so in those two cycles. The router acknowledges only while it
+sees the request, so the acknowledge is low from 2.4 ns after r1 until the
+APB side raises a new request. Inside the reset the mutant's first stage can
+therefore take a 1 at r1 only, and its second stage can hold a 1 until r3 at
+the latest. Both stages are zero from r3 on.
+
+``presetn`` held for its minimum of 20 ns spans two ``pclk`` edges, and its
+synchronizer releases the APB side at the second edge after ``presetn``
+rises. The APB registers are therefore in reset at r1 to r4 and leave it at
+r5, or at r4 when both edges of ``presetn`` fall exactly on ``pclk`` edges.
+Either way both stages are zero at the first edge out of reset, as the RTL's
+are, and a transfer that starts at that edge finds the crossing idle in both.
+From then on every ``pclk`` register that the ports depend on equals the
+RTL's. The argument needs the acknowledge low at r2, and at the functional
+rate it falls at least 7.6 ns before that edge.
+
+Inside the reset the synchronizer reaches only the request fields. They have
+no reset and load at every idle edge at which ``apb_sel`` is high and the
+crossing is idle, so the mutant can skip a load at r2 or r3 that the RTL
+makes. The core takes the fields only at the first ``clk`` edge at which its
+synchronized request is high, three ``clk`` periods after the request rises
+at most, and the request rises only at an edge that also loads the fields.
+Both copies load the same APB inputs at that edge, so the core never sees the
+skipped load.
+
+A core reset clears the acknowledge at its first ``clk`` edge, so ``rst_n``
+together with ``presetn`` or just after it only makes the acknowledge fall
+sooner. ``rst_n`` alone leaves the APB side's reset high, where the mutant is
+the RTL, and the APB side's view of the core reset has a synchronizer of its
+own without reset. ``apb_ready``, ``apb_rdata`` and ``apb_slverr`` are
+registers of the transfer sequence, which resets as before, and the ``pclk``
+flip-flops are on no chain in the RTL. Note that the argument also assumes a
+core that has been reset since power-up. The router keeps its acknowledge
+high only in its acknowledge state, and a core that was never reset can
+start with the acknowledge high in another state.
+
+The traces of this mutant's runs also hold every change of ``apb_ready``.
+All twelve traces and the bench's logs equal the RTL's. In ``+test=reset``
+and ``+test=sweep`` the mutant's stages held a 1 into 7 of 11 and 188 of 281
+``presetn`` resets (power-up resets included) and were zero three ``pclk``
+periods before the APB side left reset. Both runs were repeated from a copy
+of the bench that holds ``presetn`` for 20 ns, released 20 ns before
+``rst_n`` when both resets fall. Their traces are equal too, and the stages
+were zero one ``pclk`` period before the APB side left reset, from r3 as
+above.
 
 Context macro 1 write enable
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
