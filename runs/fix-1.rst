@@ -57,4 +57,20 @@ Two ECO steps of the top failed on the new base and were mended:
      - 26, 0 (limit 40, 0)
      - 0, 0 (limit 0, 0)
 
+B0's drop-in check then failed on 118 pins: the base top's floorplan sizes
+its strips from their cells, the turn's cells made the west strip one column
+wider (41.040 um, 95 columns), and so the base's outline and east pins, and
+those of its ECOs, moved 0.432 um east of release 1.1's, where B0 holds that
+release's strips::
+
+   drop-in: FAIL, 118 differences
+
+Since 90df17b every revision's strips keep release 1.1's 94 and 51 columns.
+The base top and its ECOs were built again, and the drop-in check passed at
+both levels. The ``eco1`` field patch found its select from three layout
+nets at once, and the top's reports gave 26 and 0 cells added. Partial
+sign-off on the held outline, with ``--record`` for the moved figures::
+
+   rxe_top       setup_slack_ns=0.008178 hold_slack_ns=0.005383 wire_length_um=2.2922e+05
+
 The whole sign-off of these layouts is ``release-7``.
