@@ -79,42 +79,42 @@ so they are estimates.
      - ``fakeram7_256x32`` offset (ps)
    * - SS
      - ``func``
-     - 163.7
-     - 172.3
-     - 181.0
-     - 17.3
-     - -63.7 to -42.7
-     - -40.9
+     - 163.5
+     - 171.4
+     - 183.4
+     - 19.8
+     - -61.9 to -47.4
+     - -53.9
    * - SS
      - ``shift``
-     - 163.7
-     - 172.3
-     - 181.0
-     - 17.3
-     - -63.7 to -42.7
-     - -40.9
+     - 163.5
+     - 171.4
+     - 183.4
+     - 19.8
+     - -61.9 to -47.4
+     - -53.9
    * - FF
      - ``func``
-     - 95.0
-     - 101.5
-     - 109.5
-     - 14.5
-     - -38.6 to -25.3
-     - -24.4
+     - 93.3
+     - 101.1
+     - 112.1
+     - 18.8
+     - -34.7 to -32.0
+     - -30.7
    * - FF
      - ``shift``
-     - 95.0
-     - 101.5
-     - 109.5
-     - 14.5
-     - -38.6 to -25.3
-     - -24.4
+     - 93.3
+     - 101.1
+     - 112.1
+     - 18.8
+     - -34.7 to -32.0
+     - -30.7
 
 At the top, the registers are those of the top alone. The tiles are hard
 blocks there, so their registers are counted in the tile's table, and the
 top gives the arrival at the ``clk`` pins of the four tiles instead. Add the
 tile's insertion to that arrival to find the clock at a tile's registers.
-At SS this gives 208.2 + 172.3 = 380.5 ps for the mean tile, against 389.7 ps
+At SS this gives 202.3 + 171.4 = 373.7 ps for the mean tile, against 387.5 ps
 at the top's registers. The sum is an estimate, because the tile's figures
 are timed with an ideal edge at its port, whereas the top's tree delivers a
 slewed one.
@@ -133,59 +133,59 @@ slewed one.
    * - ``clk``
      - SS
      - ``func``
-     - 381.8
-     - 389.7
-     - 396.8
-     - 15.0
+     - 378.3
+     - 387.5
+     - 402.2
+     - 23.8
    * - ``clk``
      - SS
      - ``shift``
-     - 381.8
-     - 389.7
-     - 396.8
-     - 15.0
+     - 378.3
+     - 387.5
+     - 402.2
+     - 23.8
    * - ``clk``
      - FF
      - ``func``
-     - 230.4
-     - 241.1
-     - 248.4
-     - 18.0
+     - 227.2
+     - 235.8
+     - 250.0
+     - 22.8
    * - ``clk``
      - FF
      - ``shift``
-     - 230.4
-     - 241.1
-     - 248.4
-     - 18.0
+     - 227.2
+     - 235.8
+     - 250.0
+     - 22.8
    * - ``pclk``
      - SS
      - ``func``
-     - 94.9
-     - 95.7
-     - 101.7
-     - 6.8
+     - 150.1
+     - 155.7
+     - 156.7
+     - 6.7
    * - ``pclk``
      - SS
      - ``shift``
-     - 94.9
-     - 95.7
-     - 101.7
-     - 6.8
+     - 150.1
+     - 155.7
+     - 156.7
+     - 6.7
    * - ``pclk``
      - FF
      - ``func``
-     - 56.9
-     - 58.1
-     - 63.2
-     - 6.2
+     - 94.1
+     - 95.9
+     - 96.9
+     - 2.9
    * - ``pclk``
      - FF
      - ``shift``
-     - 56.9
-     - 58.1
-     - 63.2
-     - 6.2
+     - 94.1
+     - 95.9
+     - 96.9
+     - 2.9
 
 .. list-table:: rxe_top, tile clock pins and SRAMs on clk
    :header-rows: 1
@@ -200,32 +200,32 @@ slewed one.
      - ``fakeram7_128x64`` offset (ps)
    * - SS
      - ``func``
-     - 201.6
-     - 208.2
-     - 215.1
-     - 49.6 to 50.1
-     - -32.4
+     - 190.4
+     - 202.3
+     - 209.8
+     - 45.3 to 46.1
+     - -33.0
    * - SS
      - ``shift``
-     - 201.6
-     - 208.2
-     - 215.1
-     - 49.6 to 50.1
-     - -32.4
+     - 190.4
+     - 202.3
+     - 209.8
+     - 45.3 to 46.1
+     - -33.0
    * - FF
      - ``func``
-     - 130.3
-     - 136.6
-     - 143.4
-     - 30.1 to 32.0
-     - -15.6
+     - 121.4
+     - 132.6
+     - 140.0
+     - 22.3 to 23.8
+     - -16.2
    * - FF
      - ``shift``
-     - 130.3
-     - 136.6
-     - 143.4
-     - 30.1 to 32.0
-     - -15.6
+     - 121.4
+     - 132.6
+     - 140.0
+     - 22.3 to 23.8
+     - -16.2
 
 The directory SRAMs (``fakeram_256x64``) are clocked after the top's
 registers on purpose, to give their address path from the lanes more time,
@@ -234,7 +234,7 @@ and hold repair pads the short paths into them.
 The tables above are the base revision's. The late revisions keep the
 base's trees. At the top every figure of ``eco1`` and ``eco2`` equals the
 base's. Inside the tile the ECO's new cells load a few leaves, and the
-figures move by 0.2 ps at most:
+figures move by 0.5 ps at most:
 
 .. list-table:: rxe_tile, clk in ``func`` by revision (ps)
    :header-rows: 1
@@ -249,61 +249,60 @@ figures move by 0.2 ps at most:
      - SRAM offsets (``64x256``, ``256x32``)
    * - base
      - SS
-     - 163.7
-     - 172.3
-     - 181.0
-     - 17.3
-     - -63.7 to -42.7, -40.9
+     - 163.5
+     - 171.4
+     - 183.4
+     - 19.8
+     - -61.9 to -47.4, -53.9
    * - ``eco1``
      - SS
-     - 163.8
-     - 172.4
-     - 181.1
-     - 17.3
-     - -63.8 to -42.8, -41.0
+     - 163.7
+     - 171.5
+     - 183.4
+     - 19.8
+     - -62.1 to -47.6, -54.0
    * - ``eco2``
      - SS
-     - 163.7
-     - 172.5
-     - 181.1
-     - 17.4
-     - -63.9 to -42.9, -41.1
+     - 163.9
+     - 171.9
+     - 183.7
+     - 19.8
+     - -62.2 to -47.8, -54.1
    * - base
      - FF
-     - 95.0
-     - 101.5
-     - 109.5
-     - 14.5
-     - -38.6 to -25.3, -24.4
+     - 93.3
+     - 101.1
+     - 112.1
+     - 18.8
+     - -34.7 to -32.0, -30.7
    * - ``eco1``
      - FF
-     - 95.1
-     - 101.6
-     - 109.5
-     - 14.4
-     - -38.7 to -25.4, -24.5
+     - 93.3
+     - 101.2
+     - 112.1
+     - 18.8
+     - -34.7 to -32.0, -30.7
    * - ``eco2``
      - FF
-     - 95.1
-     - 101.6
-     - 109.6
-     - 14.5
-     - -38.7 to -25.4, -24.5
+     - 93.4
+     - 101.3
+     - 112.3
+     - 18.8
+     - -34.8 to -32.1, -30.8
 
 Every figure in these tables was measured by ``make clock-figures`` on the
-final layouts of run ``release-2``, the first release run of release 1.1,
-which runs it on both levels of every revision as part of ``make
-signoff``. Run ``release-3``, the one-pass release run of release 1.1, gave
-the same figure files, byte for byte, on all six layouts.
+final layouts of run ``fix-1`` in the working tree, which ``make signoff``
+runs on both levels of every revision. The release run ``release-7``
+rebuilt those layouts byte for byte.
 
 Stepping B0 has trees of its own at both levels. Each SRAM but the
 directory ways takes its clock from its own gate (``ICGx8DC_ASAP7_75t_L``),
 and its offset is counted at the SRAM's pin, through the gate. The tile's
 SRAMs keep the base's lead, the directory ways their lag and the queue its
-lead. ``pclk`` reaches the top's registers about 80 ps later at SS than in
-release 1.1, which moves the APB side's port budgets with it:
+lead. ``pclk`` reaches the top's registers about 62 ps earlier at SS than in
+the base, which moves the APB side's port budgets with it:
 
-.. list-table:: B0 against release 1.1's base, ``func`` (ps)
+.. list-table:: B0 against the base, ``func`` (ps)
    :header-rows: 1
    :widths: 22 10 17 17 17 17
 
@@ -315,79 +314,75 @@ release 1.1, which moves the APB side's port budgets with it:
      - B0 top
    * - ``clk`` insertion min, mean, max
      - SS
-     - 163.7, 172.3, 181.0
-     - 169.8, 174.1, 182.2
-     - 381.8, 389.7, 396.8
-     - 386.2, 397.7, 409.9
+     - 163.5, 171.4, 183.4
+     - 161.2, 173.4, 190.1
+     - 378.3, 387.5, 402.2
+     - 392.6, 399.4, 411.3
    * - ``clk`` insertion min, mean, max
      - FF
-     - 95.0, 101.5, 109.5
-     - 99.0, 103.0, 110.0
-     - 230.4, 241.1, 248.4
-     - 232.2, 241.0, 252.6
+     - 93.3, 101.1, 112.1
+     - 91.6, 103.7, 119.8
+     - 227.2, 235.8, 250.0
+     - 233.8, 243.8, 255.5
    * - ``clk`` skew
      - SS, FF
-     - 17.3, 14.5
-     - 12.4, 11.0
-     - 15.0, 18.0
-     - 23.6, 20.4
+     - 19.8, 18.8
+     - 28.8, 28.3
+     - 23.8, 22.8
+     - 18.7, 21.7
    * - ``fakeram7_64x256`` offsets
      - SS
-     - -63.7 to -42.7
-     - -60.3 to -48.0
+     - -61.9 to -47.4
+     - -72.3 to -26.2
      -
      -
    * - ``fakeram7_64x256`` offsets
      - FF
-     - -38.6 to -25.3
-     - -38.2 to -28.0
+     - -34.7 to -32.0
+     - -37.1 to -12.7
      -
      -
    * - ``fakeram7_256x32`` offset
      - SS, FF
-     - -40.9, -24.4
-     - -56.6, -34.1
+     - -53.9, -30.7
+     - -48.8, -27.4
      -
      -
    * - ``fakeram_256x64`` offsets (ungated)
      - SS
      -
      -
-     - 49.6 to 50.1
-     - 52.7 to 53.0
+     - 45.3 to 46.1
+     - 48.2 to 49.2
    * - ``fakeram_256x64`` offsets (ungated)
      - FF
      -
      -
-     - 30.1 to 32.0
-     - 31.6 to 32.1
+     - 22.3 to 23.8
+     - 28.1 to 30.0
    * - ``fakeram7_128x64`` offset
      - SS, FF
      -
      -
-     - -32.4, -15.6
-     - -48.3, -16.2
+     - -33.0, -16.2
+     - -37.6, -19.1
    * - Tile ``clk`` pin mean
      - SS, FF
      -
      -
-     - 208.2, 136.6
-     - 219.4, 137.3
+     - 202.3, 132.6
+     - 218.4, 139.2
    * - ``pclk`` insertion mean
      - SS, FF
      -
      -
-     - 95.7, 58.1
-     - 174.4, 106.2
+     - 155.7, 95.9
+     - 93.3, 56.4
 
 The ``shift`` figures equal the ``func`` ones in B0 too. The B0 figures are
-from ``make STEPPING=b0 clock-figures`` on B0's final layouts in run
-``b0-2``. At the SRAM clock pins, behind their gates, the slews are 21.6 to
-22.7 ps at TT and 32.4 to 33.5 ps at SS in the tile, and 22.4 ps at TT and
-33.2 ps at SS for the queue (``scripts/macro_clock_slews.tcl``, run
-``b0-2``), against the project's 60 ps at TT and the macros' 227 ps at SS.
-The release runs ``release-4``, ``release-5`` and ``release-6`` rebuilt B0's
-layouts byte for byte, and their clock figure files equal those of ``b0-2``.
+from ``make STEPPING=b0 clock-figures`` on B0's final layouts of ``fix-1``.
+The slews at the SRAM clock pins behind their gates were not measured on
+these layouts.
 
 Lane handshake
 --------------
@@ -547,7 +542,10 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels of every revision under
 ``build/handoff/REVISION/``, one folder a level, and of stepping B0 under
-``build/handoff/b0/``. The three revisions and the stepping are:
+``build/handoff/b0/``. Every layout of release 2.0 keeps release 1.1's
+outline, pins, pin order, macro places and orientations, power grid and bump
+sources, so each drops into the chip in the place of release 1.1's. The three
+revisions and the stepping are:
 
 .. list-table::
    :header-rows: 1
@@ -569,10 +567,10 @@ Hand-off views
    * - ``b0``
      - Stepping B0, a new layout of both levels with the function of
        ``eco2``: every SRAM clock but the two directory ways' is gated by
-       its enable. ``ID`` [7:0] reads 5. It drops into the chip in the
-       place of release 1.1: outline, pins, pin order, macro places and
-       orientations, power grid and bump sources as ``eco2``'s, which
-       ``make STEPPING=b0 drop-in`` checks at both levels.
+       its enable. ``ID`` [7:0] reads 5. Its outline, pins, pin order,
+       macro places and orientations, power grid and bump sources are
+       ``eco2``'s, which ``make STEPPING=b0 drop-in`` checks at both
+       levels.
 
 .. list-table::
    :header-rows: 1

@@ -152,9 +152,11 @@ margins.
 
 If ``nfaL_exit_ready`` is low while ``nfaL_exit_valid`` is high, the egress
 register holds its vector and the vectors still in the pipeline go into the
-lane's egress queue. The lane enable falls at the next edge and stays low
-until the queue is empty, so the bytes accepted afterwards again leave after
-seven cycles.
+lane's egress queue. The lane enable falls at the next edge, and it is low
+in every cycle that follows one in which the queue held a vector or the
+egress register was stalled. The queue moves one vector a cycle into the
+egress register while ``nfaL_exit_ready`` is high, so the bytes accepted
+afterwards again leave after seven cycles.
 
 Flow switch
 -----------
@@ -812,9 +814,9 @@ Timing of the SRAMs and their gates
 Sign-off's slack check times every endpoint of B0, the gates' enables (the
 clock gating check) and every SRAM input among them, and its electrical
 check every slew. The table gives the figures at the SRAMs themselves, from
-``scripts/macro_clock_report.tcl`` on B0's final layouts with extracted
-wires, one corner a session (run ``b0-2``): setup at SS and hold at FF, in
-ps.
+``scripts/macro_clock_report.tcl`` on B0's final layouts of run ``fix-1``
+with wires extracted by the router's own extraction, one corner a session:
+setup at SS and hold at FF, in ps.
 
 .. list-table:: B0's SRAMs
    :header-rows: 1
@@ -828,40 +830,46 @@ ps.
      - Enable setup SS
      - Enable hold FF
    * - Tile, 4 context macros
-     - 21.6 to 22.7
-     - 32.4 to 33.5
-     - 104.4 to 192.9
-     - 23.7 to 30.4
-     - 142.2 to 155.0
-     - 142.1 to 152.7
+     - 21.6 to 22.8
+     - 32.4 to 33.7
+     - 120.6 to 210.0
+     - 21.2 to 32.9
+     - 125.2 to 261.1
+     - 118.4 to 187.8
    * - Tile, class table
      - 21.8
      - 32.6
-     - 343.1
-     - 15.8
-     - 427.5
-     - 110.0
+     - 318.1
+     - 19.3
+     - 429.9
+     - 104.7
    * - Top, descriptor queue
-     - 22.4
-     - 33.2
-     - 39.3
-     - 22.5
-     - 110.2
-     - 141.9
+     - 24.5
+     - 35.4
+     - 56.5
+     - 24.7
+     - 131.1
+     - 157.5
    * - Top, 2 directory ways (ungated)
-     - 19.5 to 20.2
-     - 27.6 to 28.3
-     - 18.2 to 21.4
-     - 9.1 to 10.8
+     - 25.1 to 25.2
+     - 36.5 to 36.6
+     - 10.1 to 10.7
+     - -2.6 to 7.6
      - n/a
      - n/a
 
-The slews are the rising edge's, the larger. No hold buffer stands on an
-SRAM input of B0's tile (9 on the class table's in ``eco2``'s tile), and
-B0's top has 173 on its SRAMs' inputs (10 on the queue's, 83 and 80 on the
-ways'), against 157 in ``eco2``'s top (72 and 85 on the ways'), by
-``scripts/macro_hold_buffers.py`` on the final DEFs of runs ``b0-2`` and
-``release-3``.
+The slews are the rising edge's, the larger. This report's timer reads
+directory way 0's inputs 2.6 ps short of hold at FF, where sign-off's slack
+check, the judge, reads B0's worst hold at +1.8 ps over every endpoint; the
+report's own extraction is the more pessimistic, as the flow's timer is
+elsewhere. B0's tile has 88 hold buffers on its SRAMs' inputs, 87 of them on
+context macro 1, and 1 on the class table's. The four context macros lead
+the registers by 12.7 to 37.1 ps at FF in this layout (28.0 to 38.2 ps in
+the layout of run ``b0-2``), against 1
+in ``eco2``'s tile. B0's top has 182 (86 and 96 on the ways', none on the
+queue's), against 215 in ``eco2``'s top (106 and 108 on the ways', 1 on the
+queue's), by ``scripts/macro_hold_buffers.py`` on the final DEFs of
+``fix-1``.
 
 Sizes and margins
 -----------------
