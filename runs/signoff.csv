@@ -25,7 +25,7 @@ rxe_tile_b0,hold_slack_ns,0.009559
 rxe_tile_b0,period_ns,0.8
 rxe_tile_b0,power_mw,30.1775
 rxe_tile_b0,setup_slack_ns,0.047021
-rxe_tile_b0,synth_cells,20419
+rxe_tile_b0,synth_cells,19024
 rxe_tile_b0,tile_aspect,1.28086
 rxe_tile_b0,timed_endpoints,14236
 rxe_tile_b0,wire_length_um,160782
@@ -55,7 +55,7 @@ rxe_tile_eco2,hold_slack_ns,0.010142
 rxe_tile_eco2,period_ns,0.8
 rxe_tile_eco2,power_mw,46.9252
 rxe_tile_eco2,setup_slack_ns,0.080276
-rxe_tile_eco2,synth_cells,20408
+rxe_tile_eco2,synth_cells,19124
 rxe_tile_eco2,tile_aspect,1.28086
 rxe_tile_eco2,timed_endpoints,14226
 rxe_tile_eco2,wire_length_um,162898

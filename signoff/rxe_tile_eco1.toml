@@ -51,45 +51,48 @@ model = ["macros/fakeram7_128x64.v"]
 [frozen]
 start = "build/rxe_tile/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The cells that the ECO removes, as its report lists them
 except = [
-    "_30650_",
-    "_30795_",
-    "_30991_",
-    "_31141_",
-    "_31334_",
-    "_31487_",
-    "_31679_",
-    "_31680_",
-    "_31851_",
-    "_31852_",
-    "_32050_",
-    "_32205_",
-    "_32399_",
-    "_32572_",
-    "_32771_",
-    "_32913_",
-    "_33098_",
-    "_33247_",
-    "_33248_",
-    "_33445_",
-    "_33591_",
-    "_33789_",
-    "_33949_",
-    "_34151_",
-    "_34299_",
-    "_34489_",
-    "_34490_",
-    "_34632_",
-    "_34834_",
-    "_34979_",
-    "_35175_",
-    "_35321_",
-    "_35517_",
-    "_35671_",
-    "_35846_",
-    "_35847_",
-    "_36016_",
-    "_36017_"
+    "_30406_",
+    "_30555_",
+    "_30745_",
+    "_30892_",
+    "_31087_",
+    "_31243_",
+    "_31434_",
+    "_31435_",
+    "_31587_",
+    "_31588_",
+    "_31793_",
+    "_31947_",
+    "_32131_",
+    "_32293_",
+    "_32491_",
+    "_32639_",
+    "_32824_",
+    "_32825_",
+    "_32972_",
+    "_32973_",
+    "_33172_",
+    "_33335_",
+    "_33532_",
+    "_33688_",
+    "_33883_",
+    "_34036_",
+    "_34230_",
+    "_34231_",
+    "_34379_",
+    "_34380_",
+    "_34585_",
+    "_34733_",
+    "_34930_",
+    "_35086_",
+    "_35280_",
+    "_35447_",
+    "_35622_",
+    "_35623_",
+    "_35794_",
+    "_35795_"
 ]
 reason = "The ECO copies the changed cones of the 32 top-bit registers into the routed base and sweeps the gates that fed only their old inputs. The cells listed are those swept gates."
 

@@ -51,24 +51,25 @@ model = ["macros/fakeram7_128x64.v"]
 [frozen]
 start = "build/eco1/rxe_tile/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The cells that the ECO removes, as its report lists them, and the new
+# register, which joins a leaf of the clock tree
 except = [
-    "_29479_",
-    "_29480_",
-    "_29481_",
-    "_29483_",
-    "_29484_",
-    "_29485_",
-    "_29486_",
-    "_29487_",
-    "_29488_",
-    "_29489_",
-    "_29490_",
-    "_29491_",
-    "_29492_",
-    "_29493_",
-    "_29494_",
-    "_29495_",
-    "rebuffer489",
+    "_29200_",
+    "_29201_",
+    "_29202_",
+    "_29203_",
+    "_29205_",
+    "_29206_",
+    "_29207_",
+    "_29208_",
+    "_29209_",
+    "_29210_",
+    "_29214_",
+    "_29218_",
+    "_29219_",
+    "_29221_",
+    "remap1040",
+    "remap1041",
     "u_cfg.overrun_flag$_SDFF_PP0_"
 ]
 reason = "The ECO copies the overrun flag and its cone into the routed first revision and sweeps the gates that fed only the old read-back bit. The cells listed are those swept gates, and the new flag register, which joins an existing clock leaf."
