@@ -293,5 +293,25 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - as release-5
+   * - ``fix-1``
+     - 4efe598 to 4792b1f
+     - all
+     - GDS of every level and revision on the mended RTL, partial sign-off
+     - tile +90.0, top +8.2
+     - 0
+     - tile +10.1, top +5.4
+     - 0
+     - 0
+     - tile 2,800, top 3,731 (own)
+   * - ``release-7``
+     - 86c86c2
+     - all, B0
+     - make signoff --release of the layouts of fix-1: every configuration FAIL, on the tiles' IR drop, the released tops' presetn port buffer, the late tiles' frozen exceptions and two recorded cell counts
+     - as fix-1
+     - 0
+     - as fix-1
+     - 0
+     - 0
+     - as fix-1
 
 The records of these runs are the ``.rst`` files beside this one.
