@@ -2,12 +2,14 @@ release-7: release run of 2.0 on the mended RTL, failed
 =======================================================
 
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of 86c86c2
-beside the locked limits, started on 2026-12-28 at 03:28 UTC. It rebuilt
-every level of every revision in about 20 minutes, and the final DEFs equal
-those of the working tree's run ``fix-1`` byte for byte. The CI run of the
-same commit (``.ci/run`` from a clean clone with an empty HOME, 682 s,
-rc=0) shared the machine with its first 11 minutes. This record was written
-while its project checks were still running, and it gives what had ended.
+beside the locked limits, started on 2026-12-28 at 03:28 UTC, ended with
+rc=2 after 151 minutes. It rebuilt every level of every revision in about
+20 minutes, and all sixteen final DEF and GDS files equal those of the
+working tree's run ``fix-1`` byte for byte. The CI run of the same commit
+(``.ci/run`` from a clean clone with an empty HOME, 682 s, rc=0) shared the
+machine with its first 11 minutes. 70 of the summary's 78 entries passed:
+every project check of every revision (15, 17, 17 and 21), and none of the
+eight sign-offs.
 
 Sign-off under the release bars::
 
@@ -17,6 +19,8 @@ Sign-off under the release bars::
    SIGNOFF FAIL rxe_tile_b0 (not signed off): 29 passed; failed: record
    SIGNOFF FAIL rxe_top (not signed off): 28 passed; failed: electrical, levels
    SIGNOFF FAIL rxe_top_eco1 (not signed off): 29 passed; failed: electrical, levels
+   SIGNOFF FAIL rxe_top_eco2 (not signed off): 29 passed; failed: electrical, levels
+   SIGNOFF FAIL rxe_top_b0 (not signed off): 30 passed; failed: levels
 
 The failing items::
 
@@ -27,7 +31,7 @@ The failing items::
    fail synth_cells: 19124, recorded as 20408 (within 408)                             rxe_tile_eco2 record
    fail synth_cells: 19024, recorded as 20419 (within 408)                             rxe_tile_b0 record
    fail port_buffers: 1 ports meet logic with no buffer or pad between: presetn       rxe_top, rxe_top_eco1, rxe_top_eco2
-   fail rxe_tile: build/signoff/rxe_tile/report.json says FAIL                         rxe_top levels
+   fail rxe_tile: build/signoff/rxe_tile/report.json says FAIL                         every top's levels
 
 Diagnosis and what followed:
 
@@ -79,26 +83,31 @@ Figures of the layouts, from this run's reports:
    * - Top setup, hold (ps)
      - +8.2, +5.4
      - +8.2, +5.4
-     - see the working tree's ``fix-1``
-     - +7.8, +1.8 (``fix-1``)
+     - +8.2, +5.4
+     - +7.8, +1.8
    * - Top power (mW), IR drop
      - 220.55, 1.83%
      - 220.55, 1.83%
-     -
-     -
+     - 220.57, 1.83%
+     - 150.30, 1.18%
+   * - Flat timing, SS setup and FF hold (ps)
+     - +7.4, +6.1
+     - PASS
+     - +7.0, +6.1
+     - +6.3, +0.7
    * - Coverage at the top, lines and branches
      - 99.6%, 99.4%
      - 99.6%, 99.4%
-     -
-     -
+     - 99.6%, 99.4%
+     - 99.6%, 99.4%
    * - Throughput, exit latency
      - 3,764, 7
      - 3,764, 7
-     -
-     -
+     - 3,764, 7
+     - 3,764, 7
 
 The mutant check passed at both levels. Its survivors are the six that the
 verification chapter argues: 12, 22, 23 and 109 (control) at the top, 22
 being the acknowledge synchronizer's, and 9 and 12 at the tile.
-``gatesim`` passed on the base and ``eco1`` tops, and on the ``eco2`` and
-B0 tops in the checks that had ended when this was written.
+``gatesim`` passed on every top, B0's synthesized top among them (24 of 24
+items).
