@@ -745,14 +745,12 @@ by metal alone. The integration notes give where they stand.
 Power of B0
 ~~~~~~~~~~~
 
-On the same workload B0's tile draws 30.19 mW against the goal of at most
-36, and its top with four B0 tiles 150.32 mW against at most 170
-(``rxe_tile_b0`` and ``rxe_top_b0`` of run ``b0-2``). The fixed macro
+On the same workload B0's tile draws 30.18 mW against the goal of at most
+36, and its top with four B0 tiles 150.30 mW against at most 170
+(``rxe_tile_b0`` and ``rxe_top_b0`` of run ``release-7``). The fixed macro
 estimates of the limits do not scale with access, so they stay at 27 mW a
 tile and 11 mW at the top, and the figures show only what the gates save
-at the macros' clock pins and what the cells change. Behind its gate a
-context macro draws 0.13 mW, nearly all leakage, and the class table
-0.22 mW; the two ungated directory ways keep their 3.49 mW each.
+at the macros' clock pins and what the cells change.
 
 .. list-table:: Workload power of B0 against ``eco2`` (mW)
    :header-rows: 1
@@ -766,8 +764,8 @@ context macro draws 0.13 mW, nearly all leakage, and the class table
    * - Four tiles, each at its tile's total
      - -
      - -
-     - 187.89
-     - 120.75
+     - 187.70
+     - 120.71
    * - Fixed macro estimates of the limits
      - 27.00
      - 27.00
@@ -776,37 +774,31 @@ context macro draws 0.13 mW, nearly all leakage, and the class table
    * - Macros' Liberty power
      - 17.46
      - 0.75
-     - 10.47
+     - 10.48
      - 7.12
    * - Clock tree
-     - 0.99
-     - 0.90
-     - 3.88
-     - 3.86
+     - 0.94
+     - 0.89
+     - 3.78
+     - 3.84
    * - Registers
      - 1.49
      - 1.49
-     - 7.51
-     - 7.51
+     - 7.53
+     - 7.53
    * - Other cells
      - 0.03
-     - 0.03
-     - 0.10
-     - 0.08
+     - 0.04
+     - 0.09
+     - 0.11
    * - Total
-     - 46.97
-     - 30.19
-     - 220.85
-     - 150.32
+     - 46.93
+     - 30.18
+     - 220.57
+     - 150.30
 
-The ``eco2`` tile's figures are those of its whole sign-off run in this
-working tree, equal to ``runs/signoff.csv``'s record for it (46.97 mW). The
-``eco2`` top's parts are its own power from the record run of ``b0-2``
-(32.96 mW), to which its four tiles add 4 x 46.97 mW; its whole runs of
-release 1.1 gave 220.8 mW. The B0 figures are those of run ``b0-2``; the
-release runs ``release-4``, ``release-5`` and ``release-6`` rebuilt B0's
-layouts byte for byte and gave the same figures at both levels, and the ``eco2`` top's whole
-run there gave 220.85 mW.
+Every figure is from the reports of ``release-7``, whose layouts are those
+of ``fix-1``.
 
 Timing of the SRAMs and their gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
