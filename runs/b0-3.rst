@@ -11,4 +11,10 @@ views compared), on 2026-12-28::
    SIGNOFF PASS rxe_tile_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
    figures: ... synth_cells=19024 ... power_mw=30.177 period_ns=0.8 setup_slack_ns=0.047021 hold_slack_ns=0.009559 ...
 
-The top's run had not ended when this record was written.
+   SIGNOFF PASS rxe_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+   figures: ... synth_cells=19890 die_area_um2=91124 ... power_mw=150.3 ...
+
+Both B0 configurations are signed off on these layouts, ``levels`` at the
+top reading the tile's PASS. Release 2.0 still needs one release run that
+passes at every level of every revision, and the released tiles and tops
+keep their listed misses.
