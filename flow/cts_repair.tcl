@@ -66,6 +66,60 @@ if {[info exists repair(hold_setup_margin)]} {
 }
 repair_timing -hold -hold_margin $repair(hold_margin) {*}$hold_options
 detailed_placement
+
+# Put back the port buffers that the repairs took out
+# buffer_ports gave every signal port a buffer before placement, and the
+# setup repairs may take one out where it lies on a path that they shorten.
+# No later stage repairs, so a buffer put in here stays. Each input port
+# whose net meets a cell other than a buffer gets the cell that buffers the
+# other inputs, placed inside the core beside the port's pin.
+proc port_loads {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    return [$net getITerms]
+}
+proc is_buffer {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {![$master isBlock] && [string match BUF* [$master getName]]}]
+}
+set core [$block getCoreArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set port_cells [dict create]
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set loads [port_loads $bterm]
+    if {![llength $loads]} {
+        continue
+    }
+    set bare [lmap iterm $loads {expr {[is_buffer $iterm] ? [continue] : $iterm}}]
+    if {[llength $bare]} {
+        lappend unbuffered $bterm
+    } elseif {[llength $loads] == 1} {
+        dict incr port_cells [[[[lindex $loads 0] getInst] getMaster] getName]
+    }
+}
+if {[llength $unbuffered]} {
+    if {![dict size $port_cells]} {
+        error "repair: no input port has a buffer to copy"
+    }
+    set port_cell [lindex [lsort -stride 2 -index 1 -integer -decreasing $port_cells] 0]
+    foreach bterm $unbuffered {
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+        set inst [insert_buffer -buffer_cell $port_cell -net [get_nets [[$bterm getNet] getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name port_buffer -net_name port_buffer_net]
+        puts "repair: [$bterm getName] meets logic with no buffer; put in [get_full_name $inst] ($port_cell)"
+    }
+    detailed_placement
+}
+puts "repair: [llength $unbuffered] port buffers put back"
 check_placement -verbose
 
 # Count the buffers that hold repair left

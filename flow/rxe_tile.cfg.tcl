@@ -63,6 +63,12 @@ set pdn(m6_width)        0.288
 set pdn(m6_spacing)      0.096
 set pdn(m6_pitch)        5.4
 set pdn(m6_offset)       0.513
+# Rail ends beside a macro's halo further than this from an M5 strap of
+# either supply carry no cells, in um. The tile's west pins cross the west
+# context macros, so their input buffers, hold buffers and the clock root
+# gather at the rows' west ends, 2.6 um from the first strap. The rows east
+# of the class table end 2.0 um from theirs and read 0.27% in release-7.
+set pdn(row_end_reach)   2.4
 
 # Scan
 set scan(chains)         8

@@ -35,3 +35,7 @@ set flow(input_hold_guard) 12
 # one track over the derated capacity with free tracks on both, so B0 derates
 # by 0.2.
 set route(adjustment) 0.2
+
+# B0 keeps the rail ends of release-7's layout, which its sign-off passed
+# with a static drop of 0.26%
+set pdn(row_end_reach) {}
