@@ -1,19 +1,19 @@
 name,figure,value
 rxe_tile,bench_exit_latency_cycles,7
 rxe_tile,bench_payload_bytes_per_kcycle,3764
-rxe_tile,cell_area_um2,2799.87
+rxe_tile,cell_area_um2,2797.87
 rxe_tile,core_area_um2,5093.09
 rxe_tile,die_area_um2,12852.2
 rxe_tile,excepted_endpoints,0
 rxe_tile,exceptions,2
-rxe_tile,hold_slack_ns,0.010067
+rxe_tile,hold_slack_ns,0.008976
 rxe_tile,period_ns,0.8
-rxe_tile,power_mw,46.9208
-rxe_tile,setup_slack_ns,0.089995
+rxe_tile,power_mw,46.9486
+rxe_tile,setup_slack_ns,0.050299
 rxe_tile,synth_cells,19024
 rxe_tile,tile_aspect,1.28086
 rxe_tile,timed_endpoints,14222
-rxe_tile,wire_length_um,159066
+rxe_tile,wire_length_um,161655
 rxe_tile_b0,bench_exit_latency_cycles,7
 rxe_tile_b0,bench_payload_bytes_per_kcycle,3764
 rxe_tile_b0,cell_area_um2,2825.57
@@ -31,49 +31,49 @@ rxe_tile_b0,timed_endpoints,14236
 rxe_tile_b0,wire_length_um,160782
 rxe_tile_eco1,bench_exit_latency_cycles,7
 rxe_tile_eco1,bench_payload_bytes_per_kcycle,3764
-rxe_tile_eco1,cell_area_um2,2813.46
+rxe_tile_eco1,cell_area_um2,2811.42
 rxe_tile_eco1,core_area_um2,5093.09
 rxe_tile_eco1,die_area_um2,12852.2
 rxe_tile_eco1,excepted_endpoints,0
 rxe_tile_eco1,exceptions,2
-rxe_tile_eco1,hold_slack_ns,0.01015
+rxe_tile_eco1,hold_slack_ns,0.009057
 rxe_tile_eco1,period_ns,0.8
-rxe_tile_eco1,power_mw,46.9219
-rxe_tile_eco1,setup_slack_ns,0.093851
-rxe_tile_eco1,synth_cells,19107
+rxe_tile_eco1,power_mw,46.9497
+rxe_tile_eco1,setup_slack_ns,0.052849
+rxe_tile_eco1,synth_cells,19173
 rxe_tile_eco1,tile_aspect,1.28086
 rxe_tile_eco1,timed_endpoints,14222
-rxe_tile_eco1,wire_length_um,160895
+rxe_tile_eco1,wire_length_um,163405
 rxe_tile_eco2,bench_exit_latency_cycles,7
 rxe_tile_eco2,bench_payload_bytes_per_kcycle,3764
-rxe_tile_eco2,cell_area_um2,2822.37
+rxe_tile_eco2,cell_area_um2,2820.34
 rxe_tile_eco2,core_area_um2,5093.09
 rxe_tile_eco2,die_area_um2,12852.2
 rxe_tile_eco2,excepted_endpoints,0
 rxe_tile_eco2,exceptions,2
-rxe_tile_eco2,hold_slack_ns,0.010142
+rxe_tile_eco2,hold_slack_ns,0.006808
 rxe_tile_eco2,period_ns,0.8
-rxe_tile_eco2,power_mw,46.9252
-rxe_tile_eco2,setup_slack_ns,0.080276
+rxe_tile_eco2,power_mw,46.953
+rxe_tile_eco2,setup_slack_ns,0.052963
 rxe_tile_eco2,synth_cells,19124
 rxe_tile_eco2,tile_aspect,1.28086
 rxe_tile_eco2,timed_endpoints,14226
-rxe_tile_eco2,wire_length_um,162898
+rxe_tile_eco2,wire_length_um,165418
 rxe_top,bench_exit_latency_cycles,7
 rxe_top,bench_payload_bytes_per_kcycle,3764
-rxe_top,cell_area_um2,3756.46
+rxe_top,cell_area_um2,3729.32
 rxe_top,core_area_um2,85529.5
 rxe_top,die_area_um2,91124.1
 rxe_top,excepted_endpoints,385
 rxe_top,exceptions,15
-rxe_top,hold_slack_ns,0.005383
+rxe_top,hold_slack_ns,0.007339
 rxe_top,max_delays_ns,0.8
 rxe_top,period_ns,0.8
-rxe_top,power_mw,220.829
-rxe_top,setup_slack_ns,0.008178
-rxe_top,synth_cells,20168
+rxe_top,power_mw,220.683
+rxe_top,setup_slack_ns,0.01338
+rxe_top,synth_cells,20197
 rxe_top,timed_endpoints,21189
-rxe_top,wire_length_um,229219
+rxe_top,wire_length_um,225579
 rxe_top_b0,bench_exit_latency_cycles,7
 rxe_top_b0,bench_payload_bytes_per_kcycle,3764
 rxe_top_b0,cell_area_um2,3716.82
@@ -91,31 +91,31 @@ rxe_top_b0,timed_endpoints,21191
 rxe_top_b0,wire_length_um,225408
 rxe_top_eco1,bench_exit_latency_cycles,7
 rxe_top_eco1,bench_payload_bytes_per_kcycle,3764
-rxe_top_eco1,cell_area_um2,3758.02
+rxe_top_eco1,cell_area_um2,3730.86
 rxe_top_eco1,core_area_um2,85529.5
 rxe_top_eco1,die_area_um2,91124.1
 rxe_top_eco1,excepted_endpoints,385
 rxe_top_eco1,exceptions,15
-rxe_top_eco1,hold_slack_ns,0.005371
+rxe_top_eco1,hold_slack_ns,0.007338
 rxe_top_eco1,max_delays_ns,0.8
 rxe_top_eco1,period_ns,0.8
-rxe_top_eco1,power_mw,220.834
-rxe_top_eco1,setup_slack_ns,0.008178
-rxe_top_eco1,synth_cells,19912
+rxe_top_eco1,power_mw,220.687
+rxe_top_eco1,setup_slack_ns,0.013777
+rxe_top_eco1,synth_cells,20065
 rxe_top_eco1,timed_endpoints,21189
-rxe_top_eco1,wire_length_um,229274
+rxe_top_eco1,wire_length_um,225645
 rxe_top_eco2,bench_exit_latency_cycles,7
 rxe_top_eco2,bench_payload_bytes_per_kcycle,3764
-rxe_top_eco2,cell_area_um2,3758.02
+rxe_top_eco2,cell_area_um2,3730.86
 rxe_top_eco2,core_area_um2,85529.5
 rxe_top_eco2,die_area_um2,91124.1
 rxe_top_eco2,excepted_endpoints,385
 rxe_top_eco2,exceptions,15
-rxe_top_eco2,hold_slack_ns,0.005371
+rxe_top_eco2,hold_slack_ns,0.007338
 rxe_top_eco2,max_delays_ns,0.8
 rxe_top_eco2,period_ns,0.8
-rxe_top_eco2,power_mw,220.849
-rxe_top_eco2,setup_slack_ns,0.008178
-rxe_top_eco2,synth_cells,19912
+rxe_top_eco2,power_mw,220.7
+rxe_top_eco2,setup_slack_ns,0.013777
+rxe_top_eco2,synth_cells,20065
 rxe_top_eco2,timed_endpoints,21189
-rxe_top_eco2,wire_length_um,229274
+rxe_top_eco2,wire_length_um,225645

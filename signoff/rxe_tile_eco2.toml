@@ -58,6 +58,7 @@ except = [
     "_29201_",
     "_29202_",
     "_29203_",
+    "_29204_",
     "_29205_",
     "_29206_",
     "_29207_",
@@ -67,9 +68,8 @@ except = [
     "_29214_",
     "_29218_",
     "_29219_",
+    "_29220_",
     "_29221_",
-    "remap1040",
-    "remap1041",
     "u_cfg.overrun_flag$_SDFF_PP0_"
 ]
 reason = "The ECO copies the overrun flag and its cone into the routed first revision and sweeps the gates that fed only the old read-back bit. The cells listed are those swept gates, and the new flag register, which joins an existing clock leaf."
