@@ -122,14 +122,15 @@ if {[llength $unbuffered]} {
 puts "repair: [llength $unbuffered] port buffers put back"
 check_placement -verbose
 
-# Count the buffers that hold repair left
+# Count the buffers that hold repair left, the port buffers put back aside
 set old [dict create]
 foreach name $before {
     dict set old $name 1
 }
 set hold_buffers 0
 foreach inst [$block getInsts] {
-    if {![dict exists $old [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {![dict exists $old [$inst getName]] && ![string match port_buffer* [$inst getName]] &&
+        [string match BUF* [[$inst getMaster] getName]]} {
         incr hold_buffers
     }
 }
