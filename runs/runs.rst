@@ -313,5 +313,15 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - as fix-1
+   * - ``fix-2``
+     - 8432fc0
+     - tile, top, eco1, eco2
+     - GDS of the released levels with the tile's rail ends blocked and the top's port buffers put back, whole sign-off with --record: all six PASS
+     - tile +50.3, top +13.4
+     - 0
+     - tile +9.0, top +7.3
+     - 0
+     - 0
+     - tile 2,798, top 3,729 (own)
 
 The records of these runs are the ``.rst`` files beside this one.
