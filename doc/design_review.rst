@@ -446,9 +446,14 @@ order of set-mates and descriptors.
        holder's drain takes at most 6 cycles (7 with a directory read), and
        each later holder starts within a few writes of the one before.
      - The interface chapter states 11 cycles from the first waiting cycle
-       to the switch start (10 with no directory read in flight).
+       to the switch start (10 with no directory read in flight), for
+       directory reads as far apart as APB keeps them. A bounded search on
+       the dispatcher's RTL with reads 12 cycles apart found a wait of 12
+       cycles; with reads 25 cycles apart and with none, the bound is not
+       proved on the RTL.
      - ``python3 model/check_model.py`` (its search of every reachable
-       state of the room rule and the turn); the bench's bound check
+       state of the room rule and the turn); the bench's bound check;
+       ``formal/room_bound`` (run ``room-probe-1``)
    * - T3
      - A lane that drops ``nfaL_in_valid`` for one cycle in every five
        while it waits restarts its count each time and never takes the

@@ -405,7 +405,9 @@ A byte is taken at a ``clk`` edge at which ``nfaL_in_valid`` and
   With packets of a few bytes on all four lanes, switches can also wait for
   room in the directory's pending-update buffer. Hold ``nfaL_in_valid`` and
   the new tag from the first cycle in which the switch waits: the switch then
-  starts within 11 cycles, and the first byte is accepted within 16. A drop
+  starts within 11 cycles, and the first byte is accepted within 16, while
+  register reads start as far apart as APB keeps them (the interface
+  chapter, Flow directory, gives the condition). A drop
   of ``nfaL_in_valid`` restarts the lane's wait, and no bound holds for a
   lane that drops it again and again.
 

@@ -287,10 +287,13 @@ in which it does not wait, and the next lane can take it at the edge that
 ends that cycle. A lane that keeps ``nfaL_in_valid`` high and its tag stable
 from its first waiting cycle therefore starts its switch at most 11 cycles
 after that cycle, and its first byte is accepted at most 16 cycles after
-it. Cycles in which a flush runs are not counted. The bound assumes no more
-than one directory read in flight, which APB cannot exceed; without one it
-is 10 cycles. A lane that drops ``nfaL_in_valid`` while it waits starts its
-count again.
+it. Cycles in which a flush runs are not counted. The bound assumes one
+directory read in flight at most, and reads that start far apart, as APB
+keeps them: a transfer takes several ``pclk`` cycles at 100 MHz, over 25
+``clk`` cycles. Two reads that started 12 cycles apart could each take a
+write cycle from the buffer within one wait, which would then last 12
+cycles. With no directory read the bound is 10 cycles. A lane that drops
+``nfaL_in_valid`` while it waits starts its count again.
 Valid and age bits are registers, cleared by reset and by a flush, so the
 directory needs no clearing sequence.
 

@@ -323,5 +323,15 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - tile 2,798, top 3,729 (own)
+   * - ``room-probe-1``
+     - 94b13ab
+     - dispatcher
+     - bounded searches of the room turn's bound on the RTL (formal/room_bound): refuted at 12-cycle read spacing (a 12-cycle wait), no wait over 11 to depth 26 at 25-cycle spacing; the unbounded proofs gave no answer
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are the ``.rst`` files beside this one.
