@@ -333,5 +333,25 @@ typical-only timing views and are estimates.
      - n/a
      - n/a
      - n/a
+   * - ``release-8``
+     - 94b13ab
+     - all, B0
+     - make signoff --release: all eight configurations SIGNOFF PASS, 78 of 78 entries PASS; every layout as fix-2's (B0's as fix-1's); reports not kept
+     - as fix-2
+     - 0
+     - as fix-2
+     - 0
+     - 0
+     - as fix-2
+   * - ``release-9``
+     - 4d71635
+     - all, B0
+     - make signoff --release again, reports kept: all eight configurations SIGNOFF PASS, 78 of 78 entries PASS; all sixteen layouts equal release-8's
+     - tile +50.3, top +13.4
+     - 0
+     - tile +9.0, top +7.3
+     - 0
+     - 0
+     - tile 2,798, top 3,729 (own)
 
 The records of these runs are the ``.rst`` files beside this one.
