@@ -223,3 +223,67 @@ A later stepping changes a bit by the same metal-only step: move the bit's
 gate input (pin ``A1`` of its ``AO21x1`` or ``OA21x2``) to the spare's net.
 Because either gate is right for both values of its tie cell, every value of
 the field from 0 to 255 can be reached that way.
+
+Release 2.0
+-----------
+
+Release 2.0 changed the RTL of every revision (the held request fields
+without reset and the room turn), so its base tile and top are new layouts
+from synthesis, and both ECOs were made again on them by the same scripts
+and patches. The figures are from the release run ``release-9``, which
+rebuilt every layout from a clean clone: the ECO reports that ``make
+signoff`` writes, and sign-off's own figures under the release bars. The
+layouts are those of the working tree's run ``fix-2``, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - ``eco1``
+     - ``eco2``
+   * - Tile: cells in the start database
+     -
+     - 20,242
+     - 20,398
+   * - Tile: cells added, removed
+     - at most 300 added
+     - 196, 40
+     - 116, 16
+   * - Tile: cells resized, moved
+     - 0 resized; at most 2% moved (405, 408)
+     - 0, 0
+     - 0, 0
+   * - Tile: nets rerouted
+     -
+     - 709
+     - 482
+   * - Tile: setup at SS, hold at FF (sign-off)
+     - at least 0
+     - +52.8, +9.1 ps
+     - +53.0, +6.8 ps
+   * - Top: cells in the start database
+     -
+     - 25,438
+     - 25,464
+   * - Top: cells added, removed, resized, moved
+     - at most 40 added (``eco1``), none else
+     - 26, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Top: nets rerouted
+     -
+     - 39
+     - 6
+   * - Equivalence with the patched RTL, tile and top
+     - proved
+     - equivalent
+     - equivalent
+   * - Sign-off, tile and top
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``, 30 and 31 passed
+     - ``SIGNOFF PASS``, 30 and 31 passed
+
+The base tile's sign-off reads +50.3 ps of setup and +9.0 ps of hold in the
+same run. The ``[frozen]`` tables list under ``except`` the 40 and 16 gates
+that these ECOs remove from the new base, and in ``eco2`` the new flop.

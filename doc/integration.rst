@@ -79,42 +79,42 @@ so they are estimates.
      - ``fakeram7_256x32`` offset (ps)
    * - SS
      - ``func``
-     - 163.5
+     - 163.2
      - 171.4
-     - 183.4
-     - 19.8
-     - -61.9 to -47.4
-     - -53.9
+     - 181.2
+     - 18.0
+     - -63.4 to -43.1
+     - -41.9
    * - SS
      - ``shift``
-     - 163.5
+     - 163.2
      - 171.4
-     - 183.4
-     - 19.8
-     - -61.9 to -47.4
-     - -53.9
+     - 181.2
+     - 18.0
+     - -63.4 to -43.1
+     - -41.9
    * - FF
      - ``func``
-     - 93.3
-     - 101.1
-     - 112.1
-     - 18.8
-     - -34.7 to -32.0
-     - -30.7
+     - 92.5
+     - 101.2
+     - 110.1
+     - 17.7
+     - -38.8 to -25.9
+     - -24.7
    * - FF
      - ``shift``
-     - 93.3
-     - 101.1
-     - 112.1
-     - 18.8
-     - -34.7 to -32.0
-     - -30.7
+     - 92.5
+     - 101.2
+     - 110.1
+     - 17.7
+     - -38.8 to -25.9
+     - -24.7
 
 At the top, the registers are those of the top alone. The tiles are hard
 blocks there, so their registers are counted in the tile's table, and the
 top gives the arrival at the ``clk`` pins of the four tiles instead. Add the
 tile's insertion to that arrival to find the clock at a tile's registers.
-At SS this gives 202.3 + 171.4 = 373.7 ps for the mean tile, against 387.5 ps
+At SS this gives 213.9 + 171.4 = 385.3 ps for the mean tile, against 392.6 ps
 at the top's registers. The sum is an estimate, because the tile's figures
 are timed with an ideal edge at its port, whereas the top's tree delivers a
 slewed one.
@@ -133,59 +133,59 @@ slewed one.
    * - ``clk``
      - SS
      - ``func``
-     - 378.3
-     - 387.5
-     - 402.2
-     - 23.8
+     - 380.8
+     - 392.6
+     - 400.7
+     - 19.9
    * - ``clk``
      - SS
      - ``shift``
-     - 378.3
-     - 387.5
-     - 402.2
-     - 23.8
+     - 380.8
+     - 392.6
+     - 400.7
+     - 19.9
    * - ``clk``
      - FF
      - ``func``
-     - 227.2
-     - 235.8
-     - 250.0
-     - 22.8
+     - 231.5
+     - 243.1
+     - 249.4
+     - 17.9
    * - ``clk``
      - FF
      - ``shift``
-     - 227.2
-     - 235.8
-     - 250.0
-     - 22.8
+     - 231.5
+     - 243.1
+     - 249.4
+     - 17.9
    * - ``pclk``
      - SS
      - ``func``
-     - 150.1
-     - 155.7
-     - 156.7
-     - 6.7
+     - 75.5
+     - 77.5
+     - 79.8
+     - 4.3
    * - ``pclk``
      - SS
      - ``shift``
-     - 150.1
-     - 155.7
-     - 156.7
-     - 6.7
+     - 75.5
+     - 77.5
+     - 79.8
+     - 4.3
    * - ``pclk``
      - FF
      - ``func``
-     - 94.1
-     - 95.9
-     - 96.9
-     - 2.9
+     - 44.7
+     - 47.6
+     - 50.6
+     - 5.9
    * - ``pclk``
      - FF
      - ``shift``
-     - 94.1
-     - 95.9
-     - 96.9
-     - 2.9
+     - 44.7
+     - 47.6
+     - 50.6
+     - 5.9
 
 .. list-table:: rxe_top, tile clock pins and SRAMs on clk
    :header-rows: 1
@@ -200,41 +200,41 @@ slewed one.
      - ``fakeram7_128x64`` offset (ps)
    * - SS
      - ``func``
-     - 190.4
-     - 202.3
-     - 209.8
-     - 45.3 to 46.1
-     - -33.0
+     - 206.1
+     - 213.9
+     - 219.8
+     - 53.3 to 54.2
+     - -36.0
    * - SS
      - ``shift``
-     - 190.4
-     - 202.3
-     - 209.8
-     - 45.3 to 46.1
-     - -33.0
+     - 206.1
+     - 213.9
+     - 219.8
+     - 53.3 to 54.2
+     - -36.0
    * - FF
      - ``func``
-     - 121.4
-     - 132.6
-     - 140.0
-     - 22.3 to 23.8
-     - -16.2
+     - 128.1
+     - 136.6
+     - 143.1
+     - 28.1 to 30.3
+     - -18.2
    * - FF
      - ``shift``
-     - 121.4
-     - 132.6
-     - 140.0
-     - 22.3 to 23.8
-     - -16.2
+     - 128.1
+     - 136.6
+     - 143.1
+     - 28.1 to 30.3
+     - -18.2
 
 The directory SRAMs (``fakeram_256x64``) are clocked after the top's
 registers on purpose, to give their address path from the lanes more time,
 and hold repair pads the short paths into them.
 
 The tables above are the base revision's. The late revisions keep the
-base's trees. At the top every figure of ``eco1`` and ``eco2`` equals the
-base's. Inside the tile the ECO's new cells load a few leaves, and the
-figures move by 0.5 ps at most:
+base's trees. At the top every figure of ``eco1`` and ``eco2`` is within
+0.1 ps of the base's. Inside the tile the ECO's new cells load a few
+leaves, and the figures move by 1.0 ps at most:
 
 .. list-table:: rxe_tile, clk in ``func`` by revision (ps)
    :header-rows: 1
@@ -249,57 +249,57 @@ figures move by 0.5 ps at most:
      - SRAM offsets (``64x256``, ``256x32``)
    * - base
      - SS
-     - 163.5
+     - 163.2
      - 171.4
-     - 183.4
-     - 19.8
-     - -61.9 to -47.4, -53.9
+     - 181.2
+     - 18.0
+     - -63.4 to -43.1, -41.9
    * - ``eco1``
      - SS
-     - 163.7
-     - 171.5
-     - 183.4
-     - 19.8
-     - -62.1 to -47.6, -54.0
+     - 164.2
+     - 171.6
+     - 181.3
+     - 17.1
+     - -63.5 to -43.2, -42.0
    * - ``eco2``
      - SS
-     - 163.9
-     - 171.9
-     - 183.7
-     - 19.8
-     - -62.2 to -47.8, -54.1
+     - 164.2
+     - 171.6
+     - 181.4
+     - 17.2
+     - -63.6 to -43.3, -42.0
    * - base
      - FF
-     - 93.3
-     - 101.1
-     - 112.1
-     - 18.8
-     - -34.7 to -32.0, -30.7
+     - 92.5
+     - 101.2
+     - 110.1
+     - 17.7
+     - -38.8 to -25.9, -24.7
    * - ``eco1``
      - FF
-     - 93.3
-     - 101.2
-     - 112.1
-     - 18.8
-     - -34.7 to -32.0, -30.7
+     - 93.0
+     - 101.3
+     - 110.2
+     - 17.2
+     - -38.8 to -25.9, -24.7
    * - ``eco2``
      - FF
-     - 93.4
+     - 93.0
      - 101.3
-     - 112.3
-     - 18.8
-     - -34.8 to -32.1, -30.8
+     - 110.2
+     - 17.2
+     - -38.9 to -26.0, -24.7
 
 Every figure in these tables was measured by ``make clock-figures`` on the
-final layouts of run ``fix-1`` in the working tree, which ``make signoff``
-runs on both levels of every revision. The release run ``release-7``
-rebuilt those layouts byte for byte.
+final layouts of the release run ``release-9``, which ``make signoff`` runs
+on both levels of every revision. Those layouts are the working tree's of
+run ``fix-2``, byte for byte.
 
 Stepping B0 has trees of its own at both levels. Each SRAM but the
 directory ways takes its clock from its own gate (``ICGx8DC_ASAP7_75t_L``),
 and its offset is counted at the SRAM's pin, through the gate. The tile's
 SRAMs keep the base's lead, the directory ways their lag and the queue its
-lead. ``pclk`` reaches the top's registers about 62 ps earlier at SS than in
+lead. ``pclk`` reaches the top's registers about 16 ps later at SS than in
 the base, which moves the APB side's port budgets with it:
 
 .. list-table:: B0 against the base, ``func`` (ps)
@@ -314,37 +314,37 @@ the base, which moves the APB side's port budgets with it:
      - B0 top
    * - ``clk`` insertion min, mean, max
      - SS
-     - 163.5, 171.4, 183.4
+     - 163.2, 171.4, 181.2
      - 161.2, 173.4, 190.1
-     - 378.3, 387.5, 402.2
+     - 380.8, 392.6, 400.7
      - 392.6, 399.4, 411.3
    * - ``clk`` insertion min, mean, max
      - FF
-     - 93.3, 101.1, 112.1
+     - 92.5, 101.2, 110.1
      - 91.6, 103.7, 119.8
-     - 227.2, 235.8, 250.0
+     - 231.5, 243.1, 249.4
      - 233.8, 243.8, 255.5
    * - ``clk`` skew
      - SS, FF
-     - 19.8, 18.8
+     - 18.0, 17.7
      - 28.8, 28.3
-     - 23.8, 22.8
+     - 19.9, 17.9
      - 18.7, 21.7
    * - ``fakeram7_64x256`` offsets
      - SS
-     - -61.9 to -47.4
+     - -63.4 to -43.1
      - -72.3 to -26.2
      -
      -
    * - ``fakeram7_64x256`` offsets
      - FF
-     - -34.7 to -32.0
+     - -38.8 to -25.9
      - -37.1 to -12.7
      -
      -
    * - ``fakeram7_256x32`` offset
      - SS, FF
-     - -53.9, -30.7
+     - -41.9, -24.7
      - -48.8, -27.4
      -
      -
@@ -352,35 +352,36 @@ the base, which moves the APB side's port budgets with it:
      - SS
      -
      -
-     - 45.3 to 46.1
+     - 53.3 to 54.2
      - 48.2 to 49.2
    * - ``fakeram_256x64`` offsets (ungated)
      - FF
      -
      -
-     - 22.3 to 23.8
+     - 28.1 to 30.3
      - 28.1 to 30.0
    * - ``fakeram7_128x64`` offset
      - SS, FF
      -
      -
-     - -33.0, -16.2
+     - -36.0, -18.2
      - -37.6, -19.1
    * - Tile ``clk`` pin mean
      - SS, FF
      -
      -
-     - 202.3, 132.6
+     - 213.9, 136.6
      - 218.4, 139.2
    * - ``pclk`` insertion mean
      - SS, FF
      -
      -
-     - 155.7, 95.9
+     - 77.5, 47.6
      - 93.3, 56.4
 
 The ``shift`` figures equal the ``func`` ones in B0 too. The B0 figures are
-from ``make STEPPING=b0 clock-figures`` on B0's final layouts of ``fix-1``.
+from ``make STEPPING=b0 clock-figures`` on B0's final layouts of
+``release-9``, which are those of ``fix-1``.
 The slews at the SRAM clock pins behind their gates were not measured on
 these layouts.
 

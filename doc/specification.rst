@@ -747,7 +747,7 @@ Power of B0
 
 On the same workload B0's tile draws 30.18 mW against the goal of at most
 36, and its top with four B0 tiles 150.30 mW against at most 170
-(``rxe_tile_b0`` and ``rxe_top_b0`` of run ``release-7``). The fixed macro
+(``rxe_tile_b0`` and ``rxe_top_b0`` of run ``release-9``). The fixed macro
 estimates of the limits do not scale with access, so they stay at 27 mW a
 tile and 11 mW at the top, and the figures show only what the gates save
 at the macros' clock pins and what the cells change.
@@ -764,7 +764,7 @@ at the macros' clock pins and what the cells change.
    * - Four tiles, each at its tile's total
      - -
      - -
-     - 187.70
+     - 187.81
      - 120.71
    * - Fixed macro estimates of the limits
      - 27.00
@@ -774,12 +774,12 @@ at the macros' clock pins and what the cells change.
    * - Macros' Liberty power
      - 17.46
      - 0.75
-     - 10.48
+     - 10.47
      - 7.12
    * - Clock tree
-     - 0.94
+     - 0.97
      - 0.89
-     - 3.78
+     - 3.80
      - 3.84
    * - Registers
      - 1.49
@@ -790,15 +790,18 @@ at the macros' clock pins and what the cells change.
      - 0.03
      - 0.04
      - 0.09
-     - 0.11
+     - 0.10
    * - Total
-     - 46.93
+     - 46.95
      - 30.18
-     - 220.57
+     - 220.70
      - 150.30
 
-Every figure is from the reports of ``release-7``, whose layouts are those
-of ``fix-1``.
+Every figure is from the reports of ``release-9``, whose B0 layouts are
+those of ``fix-1`` and whose ``eco2`` layouts are those of ``fix-2``. The
+parts sum to the totals: other cells are the combinational cells, and the
+Liberty power of the top's macros is the top's macro figure less the four
+tiles and the fixed estimate.
 
 Timing of the SRAMs and their gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -857,11 +860,12 @@ report's own extraction is the more pessimistic, as the flow's timer is
 elsewhere. B0's tile has 88 hold buffers on its SRAMs' inputs, 87 of them on
 context macro 1, and 1 on the class table's. The four context macros lead
 the registers by 12.7 to 37.1 ps at FF in this layout (28.0 to 38.2 ps in
-the layout of run ``b0-2``), against 1
-in ``eco2``'s tile. B0's top has 182 (86 and 96 on the ways', none on the
-queue's), against 215 in ``eco2``'s top (106 and 108 on the ways', 1 on the
-queue's), by ``scripts/macro_hold_buffers.py`` on the final DEFs of
-``fix-1``.
+the layout of run ``b0-2``), against 5
+in ``eco2``'s tile, all on the class table's. B0's top has 182 (86 and 96 on
+the ways', none on the queue's), against 210 in ``eco2``'s top (100 and 110
+on the ways', none on the queue's), by ``scripts/macro_hold_buffers.py`` on
+the final DEFs of ``release-9``, whose B0 layouts are those of ``fix-1``
+and whose ``eco2`` layouts are those of ``fix-2``.
 
 Sizes and margins
 -----------------
