@@ -413,8 +413,10 @@ Review of the room turn
 -----------------------
 
 The room rule let a higher lane wait without bound: with lanes 0 to 2 sending
-one-byte packets of new flows back to back, lane 3 never found room. The
-turn that bounds the wait (:doc:`interface`, Flow directory) was reviewed
+one-byte packets of new flows back to back, lane 3 never found room. A turn
+first bounded the wait of a lane that held its offer, and the ranks that
+replace it (:doc:`interface`, Flow directory) bound it for a lane that drops
+its valid between offers too. The turn was reviewed
 before its layout was signed off, from the requirements, the plan, the
 interface chapter and the dispatcher's RTL. The review worked all four lanes
 with one- and two-byte packets, lanes that switch together into one set, a
@@ -445,22 +447,22 @@ order of set-mates and descriptors.
        the turn is taken at most two other lookups wait, so the first
        holder's drain takes at most 6 cycles (7 with a directory read), and
        each later holder starts within a few writes of the one before.
-     - The interface chapter states 11 cycles from the first waiting cycle
-       to the switch start (10 with no directory read in flight), for
-       directory reads as far apart as APB keeps them. A bounded search on
-       the dispatcher's RTL with reads 12 cycles apart found a wait of 12
-       cycles; with reads 25 cycles apart and with none, the bound is not
-       proved on the RTL.
+     - The interface chapter states the ranks' bound: a switch starts by
+       the lane's eighth waiting cycle since its last switch (seventh with
+       no directory read in flight), for directory reads as far apart as
+       APB keeps them. The bound is not proved on the RTL.
      - ``python3 model/check_model.py`` (its search of every reachable
-       state of the room rule and the turn); the bench's bound check;
-       ``formal/room_bound`` (run ``room-probe-1``)
+       state of the room rule and the ranks, with offers dropped and raised
+       freely); the bench's bound check; ``formal/room_bound``
    * - T3
      - A lane that drops ``nfaL_in_valid`` for one cycle in every five
        while it waits restarts its count each time and never takes the
        turn.
-     - The bound is stated for a lane that holds ``nfaL_in_valid`` and its
-       tag while it waits, which the lane handshake asks of the engine.
-     - Not covered by a test; the integration notes state the condition
+     - The turn is replaced by ranks. A lane keeps its wait count and its
+       claim across cycles without an offer, until its switch starts, and
+       claimed lanes rank first, oldest claim first.
+     - ``+test=room`` rounds with lane 3's valid in three cycles of four
+       and in every other cycle; the model's lane 3 cases and its search
 
 Review of stepping B0
 ---------------------

@@ -404,13 +404,13 @@ A byte is taken at a ``clk`` edge at which ``nfaL_in_valid`` and
 * Expect ``nfaL_in_ready`` low for four cycles at each change of flow tag,
   and for one cycle when a tile needs a bubble for a class table access.
   With packets of a few bytes on all four lanes, switches can also wait for
-  room in the directory's pending-update buffer. Hold ``nfaL_in_valid`` and
-  the new tag from the first cycle in which the switch waits: the switch then
-  starts within 11 cycles, and the first byte is accepted within 16, while
-  register reads start as far apart as APB keeps them (the interface
-  chapter, Flow directory, gives the condition). A drop
-  of ``nfaL_in_valid`` restarts the lane's wait, and no bound holds for a
-  lane that drops it again and again.
+  room in the directory's pending-update buffer. A switch then starts by the
+  lane's eighth cycle of waiting, counted over the cycles in which it offers
+  the new tag, so a lane that holds ``nfaL_in_valid`` and the tag starts
+  within 8 cycles and has its first byte accepted within 13. A lane that
+  drops ``nfaL_in_valid`` between offers keeps its count. The bound holds
+  while register reads start as far apart as APB keeps them (the interface
+  chapter, Flow directory, gives the condition).
 
 .. list-table:: Port timing in functional mode
    :header-rows: 1

@@ -185,8 +185,8 @@ Flow switch
 A flow switch starts in a cycle in which ``nfaL_in_valid`` is high and
 ``nfaL_flow`` differs from the resident tag (or the lane has no resident
 flow), at least five cycles after the lane's previous switch started,
-while the pending-update buffer has room and while no other lane holds the
-turn (see Flow directory). Call the edge at the start of that cycle n
+while the pending-update buffer has room for the lane's rank (see Flow
+directory). Call the edge at the start of that cycle n
 (the edge that accepted the last byte of the old flow, if it came right
 before). Then:
 
@@ -269,31 +269,31 @@ buffer of eight entries. Every later lookup searches the buffer by set and
 way. The buffer writes its oldest entry to its way's macro in each cycle in
 which no lookup is served, one entry a cycle. A switch on lane L starts in a
 cycle only while the buffer's entries, plus the lookups that wait or are not
-yet decided, plus L, are fewer than eight. Each lane thus keeps room for the
-lanes below it, whether they start a switch in that cycle or not. Until then
+yet decided, plus L's rank, are fewer than eight. Each lane thus keeps room
+for the lanes ranked ahead of it, whether they start a switch in that cycle
+or not. The ranks 0 to 3 are registers, and after ``rst_n`` each lane's rank
+is its number. Until then
 the new tag is not accepted, because it is not the resident tag. Bytes of a
 running flow are not held back by the buffer. This rule only binds with
 packets of a few bytes on all four lanes.
 
-Because the rule favours the lower lanes, the lanes take turns for the room.
 A lane waits in a cycle in which it offers a new tag and its five-cycle
 spacing has passed, but its switch does not start, and no flush is running.
-A lane that has waited in four cycles in a row takes the turn at the edge
-that ends the fourth, if no other lane holds it. When several can, the first
-in the order that follows the last lane to take it wins (lane 0 first after
-``rst_n``). While a lane holds the turn, no other lane starts a switch. The
-holder keeps the turn until the cycle in which its own switch starts, or one
-in which it does not wait, and the next lane can take it at the edge that
-ends that cycle. A lane that keeps ``nfaL_in_valid`` high and its tag stable
-from its first waiting cycle therefore starts its switch at most 11 cycles
-after that cycle, and its first byte is accepted at most 16 cycles after
-it. Cycles in which a flush runs are not counted. The bound assumes one
-directory read in flight at most, and reads that start far apart, as APB
-keeps them: a transfer takes several ``pclk`` cycles at 100 MHz, over 25
-``clk`` cycles. Two reads that started 12 cycles apart could each take a
-write cycle from the buffer within one wait, which would then last 12
-cycles. With no directory read the bound is 10 cycles. A lane that drops
-``nfaL_in_valid`` while it waits starts its count again.
+A lane claims a place at the edge that ends its fourth waiting cycle since
+its last switch started, whether or not it offered in every cycle between,
+and keeps the claim until the cycle in which its switch starts. At every
+edge the lanes are ranked again: lanes with a claim first, the oldest claim
+first (lanes that claim at the same edge by number), then the lanes
+without a claim by number. A claimed lane's rank therefore never grows, and
+a lane that stops offering costs the lanes behind it one place but never
+stops them. A lane starts its switch by its eighth waiting cycle since its
+last switch, whether it holds ``nfaL_in_valid`` and its tag or drops them
+between offers, so a lane that holds them starts at most 8 cycles after its
+first waiting cycle, and its first byte is accepted at most 13 cycles after
+it. Cycles in which a flush runs are not counted. With no directory read in
+flight the bound is 7 cycles. The bound assumes directory reads that start
+far apart, as APB keeps them: a transfer takes several ``pclk`` cycles at
+100 MHz, over 25 ``clk`` cycles.
 Valid and age bits are registers, cleared by reset and by a flush, so the
 directory needs no clearing sequence.
 

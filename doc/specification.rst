@@ -567,6 +567,11 @@ after each change:
   because lanes with one-byte packets kept lane 3 from starting a switch
   for as long as they ran (the room test of ``+test=reset +room`` failed
   without it).
+* The lanes rank for room in the pending-update buffer, claimed lanes
+  first, in place of the turn, and a lane keeps its wait count and claim
+  across cycles without an offer, because a lane that dropped
+  ``nfaL_in_valid`` between offers could wait without bound behind lanes
+  with one-byte packets (the room test's rounds with valid dropped).
 
 The two late changes below are applied as ECOs to the routed databases, and
 leave this RTL as it is.

@@ -155,10 +155,12 @@ edge, exit vector and descriptor and both counters with the case.
        and the old tag, and each must switch and start from zero. Then the
        room test (``+room``, or ``+test=room`` alone): lanes 0 to 2 send
        packets of new flows back to back, one byte each and then two, and
-       300 cycles later lane 3 offers a new flow and holds it, then seven
-       more after gaps of 13 to 31 cycles. Each of lane 3's switches must
-       start within 11 cycles of its offer, and lanes 0 to 2 run on for 500
-       cycles with every exit vector checked. The sign-off tool takes at most
+       300 cycles later lane 3 offers a new flow, then seven more after
+       gaps of 13 to 31 cycles. Lane 3 holds its offers in the first two
+       rounds, drops its valid in one cycle of every four in the next two,
+       and in every other cycle in the last two. Each of lane 3's switches
+       must start by its eighth waiting cycle, and lanes 0 to 2 run on for
+       500 cycles with every exit vector checked. The sign-off tool takes at most
        twelve runs, so the room test rides on this one.
    * - ``+test=sweep``
      - A class table write to tile 3 and a ``DESC_LO`` read, with lane 3 at
@@ -210,9 +212,9 @@ The bench checks the following in every cycle of every run.
   egress queue.
 * ``nfaL_in_ready`` is never high while ``rst_n`` is low, and
   ``apb_ready`` is low while ``presetn`` is low.
-* A switch starts in the cycle that the room rule and the turn give
-  (:doc:`interface`, Flow directory), and no lane waits for its switch more
-  than 11 cycles in a row.
+* A switch starts in the cycle that the room rule and the ranks give
+  (:doc:`interface`, Flow directory), and no lane waits for its switch in
+  more than 8 cycles since its last switch.
 * Exit vectors, descriptors and register reads equal the bench's own
   reference. In the model cases that reference must also agree with every
   exit vector and descriptor of the case.

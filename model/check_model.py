@@ -266,43 +266,42 @@ def check_lanes():
         check("lane %d in step" % lane, edges(result.accepts[lane]), expected)
 
     # pending-update buffer with one-byte packets of new flows on every lane
-    # Lane L starts only while the count plus L stays under eight, so lanes 2
-    # and 3 wait from cycle 10. Lane 2 takes the turn at edge 14 and starts in
-    # cycle 15, where lanes 0 and 1 would have room but must wait. Lane 3
-    # takes the turn at edge 16 and starts in 18, then lanes 0 and 1 take it
-    # at edges 19 and 20 and start at once. Lane 2 starts again in 23 and
-    # lane 3 in 26, both held by room alone.
+    # A lane starts only while the count plus its rank stays under eight, so
+    # lanes 2 and 3 wait from cycle 10. Both claim a place at edge 14, lane 2
+    # first, and start in cycle 14 with ranks 0 and 1. Lane 0 then waits two
+    # cycles and starts in 17, lane 1 waits four, claims at edge 19 and starts
+    # in 19. Lanes 2 and 3 wait four cycles again and start in 23.
     model = block(every_byte)
     streams = [[(0, 0x3000 + 16 * lane + index, 0x61, 0) for index in range(4)] for lane in range(4)]
     result = model.run(streams)
-    check("buffer lane 0", edges(result.accepts[0]), [5, 10, 15, 24])
-    check("buffer lane 1", edges(result.accepts[1]), [5, 10, 15, 25])
-    check("buffer lane 2", edges(result.accepts[2]), [5, 10, 20, 28])
-    check("buffer lane 3", edges(result.accepts[3]), [5, 10, 23, 31])
-    check("buffer turns, lane and edge", [(switch.lane, switch.turn) for switch in result.switches
-                                          if switch.turn is not None], [(2, 14), (3, 16), (0, 19), (1, 20)])
-    check("lane-cycles held by the buffer", result.buffer_stalls, 28)
-    check("lane-cycles held by the turn alone", result.turn_holds, 9)
-    check("buffer peak", result.buffer_peak, 6)
+    check("buffer lane 0", edges(result.accepts[0]), [5, 10, 15, 22])
+    check("buffer lane 1", edges(result.accepts[1]), [5, 10, 15, 24])
+    check("buffer lane 2", edges(result.accepts[2]), [5, 10, 19, 28])
+    check("buffer lane 3", edges(result.accepts[3]), [5, 10, 19, 28])
+    check("buffer claims, lane and edge", [(switch.lane, switch.turn) for switch in result.switches
+                                           if switch.turn is not None], [(2, 14), (3, 14), (1, 19), (2, 23), (3, 23)])
+    check("lane-cycles held by the buffer", result.buffer_stalls, 22)
+    check("lane-cycles held by the ranks alone", result.turn_holds, 0)
+    check("buffer peak", result.buffer_peak, 7)
 
     # the same with returning flows, whose hits add no install
-    # Lane 2 takes the turn at edge 14 and starts in that cycle, lane 3 takes
-    # it at 15 and starts in 16. Lanes 0 and 1, held by the turn in 15 and
-    # 16, have not waited four cycles, so they start in 17 without it.
+    # Lanes 2 and 3 claim at edge 14 and start in that cycle, and every later
+    # switch finds room at once.
     model = block(every_byte)
     streams = [[(0, 0x3400 + 16 * lane + index % 2, 0x61, 0) for index in range(4)] for lane in range(4)]
     result = model.run(streams)
-    check("buffer with hits, lane 0", edges(result.accepts[0]), [5, 10, 15, 22])
-    check("buffer with hits, lane 1", edges(result.accepts[1]), [5, 10, 15, 22])
+    check("buffer with hits, lane 0", edges(result.accepts[0]), [5, 10, 15, 20])
+    check("buffer with hits, lane 1", edges(result.accepts[1]), [5, 10, 15, 20])
     check("buffer with hits, lane 2", edges(result.accepts[2]), [5, 10, 19, 24])
-    check("buffer with hits, lane 3", edges(result.accepts[3]), [5, 10, 21, 26])
-    check("buffer with hits, turns", [(switch.lane, switch.turn) for switch in result.switches
-                                      if switch.turn is not None], [(2, 14), (3, 15)])
-    check("lane-cycles held with hits", result.buffer_stalls, 14)
-    check("lane-cycles held by the turn with hits", result.turn_holds, 5)
+    check("buffer with hits, lane 3", edges(result.accepts[3]), [5, 10, 19, 24])
+    check("buffer with hits, claims", [(switch.lane, switch.turn) for switch in result.switches
+                                       if switch.turn is not None], [(2, 14), (3, 14)])
+    check("lane-cycles held with hits", result.buffer_stalls, 8)
+    check("lane-cycles held by the ranks with hits", result.turn_holds, 0)
 
     # an install can be written in the cycle that it enters, which gives lane 1 its switch in cycle 16
-    # Lane 3 keeps room for the three lanes below it, so its third switch waits from cycle 14 to 19.
+    # Lane 3 keeps room for the three lanes ranked ahead, so its third switch waits from cycle 14 to 17
+    # and starts in 18 with the place that it claims at that edge.
     model = block(every_byte)
     streams = [packet(0x3000, 1) + packet(0x3001, 2, gap=1) + packet(0x3002, 1),
                packet(0x3010, 1) + packet(0x3011, 1, gap=6) + packet(0x3010, 1),
@@ -310,7 +309,7 @@ def check_lanes():
                packet(0x3030, 1, gap=4) + packet(0x3031, 1) + packet(0x3030, 1)]
     result = model.run(streams)
     check("write on entry, edges", [edges(accepts) for accepts in result.accepts],
-          [[5, 11, 12, 17], [5, 16, 21], [9, 14, 19, 20, 21], [9, 14, 24]])
+          [[5, 11, 12, 17], [5, 16, 21], [9, 14, 19, 20, 21], [9, 14, 23]])
 
     # a running flow keeps its rate while the buffer holds the other lanes
     model = block(every_byte)
@@ -399,14 +398,17 @@ def check_flush():
 
 # room turn
 
-WAIT_BOUND = 10
-DRAIN_BOUND = 6
-READ_SPACING = 12
+WAIT_BOUND = 7
+READ_SPACING = 25
 OFFER_CYCLE = 300
 
 
-def starvation(length, lead=0, packets=640):
-    """Lanes 0 to 2 switch to a new flow at every packet, and lane 3 offers a new flow in cycle 300."""
+def starvation(length, lead=0, packets=640, pattern=None):
+    """Lanes 0 to 2 switch to a new flow at every packet, and lane 3 offers a new flow in cycle 300.
+
+    With a pattern (high, low), lane 3 drops its valid for the low cycles
+    after every run of high cycles until its byte is taken.
+    """
     streams = []
     for lane in range(3):
         stream = []
@@ -415,18 +417,21 @@ def starvation(length, lead=0, packets=640):
         streams.append(stream)
 
     # lane 3 takes a flow with the others, has a byte of it accepted in cycle 259 and then holds a new tag
-    streams.append(packet(0x7E00, 1) + [(254, 0x7E00, 0x61, 0), (OFFER_CYCLE - 260, 0x7F00, 0x61, 0)])
+    if pattern is None:
+        offer = [(OFFER_CYCLE - 260, 0x7F00, 0x61, 0)]
+    else:
+        high, low = pattern
+        offer = [(OFFER_CYCLE - 260, 0x7F00, 0x61, 0, high)] + [(low, 0x7F00, 0x61, 0, high)] * 400
+    streams.append(packet(0x7E00, 1) + [(254, 0x7E00, 0x61, 0)] + offer)
     result = block(every_byte).run(streams)
-    accept = edges(result.accepts[3])[-1]
+    accept = edges(result.accepts[3])[result.flows[3].index(0x7F00)]
     start = [switch for switch in result.switches if switch.lane == 3][-1]
     return result, start, accept
 
 
 def waits(result):
-    """Longest wait for a switch start, and longest drain from the turn to the start."""
-    wait = max(switch.cycle - switch.wanted for switch in result.switches)
-    drains = [switch.cycle - switch.turn for switch in result.switches if switch.turn is not None]
-    return wait, max(drains, default=0)
+    """Most cycles that a lane waited for room before one of its switches started."""
+    return max(switch.waits for switch in result.switches)
 
 
 def stress_streams(rng, fresh, pools, cycles, gap_limit, gap_chance, hold_chance):
@@ -453,59 +458,47 @@ def stress_streams(rng, fresh, pools, cycles, gap_limit, gap_chance, hold_chance
 
 
 def turn_search(read_spacing=0):
-    """Longest wait and drain over every reachable state of the room rule and the turn.
+    """Most waiting cycles before a start over every reachable state of the room rule and the ranks.
 
     The buffer is reduced to its counts. In every cycle the spacing allows, a
-    lane may offer a new tag or not, a lane that waits may withdraw its tag,
-    and every lookup may hit or install. With a read spacing, a directory read
-    may take the macro from a buffer write, at most once in that many cycles.
+    lane may offer a new tag or not, whether it has waited before or not, and
+    every lookup may hit or install. With a read spacing, a directory read may
+    take the macro from a buffer write, at most once in that many cycles.
     """
     free = rxe.SWITCH_SPACING
-    wanting = free + 1
     limit = 40
     turn = rxe.Turn()
 
     # A state holds the buffer's entries, the waiting lookups by lane, the
-    # lookups served one and two cycles ago, the lanes, the turn's registers,
-    # the cycles that the holder has held it and the cycles to the next read.
-    # A lane counts the cycles since its last start up to the spacing, or
-    # from wanting on the cycles that it has waited.
-    start = (0, 0, 0, 0, (free,) * rxe.LANES, None, rxe.LANES - 1, (0,) * rxe.LANES, 0, 0)
+    # lookups served one and two cycles ago, the lanes, the claims in order
+    # and the cycles to the next read. A lane counts the cycles since its
+    # last start up to the spacing, and the cycles in which it has waited
+    # since then.
+    start = (0, 0, 0, 0, ((free, 0),) * rxe.LANES, (), 0)
     seen = {start}
     stack = [start]
-    longest = [0, 0]
+    longest = 0
     while stack:
-        pending, lookups, served_1, served_2, lanes, holder, last, waited, held, next_read = stack.pop()
+        pending, lookups, served_1, served_2, lanes, claimed, next_read = stack.pop()
         occupancy = pending + bin(lookups).count("1") + served_1 + served_2
-        choices = []
-        for code in lanes:
-            if code >= wanting:
-                choices.append((code, free))
-            elif code == free:
-                choices.append((free, wanting))
-            else:
-                choices.append((code,))
-        for offers in itertools.product(*choices):
-            wants = [code >= wanting for code in offers]
-            turn.holder, turn.last, turn.waited = holder, last, list(waited)
-            starting, waiting = turn.admit(wants, occupancy)
-            for lane in range(rxe.LANES):
-                if starting[lane]:
-                    longest[0] = max(longest[0], offers[lane] - wanting)
-                    if holder == lane:
-                        longest[1] = max(longest[1], held)
-            if max(offers) >= wanting + limit:
-                raise rxe.ModelError("a lane waits %d cycles in the turn search" % limit)
+        choices = [(False, True) if since >= free else (False,) for since, waits in lanes]
+        for wants in itertools.product(*choices):
+            turn.claimed = list(claimed)
+            turn.waited = [min(waits, rxe.TURN_WAIT) for since, waits in lanes]
+            order = turn.claimed + [lane for lane in range(rxe.LANES) if lane not in turn.claimed]
+            turn.ranks = [order.index(lane) for lane in range(rxe.LANES)]
+            starting, waiting = turn.admit(list(wants), occupancy)
 
             # lanes after the edge
             after = []
-            for lane, code in enumerate(offers):
+            for lane, (since, waits) in enumerate(lanes):
                 if starting[lane]:
-                    after.append(1)
-                elif waiting[lane]:
-                    after.append(code + 1)
+                    longest = max(longest, waits)
+                    after.append((1, 0))
                 else:
-                    after.append(min(code + 1, free))
+                    if waits + int(waiting[lane]) >= limit:
+                        raise rxe.ModelError("a lane waits %d cycles in the rank search" % limit)
+                    after.append((min(since + 1, free), waits + int(waiting[lane])))
 
             # one lookup served, lowest lane first, else one install written
             candidates = lookups
@@ -519,30 +512,25 @@ def turn_search(read_spacing=0):
                 writes = [(pending - 1, max(next_read - 1, 0))]
                 if read_spacing and not next_read:
                     writes.append((pending, read_spacing - 1))
-            kept = held + 1 if turn.holder is not None and turn.holder == holder else 0
             for entries, read in writes:
                 for install in ((0, 1) if served_2 else (0,)):
-                    state = (entries + install, left, served, served_1, tuple(after),
-                             turn.holder, turn.last, tuple(turn.waited), kept, read)
+                    state = (entries + install, left, served, served_1, tuple(after), tuple(turn.claimed), read)
                     if state not in seen:
                         seen.add(state)
                         stack.append(state)
-    return longest[0], longest[1], len(seen)
+    return longest, len(seen)
 
 
 def check_turn():
     print("room turn")
 
     # lanes 0 to 2 keep the buffer full with packets of new flows
-    # Two-byte packets keep the count where they find it, with three installs
-    # and three free cycles in every six, so three one-byte packets fill the
-    # buffer first. In both, lane 3 waits from cycle 300 to 303 and takes the
-    # turn at edge 304, just as lanes 0 to 2 start in 303. Their last two
-    # lookups are served in 304 and 305, and four writes in 306 to 309 bring
-    # the count from eight to four, so lane 3 starts in 310.
-    for length, lead, name in ((1, 0, "one-byte"), (2, 3, "two-byte")):
+    # Lane 3 waits from cycle 300 to 303 and claims a place at edge 304. With
+    # one-byte packets it starts in 304 as rank 0. With two-byte packets the
+    # lanes ahead of it filled the buffer in 303, and it starts in 307.
+    for length, lead, name, expected in ((1, 0, "one-byte", (304, 304, 309)), (2, 3, "two-byte", (304, 307, 312))):
         result, start, accept = starvation(length, lead)
-        print("  %s packets: lane 3 offers in cycle %d, takes the turn at edge %d, starts in cycle %d"
+        print("  %s packets: lane 3 offers in cycle %d, claims at edge %d, starts in cycle %d"
               " (%d cycles) and has its byte accepted at edge %d (%d cycles)"
               % (name, OFFER_CYCLE, start.turn, start.cycle, start.cycle - OFFER_CYCLE,
                  accept, accept - OFFER_CYCLE))
@@ -550,29 +538,40 @@ def check_turn():
         check("%s packets install at every lookup" % name, result.kinds()[rxe.HIT], 0)
         check("%s packets, lane 3 accepted within the bound" % name,
               accept - OFFER_CYCLE <= WAIT_BOUND + rxe.SWITCH_SPACING, True)
-        check("%s packets, lane 3 wait and turn" % name, (start.wanted, start.turn, start.cycle, accept),
-              (OFFER_CYCLE, 304, 310, 315))
+        check("%s packets, lane 3 claim, start and accept" % name, (start.turn, start.cycle, accept), expected)
         others = [switch for switch in result.switches
-                  if switch.lane < 3 and OFFER_CYCLE <= switch.cycle < start.cycle]
-        check("%s packets, lanes 0 to 2 switch while lane 3 waits" % name, len(others) >= 3, True)
+                  if switch.lane < 3 and start.cycle <= switch.cycle < start.cycle + 20]
+        check("%s packets, lanes 0 to 2 switch on after lane 3" % name, len(others) >= 3, True)
+
+    # lane 3 drops its valid between offers
+    # Its waiting cycles count towards its claim across the gaps, so it
+    # starts within the bound of waiting cycles however it offers.
+    for pattern, name in (((3, 1), "three cycles of four"), ((1, 1), "every other cycle")):
+        for length, lead in ((1, 0), (2, 3)):
+            result, start, accept = starvation(length, lead, pattern=pattern)
+            print("  %d-byte packets, lane 3 valid in %s: starts in cycle %d after %d waiting cycles,"
+                  " byte accepted at edge %d (%d cycles)"
+                  % (length, name, start.cycle, start.waits, accept, accept - OFFER_CYCLE))
+            check("%d-byte packets, valid in %s, waiting cycles within the bound" % (length, name),
+                  start.waits <= WAIT_BOUND, True)
+            check("%d-byte packets, valid in %s, lane 3 accepted" % (length, name),
+                  accept - OFFER_CYCLE <= 2 * WAIT_BOUND + rxe.SWITCH_SPACING, True)
 
     # every reachable state, offers, withdrawals, hits and installs chosen freely
-    wait, drain, states = turn_search()
-    print("  turn search: %d states, longest wait %d, longest drain %d" % (states, wait, drain))
-    check("longest wait over every state", wait, WAIT_BOUND)
-    check("longest drain over every state", drain, DRAIN_BOUND)
+    wait, states = turn_search()
+    print("  rank search: %d states, most waiting cycles before a start %d" % (states, wait))
+    check("most waiting cycles over every state", wait, WAIT_BOUND)
 
     # the same with directory reads, each of which can take one write cycle
-    # A read is a whole APB access of several pclk cycles, so reads are far
-    # more than twelve cycles apart and one of them at most falls in a wait.
-    wait, drain, states = turn_search(READ_SPACING)
-    print("  turn search with directory reads: %d states, longest wait %d, longest drain %d"
-          % (states, wait, drain))
-    check("longest wait with directory reads", wait, WAIT_BOUND + 1)
-    check("longest drain with directory reads", drain, DRAIN_BOUND + 1)
+    # A read is a whole APB access of several pclk cycles, so reads are more
+    # than 25 cycles apart.
+    wait, states = turn_search(READ_SPACING)
+    print("  rank search with directory reads: %d states, most waiting cycles before a start %d"
+          % (states, wait))
+    check("most waiting cycles with directory reads", wait, WAIT_BOUND + 1)
 
     # random traffic and lanes timed against the buffer, replayed in the model
-    longest = [0, 0]
+    longest = 0
     runs = 0
     rng = random.Random(0x7E57)
     fresh = itertools.count(0x100)
@@ -582,7 +581,7 @@ def check_turn():
                 pools = [[next(fresh) for index in range(3)] for lane in range(rxe.LANES)] if mixed else None
                 streams = stress_streams(rng, fresh, pools, 1200, gap_limit, gap_chance, hold_chance)
                 result = block(every_byte).run(streams)
-                longest = [max(pair) for pair in zip(longest, waits(result))]
+                longest = max(longest, waits(result))
                 runs += 1
     for victim in range(rxe.LANES):
         loaded = [lane for lane in range(rxe.LANES) if lane != victim]
@@ -597,11 +596,10 @@ def check_turn():
                                                     gap=gaps[position] if index == 0 else 0)
                     streams[victim] = packet(0x7E00, 1, gap=offer)
                     result = block(every_byte).run(streams)
-                    longest = [max(pair) for pair in zip(longest, waits(result))]
+                    longest = max(longest, waits(result))
                     runs += 1
-    print("  stress: %d runs, longest wait %d, longest drain %d" % (runs, longest[0], longest[1]))
-    check("stress wait within the bound", longest[0] <= WAIT_BOUND, True)
-    check("stress drain within the bound", longest[1] <= DRAIN_BOUND, True)
+    print("  stress: %d runs, most waiting cycles before a start %d" % (runs, longest))
+    check("stress wait within the bound", longest <= WAIT_BOUND, True)
 
 
 def main():

@@ -440,12 +440,13 @@ def check_switch(case, result):
     require(beside > 0, "the buffer never binds while lane 0 runs one flow")
     require(lost == 0, "the buffer holds back the bytes of a running flow")
 
-    # every lane takes the turn, and the turn holds back lanes that have room
-    turns = [switch.lane for switch in result.switches if switch.turn is not None]
-    print("  switches started on the turn %d, lane-cycles held by the turn alone %d"
-          % (len(turns), result.turn_holds))
-    require(set(turns) == set(range(rxe.LANES)), "some lane never takes the turn in switch")
-    require(result.turn_holds > 0, "the turn never holds back a lane that has room")
+    # lanes 1 to 3 claim places, and a claim ranks a lane ahead of a lower lane that then waits
+    # Lane 0 ranks first unless another lane has claimed, so it rarely waits four cycles here.
+    claims = [switch.lane for switch in result.switches if switch.turn is not None]
+    print("  switches started after a claim %d, lanes %s, lane-cycles held by the ranks alone %d"
+          % (len(claims), sorted(set(claims)), result.turn_holds))
+    require(set(claims) >= {1, 2, 3}, "lanes 1 to 3 do not all claim a place in switch")
+    require(result.turn_holds > 0, "no claim ever holds back a lane that has room by its number")
 
     # one-byte runs put a lane's switches exactly five cycles apart
     # A run without a byte cannot occur here, because a case holds every byte

@@ -397,6 +397,7 @@ class Switch:
         self.descriptor = None
         self.wanted = None
         self.turn = None
+        self.waits = 0
 
     @property
     def kind(self):
@@ -423,6 +424,7 @@ class Lane:
         self.run_exit = False
         self.wanted = None
         self.turn = None
+        self.waits = 0
         self.accepts = []
         self.switches = []
         self.flows = []
@@ -447,33 +449,33 @@ class Lane:
 
 
 class Turn:
-    """Room rule of the switch starts, with the turn that bounds each lane's wait."""
+    """Room rule of the switch starts, with the ranks that bound each lane's wait."""
 
     def __init__(self):
-        self.holder = None
-        self.last = LANES - 1
+        self.claimed = []
         self.waited = [0] * LANES
+        self.ranks = list(range(LANES))
+        self.new_claims = []
 
     def free(self):
-        self.holder = None
-        self.waited = [0] * LANES
+        """Keep every rank and count, which no flush or idle time clears."""
+        self.new_claims = []
 
     def admit(self, wanting, occupancy):
-        """Return the lanes that start and those that wait in a cycle, and move the turn at its end."""
-        # each lane keeps room for every lane below it, and the holder keeps back every other lane
-        starting = [wants and occupancy + lane < PENDING_DEPTH and self.holder in (None, lane)
+        """Return the lanes that start and those that wait in a cycle, and rank the lanes at its end."""
+        # each lane keeps room for every lane ranked ahead of it
+        starting = [wants and occupancy + self.ranks[lane] < PENDING_DEPTH
                     for lane, wants in enumerate(wanting)]
         waiting = [wants and not start for wants, start in zip(wanting, starting)]
 
-        # a waiting holder keeps the turn, else it goes round from the lane after the last holder
-        if self.holder is None or not waiting[self.holder]:
-            self.holder = None
-            for step in range(1, LANES + 1):
-                lane = (self.last + step) % LANES
-                if waiting[lane] and self.waited[lane] == TURN_WAIT:
-                    self.holder = self.last = lane
-                    break
-        self.waited = [min(count + 1, TURN_WAIT) if wait else 0 for count, wait in zip(self.waited, waiting)]
+        # a lane claims a place at its fourth wait since its last start and keeps it until it starts
+        self.new_claims = [lane for lane in range(LANES)
+                           if waiting[lane] and self.waited[lane] == TURN_WAIT and lane not in self.claimed]
+        self.claimed = [lane for lane in self.claimed if not starting[lane]] + self.new_claims
+        self.waited = [0 if start else min(count + int(wait), TURN_WAIT)
+                       for count, start, wait in zip(self.waited, starting, waiting)]
+        order = self.claimed + [lane for lane in range(LANES) if lane not in self.claimed]
+        self.ranks = [order.index(lane) for lane in range(LANES)]
         return starting, waiting
 
 
@@ -593,8 +595,10 @@ class Rxe:
             lane.slot = before.slot
             lane.run_bytes = before.run_bytes
             lane.run_exit = before.run_exit
+            lane.waits = before.waits
+            lane.turn = before.turn
 
-        # the buffer writes its last installs and the turn falls free while the block settles
+        # the buffer writes its last installs while the block settles, and the ranks stay
         self.pending = 0
         self.turn.free()
         self.buffer_holds = []
@@ -641,22 +645,21 @@ class Rxe:
             wanting.append(item is not None and item.flow != lane.resident and cycle >= lane.next_switch)
 
         # switch starts under the room rule and the turn
-        holder = self.turn.holder
         starting, waiting = self.turn.admit(wanting, occupancy)
         for lane, item in zip(self.lanes, items):
             if not wanting[lane.index]:
                 lane.wanted = None
-                lane.turn = None
                 continue
             if lane.wanted is None:
                 lane.wanted = cycle
             if starting[lane.index]:
                 self._start_switch(lane, item, cycle)
             else:
+                lane.waits += 1
                 self.buffer_holds.append((cycle, lane.index))
                 self.turn_holds += int(occupancy + lane.index < PENDING_DEPTH)
-        if self.turn.holder not in (None, holder):
-            self.lanes[self.turn.holder].turn = cycle + 1
+        for index in self.turn.new_claims:
+            self.lanes[index].turn = cycle + 1
 
         # one lookup per cycle, or one buffered install written
         if self.waiting:
@@ -689,8 +692,10 @@ class Rxe:
             run_exit=lane.run_exit)
         switch.wanted = lane.wanted
         switch.turn = lane.turn
+        switch.waits = lane.waits
         lane.wanted = None
         lane.turn = None
+        lane.waits = 0
         lane.switches.append(switch)
         lane.resident = item.flow
         lane.stall_end = cycle + SWITCH_STALL

@@ -1,9 +1,9 @@
-// Room bound of the dispatcher's turn, on its RTL: no lane waits for room
-// in more than BOUND cycles of one request, flush cycles not counted, for
-// any tags, hits and installs. A lane may drop its request at any time,
-// which starts its count again, and asks for no switch in the four cycles
-// after one starts, as the ingress does (the switch takes four and its
-// byte is accepted in the fifth). One directory read is open at a time,
+// Room bound of the dispatcher's ranks, on its RTL: no lane waits for room
+// in more than BOUND cycles between two of its switch starts, flush cycles
+// not counted, for any tags, hits and installs. A lane may drop and raise
+// its request in any cycle, and asks for no switch in the four cycles after
+// one starts, as the ingress does (the switch takes four and its byte is
+// accepted in the fifth). One directory read is open at a time,
 // and reads start at least READ_SPACING cycles apart, or never with
 // NO_READS. The dispatcher's own assertions are left out, as in the
 // pending-buffer proof, since these free inputs do not keep the lane
@@ -48,7 +48,7 @@ module room_bound_check (
     else if (probe_start)
       busy <= 1'b1;
     for (int lane = 0; lane < 4; lane++) begin
-      if (!rst_n || !switch_want[lane] || switch_start[lane])
+      if (!rst_n || switch_start[lane])
         waited[lane] <= '0;
       else if (dut.room_wait[lane] && waited[lane] != 5'd31)
         waited[lane] <= waited[lane] + 5'd1;

@@ -49,15 +49,15 @@ module rxe_dispatcher (
   logic [7:0]             lookup_set;
   logic [4:0]             occupancy;
   logic [LANES-1:0]       room;
-  logic [LANES-1:0]       held_back;
   logic [LANES-1:0]       room_wait;
   logic [LANES-1:0][1:0]  wait_count_q;
-  logic [LANES-1:0]       turn_q;
-  logic [1:0]             last_turn_q;
-  logic                   turn_kept;
-  logic [LANES-1:0]       turn_claim;
-  logic [1:0]             claim_lane;
-  logic [1:0]             next_lane;
+  logic [LANES-1:0]       claim_q;
+  logic [LANES-1:0]       claim_next;
+  logic [LANES-1:0]       new_claim;
+  logic [LANES-1:0][LANES-1:0] before_q;
+  logic [LANES-1:0][LANES-1:0] before_next;
+  logic [LANES-1:0][1:0]  rank_q;
+  logic [LANES-1:0][1:0]  rank_next;
   logic                   probe_pending_q;
   logic                   probe_taken;
 
@@ -166,56 +166,62 @@ module rxe_dispatcher (
   assign kind    = kind_q;
 
   // Start switches while the buffer has room for every lookup in flight
-  // Each lane keeps room for the lanes below it, whether they start or not,
-  // so that no lane's start waits on another lane's port tag in the same
-  // cycle. The lanes sit far apart on the die.
+  // Each lane keeps room for the lanes ranked ahead of it, whether they
+  // start or not, so that no lane's start waits on another lane's port tag
+  // in the same cycle. The lanes sit far apart on the die, so the ranks are
+  // registers.
   always_comb begin
     occupancy = {1'b0, buffer_count} + {4'd0, stage_a_lookup_q} + {4'd0, stage_b_lookup_q};
     for (int lane = 0; lane < LANES; lane++)
       occupancy = occupancy + {4'd0, lookup_wait_q[lane]};
     for (int lane = 0; lane < LANES; lane++) begin
-      room[lane]         = (occupancy + 5'(lane) < 5'(BUFFER_DEPTH));
-      held_back[lane]    = |(turn_q & ~(LANES'(1) << lane));
-      switch_start[lane] = switch_want[lane] & room[lane] & ~flush_q & ~held_back[lane];
+      room[lane]         = (occupancy + {3'd0, rank_q[lane]} < 5'(BUFFER_DEPTH));
+      switch_start[lane] = switch_want[lane] & room[lane] & ~flush_q;
       room_wait[lane]    = switch_want[lane] & ~switch_start[lane] & ~flush_q;
     end
   end
 
-  // Take turns for the room
-  // The room rule favours the lower lanes, so a lane that has waited four
-  // cycles takes the turn, round robin, and the other lanes start no switch
-  // until it has started. The turn is a register, so the rule above still
-  // sees no other lane's port.
-  assign turn_kept = |(turn_q & room_wait);
-
+  // Rank the lanes for the room
+  // A lane claims a place at its fourth cycle of waiting since its last
+  // switch, with or without an offer in between, and keeps it until its
+  // switch starts. Claimed lanes rank first, oldest claim first, then the
+  // others by lane number, so a lane that stops offering never stops the
+  // lanes behind it.
   always_comb begin
-    turn_claim = '0;
-    claim_lane = last_turn_q;
-    for (int step = 1; step <= LANES; step++) begin
-      next_lane = last_turn_q + 2'(step);
-      if (turn_claim == '0 && room_wait[next_lane] && wait_count_q[next_lane] == 2'd3) begin
-        turn_claim[next_lane] = 1'b1;
-        claim_lane            = next_lane;
-      end
+    for (int lane = 0; lane < LANES; lane++) begin
+      new_claim[lane]  = room_wait[lane] & (wait_count_q[lane] == 2'd3) & ~claim_q[lane];
+      claim_next[lane] = (claim_q[lane] | new_claim[lane]) & ~switch_start[lane];
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      for (int other = 0; other < LANES; other++)
+        before_next[other][lane] = new_claim[lane] ? (claim_q[other] | (new_claim[other] & other < lane))
+                                                   : (new_claim[other] ? 1'b0 : before_q[other][lane]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rank_next[lane] = 2'd0;
+      for (int other = 0; other < LANES; other++)
+        if (other != lane && (claim_next[other] ? (!claim_next[lane] || before_next[other][lane])
+                                                : (!claim_next[lane] && other < lane)))
+          rank_next[lane] = rank_next[lane] + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count_q <= '0;
-      turn_q       <= '0;
-      last_turn_q  <= 2'd3;
+      claim_q      <= '0;
+      before_q     <= '0;
+      for (int lane = 0; lane < LANES; lane++)
+        rank_q[lane] <= 2'(lane);
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (!room_wait[lane])
+        if (switch_start[lane])
           wait_count_q[lane] <= 2'd0;
-        else if (wait_count_q[lane] != 2'd3)
+        else if (room_wait[lane] && wait_count_q[lane] != 2'd3)
           wait_count_q[lane] <= wait_count_q[lane] + 2'd1;
       end
-      if (!turn_kept) begin
-        turn_q      <= turn_claim;
-        last_turn_q <= claim_lane;
-      end
+      claim_q  <= claim_next;
+      before_q <= before_next;
+      rank_q   <= rank_next;
     end
   end
 
