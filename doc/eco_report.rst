@@ -230,10 +230,12 @@ Release 2.0
 Release 2.0 changed the RTL of every revision (the held request fields
 without reset and the room turn), so its base tile and top are new layouts
 from synthesis, and both ECOs were made again on them by the same scripts
-and patches. The figures are from the release run ``release-9``, which
+and patches. The tile figures are from the release run ``release-9``, which
 rebuilt every layout from a clean clone: the ECO reports that ``make
 signoff`` writes, and sign-off's own figures under the release bars. The
-layouts are those of the working tree's run ``fix-2``, byte for byte.
+room ranks then changed the top's RTL, so the tops were laid out again and
+their ECOs made again in run ``fix-3``, which gives the top figures and
+kept every tile layout byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -265,15 +267,15 @@ layouts are those of the working tree's run ``fix-2``, byte for byte.
      - +53.0, +6.8 ps
    * - Top: cells in the start database
      -
-     - 25,438
-     - 25,464
+     - 25,351
+     - 25,377
    * - Top: cells added, removed, resized, moved
      - at most 40 added (``eco1``), none else
      - 26, 0, 0, 0
      - 0, 0, 0, 0
    * - Top: nets rerouted
      -
-     - 39
+     - 38
      - 6
    * - Equivalence with the patched RTL, tile and top
      - proved

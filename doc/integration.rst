@@ -114,7 +114,7 @@ At the top, the registers are those of the top alone. The tiles are hard
 blocks there, so their registers are counted in the tile's table, and the
 top gives the arrival at the ``clk`` pins of the four tiles instead. Add the
 tile's insertion to that arrival to find the clock at a tile's registers.
-At SS this gives 213.9 + 171.4 = 385.3 ps for the mean tile, against 392.6 ps
+At SS this gives 200.9 + 171.4 = 372.3 ps for the mean tile, against 381.5 ps
 at the top's registers. The sum is an estimate, because the tile's figures
 are timed with an ideal edge at its port, whereas the top's tree delivers a
 slewed one.
@@ -133,59 +133,59 @@ slewed one.
    * - ``clk``
      - SS
      - ``func``
-     - 380.8
-     - 392.6
-     - 400.7
-     - 19.9
+     - 376.3
+     - 381.5
+     - 393.4
+     - 17.1
    * - ``clk``
      - SS
      - ``shift``
-     - 380.8
-     - 392.6
-     - 400.7
-     - 19.9
+     - 376.3
+     - 381.5
+     - 393.4
+     - 17.1
    * - ``clk``
      - FF
      - ``func``
-     - 231.5
-     - 243.1
-     - 249.4
-     - 17.9
+     - 227.4
+     - 234.0
+     - 243.7
+     - 16.3
    * - ``clk``
      - FF
      - ``shift``
-     - 231.5
-     - 243.1
-     - 249.4
-     - 17.9
+     - 227.4
+     - 234.0
+     - 243.7
+     - 16.3
    * - ``pclk``
      - SS
      - ``func``
-     - 75.5
-     - 77.5
-     - 79.8
-     - 4.3
+     - 71.4
+     - 74.7
+     - 77.0
+     - 5.6
    * - ``pclk``
      - SS
      - ``shift``
-     - 75.5
-     - 77.5
-     - 79.8
-     - 4.3
+     - 71.4
+     - 74.7
+     - 77.0
+     - 5.6
    * - ``pclk``
      - FF
      - ``func``
-     - 44.7
-     - 47.6
-     - 50.6
-     - 5.9
+     - 42.5
+     - 45.6
+     - 47.9
+     - 5.4
    * - ``pclk``
      - FF
      - ``shift``
-     - 44.7
-     - 47.6
-     - 50.6
-     - 5.9
+     - 42.5
+     - 45.6
+     - 47.9
+     - 5.4
 
 .. list-table:: rxe_top, tile clock pins and SRAMs on clk
    :header-rows: 1
@@ -200,32 +200,32 @@ slewed one.
      - ``fakeram7_128x64`` offset (ps)
    * - SS
      - ``func``
-     - 206.1
-     - 213.9
-     - 219.8
-     - 53.3 to 54.2
-     - -36.0
+     - 194.9
+     - 200.9
+     - 206.3
+     - 53.3 to 56.0
+     - -30.4
    * - SS
      - ``shift``
-     - 206.1
-     - 213.9
-     - 219.8
-     - 53.3 to 54.2
-     - -36.0
+     - 194.9
+     - 200.9
+     - 206.3
+     - 53.3 to 56.0
+     - -30.4
    * - FF
      - ``func``
-     - 128.1
-     - 136.6
-     - 143.1
-     - 28.1 to 30.3
-     - -18.2
+     - 126.2
+     - 132.0
+     - 137.0
+     - 29.3 to 34.1
+     - -16.2
    * - FF
      - ``shift``
-     - 128.1
-     - 136.6
-     - 143.1
-     - 28.1 to 30.3
-     - -18.2
+     - 126.2
+     - 132.0
+     - 137.0
+     - 29.3 to 34.1
+     - -16.2
 
 The directory SRAMs (``fakeram_256x64``) are clocked after the top's
 registers on purpose, to give their address path from the lanes more time,
@@ -291,15 +291,15 @@ leaves, and the figures move by 1.0 ps at most:
      - -38.9 to -26.0, -24.7
 
 Every figure in these tables was measured by ``make clock-figures`` on the
-final layouts of the release run ``release-9``, which ``make signoff`` runs
-on both levels of every revision. Those layouts are the working tree's of
-run ``fix-2``, byte for byte.
+final layouts of run ``fix-3``, which ``make signoff`` runs on both levels
+of every revision. Its tile layouts are those of the release run
+``release-9``, byte for byte, and its tops carry the room ranks.
 
 Stepping B0 has trees of its own at both levels. Each SRAM but the
 directory ways takes its clock from its own gate (``ICGx8DC_ASAP7_75t_L``),
 and its offset is counted at the SRAM's pin, through the gate. The tile's
 SRAMs keep the base's lead, the directory ways their lag and the queue its
-lead. ``pclk`` reaches the top's registers about 16 ps later at SS than in
+lead. ``pclk`` reaches the top's registers about 9 ps earlier at SS than in
 the base, which moves the APB side's port budgets with it:
 
 .. list-table:: B0 against the base, ``func`` (ps)
@@ -316,20 +316,20 @@ the base, which moves the APB side's port budgets with it:
      - SS
      - 163.2, 171.4, 181.2
      - 161.2, 173.4, 190.1
-     - 380.8, 392.6, 400.7
-     - 392.6, 399.4, 411.3
+     - 376.3, 381.5, 393.4
+     - 398.1, 404.2, 419.9
    * - ``clk`` insertion min, mean, max
      - FF
      - 92.5, 101.2, 110.1
      - 91.6, 103.7, 119.8
-     - 231.5, 243.1, 249.4
-     - 233.8, 243.8, 255.5
+     - 227.4, 234.0, 243.7
+     - 245.5, 249.8, 263.0
    * - ``clk`` skew
      - SS, FF
      - 18.0, 17.7
      - 28.8, 28.3
-     - 19.9, 17.9
-     - 18.7, 21.7
+     - 17.1, 16.3
+     - 21.8, 17.5
    * - ``fakeram7_64x256`` offsets
      - SS
      - -63.4 to -43.1
@@ -352,36 +352,36 @@ the base, which moves the APB side's port budgets with it:
      - SS
      -
      -
-     - 53.3 to 54.2
-     - 48.2 to 49.2
+     - 53.3 to 56.0
+     - 46.7 to 49.3
    * - ``fakeram_256x64`` offsets (ungated)
      - FF
      -
      -
-     - 28.1 to 30.3
-     - 28.1 to 30.0
+     - 29.3 to 34.1
+     - 25.5 to 26.0
    * - ``fakeram7_128x64`` offset
      - SS, FF
      -
      -
-     - -36.0, -18.2
-     - -37.6, -19.1
+     - -30.4, -16.2
+     - -30.6, -15.4
    * - Tile ``clk`` pin mean
      - SS, FF
      -
      -
-     - 213.9, 136.6
-     - 218.4, 139.2
+     - 200.9, 132.0
+     - 207.9, 138.3
    * - ``pclk`` insertion mean
      - SS, FF
      -
      -
-     - 77.5, 47.6
-     - 93.3, 56.4
+     - 74.7, 45.6
+     - 66.2, 40.2
 
 The ``shift`` figures equal the ``func`` ones in B0 too. The B0 figures are
 from ``make STEPPING=b0 clock-figures`` on B0's final layouts of
-``release-9``, which are those of ``fix-1``.
+``fix-3``, whose tile is that of ``fix-1``.
 The slews at the SRAM clock pins behind their gates were not measured on
 these layouts.
 

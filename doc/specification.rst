@@ -751,8 +751,8 @@ Power of B0
 ~~~~~~~~~~~
 
 On the same workload B0's tile draws 30.18 mW against the goal of at most
-36, and its top with four B0 tiles 150.30 mW against at most 170
-(``rxe_tile_b0`` and ``rxe_top_b0`` of run ``release-9``). The fixed macro
+36, and its top with four B0 tiles 150.21 mW against at most 170
+(``rxe_tile_b0`` and ``rxe_top_b0`` of run ``fix-3``). The fixed macro
 estimates of the limits do not scale with access, so they stay at 27 mW a
 tile and 11 mW at the top, and the figures show only what the gates save
 at the macros' clock pins and what the cells change.
@@ -784,26 +784,26 @@ at the macros' clock pins and what the cells change.
    * - Clock tree
      - 0.97
      - 0.89
-     - 3.80
-     - 3.84
+     - 3.69
+     - 3.73
    * - Registers
      - 1.49
      - 1.49
-     - 7.53
-     - 7.53
+     - 7.56
+     - 7.56
    * - Other cells
      - 0.03
      - 0.04
+     - 0.08
      - 0.09
-     - 0.10
    * - Total
      - 46.95
      - 30.18
-     - 220.70
-     - 150.30
+     - 220.61
+     - 150.21
 
-Every figure is from the reports of ``release-9``, whose B0 layouts are
-those of ``fix-1`` and whose ``eco2`` layouts are those of ``fix-2``. The
+Every figure is from the reports of run ``fix-3``, whose B0 tile is that of
+``fix-1`` and whose ``eco2`` tile is that of ``fix-2``. The
 parts sum to the totals: other cells are the combinational cells, and the
 Liberty power of the top's macros is the top's macro figure less the four
 tiles and the fixed estimate.
@@ -814,7 +814,8 @@ Timing of the SRAMs and their gates
 Sign-off's slack check times every endpoint of B0, the gates' enables (the
 clock gating check) and every SRAM input among them, and its electrical
 check every slew. The table gives the figures at the SRAMs themselves, from
-``scripts/macro_clock_report.tcl`` on B0's final layouts of run ``fix-1``
+``scripts/macro_clock_report.tcl`` on B0's final layouts of run ``fix-1``,
+before the room ranks changed the top (its tile is the same in ``fix-3``)
 with wires extracted by the router's own extraction, one corner a session:
 setup at SS and hold at FF, in ps.
 
@@ -860,17 +861,18 @@ setup at SS and hold at FF, in ps.
 
 The slews are the rising edge's, the larger. This report's timer reads
 directory way 0's inputs 2.6 ps short of hold at FF, where sign-off's slack
-check, the judge, reads B0's worst hold at +1.8 ps over every endpoint; the
+check, the judge, read B0's worst hold at +1.8 ps on that layout (run
+``release-9``) over every endpoint; the
 report's own extraction is the more pessimistic, as the flow's timer is
 elsewhere. B0's tile has 88 hold buffers on its SRAMs' inputs, 87 of them on
 context macro 1, and 1 on the class table's. The four context macros lead
 the registers by 12.7 to 37.1 ps at FF in this layout (28.0 to 38.2 ps in
 the layout of run ``b0-2``), against 5
-in ``eco2``'s tile, all on the class table's. B0's top has 182 (86 and 96 on
-the ways', none on the queue's), against 210 in ``eco2``'s top (100 and 110
+in ``eco2``'s tile, all on the class table's. B0's top has 181 (84 and 97 on
+the ways', none on the queue's), against 245 in ``eco2``'s top (116 and 129
 on the ways', none on the queue's), by ``scripts/macro_hold_buffers.py`` on
-the final DEFs of ``release-9``, whose B0 layouts are those of ``fix-1``
-and whose ``eco2`` layouts are those of ``fix-2``.
+the final DEFs of ``fix-3``, whose B0 tile is that of ``fix-1`` and whose
+``eco2`` tile is that of ``fix-2``.
 
 Sizes and margins
 -----------------

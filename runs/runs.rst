@@ -353,5 +353,15 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - tile 2,798, top 3,729 (own)
+   * - ``fix-3``
+     - e0009ee
+     - top, eco1, eco2, B0
+     - GDS of the four tops with the room ranks, tiles unchanged; make signoff --record in the working tree: all eight configurations SIGNOFF PASS, every project check PASS
+     - tile +50.3, top +6.5
+     - 0
+     - tile +9.0, top +5.5
+     - 0
+     - 0
+     - tile 2,798, top 3,731 (own)
 
 The records of these runs are the ``.rst`` files beside this one.
