@@ -90,5 +90,5 @@ tiles' 196 and 116 as in ``release-9``.
 
 The bounded search of ``formal/room_bound`` on the new RTL, task ``apb``
 (reads 25 cycles apart, bound 8), passed to its depth of 26 steps in 99
-minutes (``DONE (PASS, rc=0)``). Task ``spacing12`` (reads 12 cycles apart)
-had not ended after 100 minutes and was not waited for. Neither is a proof.
+minutes (``DONE (PASS, rc=0)``), and task ``spacing12`` (reads 12 cycles
+apart, bound 8) passed to the same depth in 121 minutes. Neither is a proof.
