@@ -408,7 +408,8 @@ switch whatever its tag, nothing is saved for it, and its lookup misses (or
 evicts, when more than two lanes offer tags of one set), so its vectors start
 from zero. Its descriptor has bit 42 at 0. The runs that were resident at F
 end without a descriptor. The descriptor queue, ``DROP_COUNT``, ``LOG_MASK``,
-the unit registers and the class table are kept. The context macros keep
+the unit registers, the class table and each lane's wait count, claim and
+rank for room are kept. The context macros keep
 their contents, but no directory entry refers to them any more, and the
 slot-to-entry maps need no clearing because every slot taken after D records
 its entry before anything can evict it.

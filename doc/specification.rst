@@ -548,7 +548,7 @@ The RTL of both levels was frozen at commit 3b87fc2, once it had been
 through synthesis, layout and sign-off at both levels and met the coverage
 and mutant bars. A later change to ``rtl/`` or ``macros/`` needs a reason
 from a sign-off report, a review finding or a failing test, and is named in
-the run record that follows it. The top's RTL changed four times and the
+the run record that follows it. The top's RTL changed five times and the
 tile's once, and every level and revision was rebuilt and signed off again
 after each change:
 
@@ -567,8 +567,8 @@ after each change:
   because lanes with one-byte packets kept lane 3 from starting a switch
   for as long as they ran (the room test of ``+test=reset +room`` failed
   without it).
-* The lanes rank for room in the pending-update buffer, claimed lanes
-  first, in place of the turn, and a lane keeps its wait count and claim
+* e0009ee: the lanes rank for room in the pending-update buffer, claimed
+  lanes first, in place of the turn, and a lane keeps its wait count and claim
   across cycles without an offer, because a lane that dropped
   ``nfaL_in_valid`` between offers could wait without bound behind lanes
   with one-byte packets (the room test's rounds with valid dropped).
