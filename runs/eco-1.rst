@@ -30,13 +30,16 @@ at both levels) passed::
    scan-shift: PASS, 8 of 8 chains shifted the pattern through, 2954 flops      (eco2 tile)
    scan-shift: PASS, 9 of 9 chains shifted the pattern through, 16724 flops     (eco2 top)
    four-state: PASS, 11 control outputs known in 400 cycles after a 40.0 ns reset
-   slvt-share: PASS, 38 of 20673 cells SLVT (0.18%, limit 32%)      (eco2 tile) The ECO report
-script and equivalence checks::
+   slvt-share: PASS, 38 of 20673 cells SLVT (0.18%, limit 32%)      (eco2 tile)
+
+The ECO report script::
 
    eco-report: PASS, 202 added (limit 300), 0 moved (limit 408), no macro moved
    eco-report: PASS, 115 added (limit 300), 0 moved (limit 412), no macro moved
-   eco1: eqcheck EQUIVALENT to the patched RTL; the start netlist NOT-EQUIVALENT
-   eco2: eqcheck EQUIVALENT to the patched RTL; the start netlist NOT-EQUIVALENT
+
+The equivalence check found each revision's routed tile EQUIVALENT to its
+patched RTL, and the netlist that each ECO started from NOT-EQUIVALENT to
+it (eco1 and eco2 alike).
 
 .. list-table::
    :header-rows: 1
