@@ -814,10 +814,10 @@ Timing of the SRAMs and their gates
 Sign-off's slack check times every endpoint of B0, the gates' enables (the
 clock gating check) and every SRAM input among them, and its electrical
 check every slew. The table gives the figures at the SRAMs themselves, from
-``scripts/macro_clock_report.tcl`` on B0's final layouts of run ``fix-1``,
-before the room ranks changed the top (its tile is the same in ``fix-3``)
-with wires extracted by the router's own extraction, one corner a session:
-setup at SS and hold at FF, in ps.
+``scripts/macro_clock_report.tcl`` on B0's final layouts of run ``fix-3``
+(run ``sram-timing-1``), whose B0 tile is that of ``fix-1``, with wires
+extracted by the router's own extraction, one corner a session: setup at SS
+and hold at FF, in ps.
 
 .. list-table:: B0's SRAMs
    :header-rows: 1
@@ -845,27 +845,26 @@ setup at SS and hold at FF, in ps.
      - 429.9
      - 104.7
    * - Top, descriptor queue
-     - 24.5
-     - 35.4
-     - 56.5
-     - 24.7
-     - 131.1
-     - 157.5
+     - 23.4
+     - 34.5
+     - 42.9
+     - 18.7
+     - 167.9
+     - 161.9
    * - Top, 2 directory ways (ungated)
-     - 25.1 to 25.2
-     - 36.5 to 36.6
-     - 10.1 to 10.7
-     - -2.6 to 7.6
+     - 19.6 to 25.1
+     - 27.7 to 36.5
+     - 17.4 to 23.3
+     - 6.2 to 19.1
      - n/a
      - n/a
 
-The slews are the rising edge's, the larger. This report's timer reads
-directory way 0's inputs 2.6 ps short of hold at FF, where sign-off's slack
-check, the judge, read B0's worst hold at +1.8 ps on that layout (run
-``release-9``) over every endpoint; the
-report's own extraction is the more pessimistic, as the flow's timer is
-elsewhere. B0's tile has 88 hold buffers on its SRAMs' inputs, 87 of them on
-context macro 1, and 1 on the class table's. The four context macros lead
+The slews are the rising edge's, the larger. The least hold margin at B0's
+SRAMs is that of directory way 1's inputs, +6.2 ps at FF by this report's
+timer; sign-off's slack check, the judge, read B0's worst hold over every
+endpoint of the top at +3.8 ps on the same layout (run ``fix-3``). B0's
+tile has 88 hold buffers on its SRAMs' inputs, 87 of them on context macro
+1, and 1 on the class table's. The four context macros lead
 the registers by 12.7 to 37.1 ps at FF in this layout (28.0 to 38.2 ps in
 the layout of run ``b0-2``), against 5
 in ``eco2``'s tile, all on the class table's. B0's top has 181 (84 and 97 on

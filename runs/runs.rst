@@ -363,5 +363,15 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - tile 2,798, top 3,731 (own)
+   * - ``sram-timing-1``
+     - a5e64c2
+     - B0, both levels
+     - timing report at B0's SRAMs on the final layouts of fix-3 (scripts/macro_clock_report.tcl): least input hold at the top's SRAMs +6.2 at FF, least input setup +17.4 at SS; the tile's figures as fix-1's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are the ``.rst`` files beside this one.
