@@ -235,7 +235,9 @@ rebuilt every layout from a clean clone: the ECO reports that ``make
 signoff`` writes, and sign-off's own figures under the release bars. The
 room ranks then changed the top's RTL, so the tops were laid out again and
 their ECOs made again in run ``fix-3``, which gives the top figures and
-kept every tile layout byte for byte.
+kept every tile layout byte for byte. The release run of 2.1
+(``release-10``) rebuilt every layout from a clean clone with the ranks and
+gave every figure of this table again.
 
 .. list-table::
    :header-rows: 1

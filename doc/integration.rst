@@ -545,9 +545,9 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels of every revision under
 ``build/handoff/REVISION/``, one folder a level, and of stepping B0 under
-``build/handoff/b0/``. Every layout of release 2.0 keeps release 1.1's
-outline, pins, pin order, macro places and orientations, power grid and bump
-sources, so each drops into the chip in the place of release 1.1's. The three
+``build/handoff/b0/``. Every layout of releases 2.0 and 2.1 keeps release
+1.1's outline, pins, pin order, macro places and orientations, power grid
+and bump sources, so each drops into the chip in the place of release 1.1's. The three
 revisions and the stepping are:
 
 .. list-table::

@@ -618,8 +618,8 @@ Stepping B0
 -----------
 
 Stepping B0 is the block's next full layout, made to recover power, and it
-is released as 2.0. It drops into the chip in the place of release 1.1's
-layout: the tile and the top keep their outlines, pins, pin order, macro
+is released as 2.0, and with the room ranks as 2.1. It drops into the chip
+in the place of release 1.1's layout: the tile and the top keep their outlines, pins, pin order, macro
 places and orientations, power grid and bump sources. Its function is that
 of ``eco2``, and ``ID`` [7:0] reads 5. Its sources are the frozen tree with
 the patches of ``eco1``, ``eco2`` and B0 applied, so x{n,} and the overrun

@@ -363,6 +363,16 @@ typical-only timing views and are estimates.
      - 0
      - 0
      - tile 2,798, top 3,731 (own)
+   * - ``release-10``
+     - a5e64c2
+     - all, B0
+     - make signoff --release from a clean clone (release 2.1): all eight configurations SIGNOFF PASS, 78 of 78 entries PASS; tiles as release-9's, tops as fix-3's, byte for byte
+     - tile +50.3, top +6.5
+     - 0
+     - tile +9.0, top +5.5
+     - 0
+     - 0
+     - tile 2,798, top 3,731 (own)
    * - ``sram-timing-1``
      - a5e64c2
      - B0, both levels
