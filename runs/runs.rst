@@ -383,5 +383,15 @@ typical-only timing views and are estimates.
      - n/a
      - n/a
      - n/a
+   * - ``room-proof-1``
+     - a5e64c2
+     - dispatcher
+     - unbounded searches (PDR) of the ranks' bound on the RTL (formal/room_bound, prove_apb and prove_noread): no answer within four hours
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are the ``.rst`` files beside this one.
